@@ -154,6 +154,11 @@ whatever the fourth beat's ``hdr_tkeep``. A last beat with ``hdr_tkeep`` of zero
 gives a header with ``32 x (beats - 1)`` bytes, so a single beat with no byte
 enabled gives ``hlen`` 0, whose verdict is still produced.
 
+``rst_n`` is the stream's reset, as ``ARESETn`` is in the AMBA AXI4-Stream
+protocol. The sender is reset with the cluster, drops the rest of a header cut
+off by the reset, and starts again with a first beat. No descriptor is sent
+for the header that was cut off.
+
 ``hdr_tready`` is high only while the cluster is enabled (``CONTROL.ENABLE``),
 the ``clk`` domain is out of reset, and either a header is in progress or a slot
 is free for the next one, and the header word queue has room for a beat. When
@@ -399,9 +404,11 @@ Memory holds two windows, and an access must lie wholly in one of them.
 The header window holds the header's bytes in order, little-endian as the eBPF
 loads read them: a 32-bit load at 0x1000 returns bytes 0 to 3 with byte 0 in
 bits 7:0. Bytes at or past ``hlen`` are outside the window, even where an
-earlier header left data in them. Stack bytes that the job has not stored read
-as undefined values, so a rule must store before it loads, as the eBPF
-verifier requires.
+earlier header left data in them. Every stack byte that the job has not stored
+reads as zero, whatever an earlier job on the same core left in the SRAM, so a
+verdict never depends on which core ran the rule or what ran before it. Stack
+accesses must be naturally aligned, so none of them spans two 64-bit words. A
+misaligned stack load or store traps (causes 5 and 6).
 
 The program memory holds 256 words of 64 bits. Word ``n`` is written through
 ``PROG_ADDR``. Instruction fields follow the eBPF encoding (RFC 9669 section 3):
@@ -523,6 +530,13 @@ Where requests meet
    * - An abort of a slot meeting the halt of one of its jobs
      - Either result may be reported. The verdict is the same, since the slot
        is already decided by a lower rule.
+   * - Write of ``RULE_COUNT``, ``DEFAULT_ACTION`` or ``CYCLE_LIMIT`` while
+       not quiesced
+     - Answered ``SLVERR``, no effect, as for program and rule-table writes.
+       Only ``CONTROL.ENABLE`` may change while headers are in flight.
+   * - An abort or the cycle limit meeting a taken jump in one job
+     - The abort or the trap of cause 8 wins. The jump target is not fetched,
+       and the core goes on with the next job, or idles if none is queued.
    * - Two slots decided in one cycle
      - Their descriptors leave in arrival order.
    * - Reset of either domain during a transfer

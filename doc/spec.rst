@@ -131,6 +131,8 @@ than wrapping to word 0.
 
 The next-PC select takes, in order of priority:
 
+#. the next job's start PC on an abort of the running job or on the cycle
+   limit, both decided from registers, which squash D and E;
 #. the target of a taken jump in E;
 #. the next job's start PC on a trap in E;
 #. the next job's start PC on an exit in D that is not squashed;
@@ -161,6 +163,14 @@ At that edge R1, R2, R3 and R10 take the new job's values, every other
 register reads zero, and register writes still due from the old job's later
 stages are dropped. A result therefore never depends on the job that ran
 before it on the same core. A trap in E switches the same way.
+
+The stack is cleared for each job without touching the SRAM. The core keeps a
+written flag for each of the 64 stack words, and all flags clear at the job
+switch. A load from a word whose flag is clear returns zero, and the first
+store of a job to a word writes zeros into the bytes it does not select, so
+that the word afterwards reads exactly as if it had been zero. Stores of the
+old job that are still in the pipeline at the switch neither set a flag of
+the new job nor reach a word that the new job has written.
 
 A trap or exit leaves the core idle when the queue is empty. An abort of a slot
 removes that slot's queued jobs and ends its running job, and each of them is
@@ -290,10 +300,17 @@ the scheduler's job state, the merge, the descriptor queue and every core, so
 no descriptor is sent for a header in flight. The configuration registers
 return to their reset values and the cluster is disabled. The program SRAM
 keeps its contents. Header and stack SRAM contents are not cleared and need not
-be, because the header window ends at ``hlen`` and unstored stack bytes are
-undefined to a rule. While ``clk`` is in reset the AXI4-Lite slave keeps its
+be, because the header window ends at ``hlen`` and unstored stack bytes read as
+zero by the written flags. While ``clk`` is in reset the AXI4-Lite slave keeps its
 ready outputs low, because the registers behind it are in that domain, and an
 access it had already accepted is answered ``SLVERR``.
+
+The header stream has no start marker, so the slicer cannot find a first beat
+by itself. ``rst_n`` is therefore also the reset of the header stream, as
+``ARESETn`` is in the AMBA AXI4-Stream protocol. The dispatcher that drives
+``hdr_*`` is reset with the cluster and offers a header's first beat as its
+first transfer after the reset. The beats of a header cut off by the reset are
+not offered again, and no descriptor is sent for that header.
 
 A reset of ``clk_axil`` alone ends the slave's transactions without a response
 and returns both handshake halves to idle. Configuration, headers and
