@@ -39,11 +39,15 @@ module cpfc_desc_out (
     end
   end
 
+  // The next descriptor is chosen without desc_ready, which then drives only
+  // the load enable of this register and the queue pointers.
+  logic [63:0] next_data;
+
+  assign next_data = from_queue ? queue[head] : push_data;
+
   always_ff @(posedge clk) begin
-    if (pop) begin
-      desc_data <= queue[head];
-    end else if (load && push_valid) begin
-      desc_data <= push_data;
+    if (load && (from_queue || push_valid)) begin
+      desc_data <= next_data;
     end
   end
 
@@ -64,8 +68,10 @@ module cpfc_desc_out (
     end
   end
 
+  // The tail entry is always free when a descriptor arrives, so it is
+  // written on every push and kept only when the tail moves on.
   always_ff @(posedge clk) begin
-    if (enqueue) begin
+    if (push_valid) begin
       queue[tail] <= push_data;
     end
   end
