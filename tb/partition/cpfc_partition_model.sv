@@ -8,7 +8,6 @@ package cpfc_partition_model;
     int          instructions;
     int          taken_jumps;
     int          cycles;
-    bit          undefined_read;
   } job_result_t;
 
   class partition_model;
@@ -93,7 +92,6 @@ package cpfc_partition_model;
       result.instructions = 0;
       result.taken_jumps = 0;
       result.cycles = 0;
-      result.undefined_read = 1'b0;
       load_destination = -1;
       store_word = -1;
       foreach (r[i]) begin
@@ -390,13 +388,11 @@ package cpfc_partition_model;
               if (int'(address[63:3]) == previous_store_word) begin
                 result.cycles++;
               end
+              // Bytes that this job has not stored read as zero
               for (int i = size - 1; i >= 0; i--) begin
                 int index;
                 index = int'(address - 64'h1E00) + i;
-                if (!stack_written[index]) begin
-                  result.undefined_read = 1'b1;
-                end
-                value = {value[55:0], stack_bytes[index]};
+                value = {value[55:0], stack_written[index] ? stack_bytes[index] : 8'h00};
               end
             end else begin
               return trap(result, 5);

@@ -818,6 +818,207 @@ module cpfc_partition_tb;
     end
   endtask
 
+  // Stack writes seen at the SRAM port, to show that a trapping store writes nothing
+  int stack_writes = 0;
+
+  always @(posedge clk) begin
+    if (dut.stack_write_enable) begin
+      stack_writes++;
+    end
+  end
+
+  // Two jobs on one core, the second checked against the model and a hand
+  // value. Back to back, the second is queued and starts right behind the
+  // first one's end; otherwise the core idles between them.
+  task automatic check_after(string name, logic [63:0] first[$], logic [63:0] second[$], bit back_to_back,
+                             logic [1:0] action, logic [5:0] cause, logic [15:0] mark);
+    int take_edge;
+    job_result_t r;
+    load_program(0, first);
+    load_program(32, second);
+    take_job({name, " (first job)"}, 0, 0, 64, 128, 1'b0, take_edge);
+    if (!back_to_back) begin
+      wait_idle();
+    end
+    take_job(name, 32, 1, 64, 128, 1'b1, take_edge);
+    wait_idle();
+    r = model.run(32, 1, 16'd64, 8'd128, 100000);
+    if (r.action != action || r.cause != cause || r.mark != mark) begin
+      fail($sformatf("%s: model gives action %0d cause %0d mark %h, hand value action %0d cause %0d mark %h",
+                     name, r.action, r.cause, r.mark, action, cause, mark));
+    end
+  endtask
+
+  task automatic check_value_after(string name, logic [63:0] first[$], logic [63:0] body[$], logic [63:0] value);
+    logic [63:0] words[$];
+    words = body;
+    append_compare(words, value);
+    check_after(name, first, words, 1'b1, 2'd1, 6'd0, 16'd0);
+  endtask
+
+  // Every stack byte that a job has not stored reads as zero
+  task automatic directed_stack_flags();
+    logic [63:0] first[$];
+    logic [63:0] second[$];
+    logic [63:0] fill[$];
+
+    first = '{store_k(DW, 10, -8, 1), mov_k(0, 0), exit_insn()};
+    second = '{load(DW, 0, 10, -8), exit_insn()};
+    check_after("stack data left by one job", first, second, 1'b1, 2'd0, 6'd0, 16'd0);
+    check_after("stack data left by one job, core idle between", first, second, 1'b0, 2'd0, 6'd0, 16'd0);
+
+    // The old job's last store in M, in E, or in M under a trap when the new job starts
+    second = '{load(DW, 6, 10, -8)};
+    first = '{store_k(DW, 10, -8, -1), mov_k(0, 0), exit_insn()};
+    check_value_after("old store in M at the switch", first, second, 64'd0);
+    first = '{mov_k(0, 0), store_k(DW, 10, -8, -1), exit_insn()};
+    check_value_after("old store in E at the switch", first, second, 64'd0);
+    first = '{mov_k(0, 0), store_k(DW, 10, -8, -1), encode(8'h0E, 0, 0, 0, 0)};
+    check_value_after("old store in M at a trap", first, second, 64'd0);
+
+    // The new job stores into the word that the old job's last store reaches
+    first = '{store_k(DW, 10, -8, -1), mov_k(0, 0), exit_insn()};
+    second = '{store_k(B, 10, -8, 32'h42), load(DW, 6, 10, -8)};
+    check_value_after("new store behind an old store in M", first, second, 64'h42);
+    second = '{store_k(DW, 10, -8, 3), load(DW, 6, 10, -8)};
+    check_value_after("new dw store then load behind an old store", first, second, 64'd3);
+
+    // First stores of a job after a job that filled words 62 and 63
+    fill = '{store_k(DW, 10, -16, -1), store_k(DW, 10, -8, -1), mov_k(0, 0), exit_insn()};
+    second = '{store_k(B, 10, -6, 32'hAB), load(DW, 6, 10, -8)};
+    check_value_after("byte store then dw load", fill, second, 64'hAB_0000);
+    second = '{store_k(W, 10, -4, 32'h1122_3344), mov_k(4, 0), load(DW, 6, 10, -8)};
+    check_value_after("word store then dw load", fill, second, 64'h1122_3344_0000_0000);
+    second = '{store_k(W, 10, -8, 32'h5566_7788), store_k(W, 10, -4, 32'h1122_3344), load(DW, 6, 10, -8)};
+    check_value_after("two word stores to one word", fill, second, 64'h1122_3344_5566_7788);
+    second = '{store_k(B, 10, -8, 32'h77), store_k(H, 10, -6, 32'h8899), mov_k(4, 0), load(DW, 6, 10, -8)};
+    check_value_after("byte then half store to one word", fill, second, 64'h8899_0077);
+    second = '{store_k(DW, 10, -8, 5), load(DW, 6, 10, -16)};
+    check_value_after("unstored word beside a stored one", fill, second, 64'd0);
+    second = '{store_k(W, 10, -8, 7), load(W, 6, 10, -4)};
+    check_value_after("unstored half of a stored word", fill, second, 64'd0);
+    second = '{mov_k(4, -1), store_x(H, 10, 4, -14), encode(LDX | MEMSX | W, 6, 10, -16, 0)};
+    check_value_after("half store then signed word load", fill, second, 64'hFFFF_FFFF_FFFF_0000);
+
+    // Store-to-load stall on a first store
+    second = '{store_k(B, 10, -8, 5), load(DW, 4, 10, -8), mov_k(0, 1), exit_insn()};
+    check_timing("load of a word being stored first", second, 4 + 1);
+  endtask
+
+  // An abort or the cycle limit outranks a taken jump in E
+  task automatic directed_jump_override();
+    logic [63:0] loop[$];
+    logic [63:0] quick[$];
+    logic [63:0] reader[$];
+    int edge_a;
+    int edge_b;
+    int first_index;
+
+    quick = '{mov_k(0, 32'h0003_0002), exit_insn()};
+    load_program(8, quick);
+    set_cycle_limit(400);
+
+    // A taken jump is in E every other cycle of the loop, so four abort
+    // times cover both phases twice
+    loop = '{mov_k(0, 1), jump_k(JA, 0, 0, -1)};
+    load_program(0, loop);
+    for (int delay = 0; delay < 4; delay++) begin
+      first_index = result_edges.size();
+      take_job($sformatf("aborted in a jump loop, delay %0d", delay), 0, 1, 64, 128, 1'b0, edge_a);
+      take_job($sformatf("queued behind an aborted loop, delay %0d", delay), 8, 2, 64, 128, 1'b1, edge_b);
+      expected[expected.size() - 2].aborted = 1'b1;
+      repeat (12 + delay) step();
+      abort_valid = 1'b1;
+      abort_slot = 2'd1;
+      step();
+      abort_valid = 1'b0;
+      wait_idle();
+      if (result_edges.size() != first_index + 2) begin
+        fail($sformatf("abort in a jump loop, delay %0d: %0d results", delay, result_edges.size() - first_index));
+      end else if (result_edges[first_index + 1] - result_edges[first_index] != 2) begin
+        fail($sformatf("abort in a jump loop, delay %0d: next job %0d cycles after the abort, expected 2", delay,
+                       result_edges[first_index + 1] - result_edges[first_index]));
+      end
+    end
+
+    // A loop of one jump that runs into a small cycle limit frees the core
+    loop = '{jump_k(JA, 0, 0, -1)};
+    load_program(0, loop);
+    for (int limit = 2; limit < 6; limit++) begin
+      set_cycle_limit(limit);
+      first_index = result_edges.size();
+      take_job($sformatf("jump loop cut by limit %0d", limit), 0, 1, 64, 128, 1'b0, edge_a);
+      take_job($sformatf("queued behind the limit %0d", limit), 8, 2, 64, 128, 1'b1, edge_b);
+      if (expected[expected.size() - 2].cause != 6'd8) begin
+        fail($sformatf("model: the jump loop with limit %0d must trap with cause 8", limit));
+      end
+      wait_idle();
+      if (result_edges.size() != first_index + 2) begin
+        fail($sformatf("jump loop, limit %0d: %0d results", limit, result_edges.size() - first_index));
+      end else begin
+        if (result_edges[first_index] - edge_a != 3 + limit) begin
+          fail($sformatf("jump loop, limit %0d: trap %0d edges after the take, expected %0d", limit,
+                         result_edges[first_index] - edge_a, 3 + limit));
+        end
+        if (result_edges[first_index + 1] - result_edges[first_index] != 3) begin
+          fail($sformatf("jump loop, limit %0d: next job %0d cycles after the trap, expected 3", limit,
+                         result_edges[first_index + 1] - result_edges[first_index]));
+        end
+      end
+    end
+
+    // Stores of a killed loop are not seen by the next job
+    loop = '{store_k(DW, 10, -8, -1), jump_k(JA, 0, 0, -2)};
+    reader = '{load(DW, 0, 10, -8), exit_insn()};
+    load_program(0, loop);
+    load_program(16, reader);
+    set_cycle_limit(400);
+    for (int delay = 0; delay < 3; delay++) begin
+      take_job($sformatf("storing loop aborted, delay %0d", delay), 0, 1, 64, 128, 1'b0, edge_a);
+      take_job($sformatf("reader behind an aborted storing loop, delay %0d", delay), 16, 2, 64, 128, 1'b1, edge_b);
+      expected[expected.size() - 2].aborted = 1'b1;
+      repeat (12 + delay) step();
+      abort_valid = 1'b1;
+      abort_slot = 2'd1;
+      step();
+      abort_valid = 1'b0;
+      wait_idle();
+    end
+    for (int limit = 4; limit < 7; limit++) begin
+      set_cycle_limit(limit);
+      take_job($sformatf("storing loop cut by limit %0d", limit), 0, 1, 64, 128, 1'b0, edge_a);
+      take_job($sformatf("reader behind the limit %0d", limit), 16, 2, 64, 128, 1'b1, edge_b);
+      wait_idle();
+    end
+    if (model.run(16, 2, 16'd64, 8'd128, 100).action != 2'd0) begin
+      fail("model: the reader of an unstored word must return no match");
+    end
+    set_cycle_limit(1024);
+  endtask
+
+  // Stack accesses are naturally aligned, so none spans two words
+  task automatic directed_stack_alignment();
+    logic [63:0] fill[$];
+    logic [63:0] p[$];
+    int writes_before;
+
+    fill = '{store_k(DW, 10, -16, -1), store_k(DW, 10, -8, -1), mov_k(0, 0), exit_insn()};
+
+    p = '{mov_k(0, 1), store_k(DW, 10, -12, -1), exit_insn()};
+    writes_before = stack_writes;
+    check_program("dw store at r10-12", p, 2'd3, 6'd6, 16'd0);
+    if (stack_writes != writes_before) begin
+      fail($sformatf("dw store at r10-12: %0d stack writes", stack_writes - writes_before));
+    end
+    p = '{mov_k(0, 1), load(DW, 4, 10, -12), exit_insn()};
+    check_program("dw load at r10-12", p, 2'd3, 6'd5, 16'd0);
+
+    p = '{store_k(W, 10, -12, 32'hAABB_CCDD), load(W, 6, 10, -12)};
+    check_value_after("word store and load at r10-12", fill, p, 64'hAABB_CCDD);
+    p = '{store_k(W, 10, -12, 32'hAABB_CCDD), load(DW, 6, 10, -16)};
+    check_value_after("word store at r10-12, dw load at r10-16", fill, p, 64'hAABB_CCDD_0000_0000);
+  endtask
+
   // Random programs
 
   int random_seed = 1;
@@ -1107,6 +1308,10 @@ module cpfc_partition_tb;
     directed_abort();
     directed_reset();
     $display("after abort and reset tests: %0d checks, %0d errors", checks, errors);
+    directed_stack_flags();
+    directed_jump_override();
+    directed_stack_alignment();
+    $display("after stack flag, jump override and alignment tests: %0d checks, %0d errors", checks, errors);
 
     random_phase = 1'b1;
     for (int batch = 0; batch < 40; batch++) begin
