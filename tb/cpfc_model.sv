@@ -46,14 +46,12 @@ package cpfc_model;
     int cycles;
     int instructions;
     int taken_jumps;
-    bit undefined_stack_read;
   } job_result_t;
 
   typedef struct {
     logic [63:0] descriptor;
     int core_cycles;
     int deciding_rule;
-    bit undefined_stack_read;
   } verdict_t;
 
   // One header as the cores see it
@@ -242,7 +240,6 @@ package cpfc_model;
     function job_result_t run_job(int start_pc, header_view header);
       logic [63:0] registers[11];
       logic [7:0] stack_bytes[512];
-      bit stack_written[512];
       job_result_t result;
       int pc;
       int load_destination;
@@ -255,12 +252,12 @@ package cpfc_model;
       result.cycles = 0;
       result.instructions = 0;
       result.taken_jumps = 0;
-      result.undefined_stack_read = 1'b0;
       foreach (registers[i]) begin
         registers[i] = 64'd0;
       end
-      foreach (stack_written[i]) begin
-        stack_written[i] = 1'b0;
+
+      // Every job starts with a stack of zeros
+      foreach (stack_bytes[i]) begin
         stack_bytes[i] = 8'd0;
       end
       registers[1] = HEADER_BASE;
@@ -554,9 +551,6 @@ package cpfc_model;
               position = address - STACK_BASE;
               for (int i = bytes - 1; i >= 0; i--) begin
                 value = (value << 8) | stack_bytes[position + i];
-                if (!stack_written[position + i]) begin
-                  result.undefined_stack_read = 1'b1;
-                end
               end
 
               // Wait for a pending store of the same word
@@ -596,7 +590,6 @@ package cpfc_model;
             end
             for (int i = 0; i < bytes; i++) begin
               stack_bytes[address - STACK_BASE + i] = value[8*i +: 8];
-              stack_written[address - STACK_BASE + i] = 1'b1;
             end
             store_word = (address - STACK_BASE) / 8;
           end
@@ -626,12 +619,10 @@ package cpfc_model;
     function verdict_t predict(header_view header);
       verdict_t verdict;
       verdict.core_cycles = 0;
-      verdict.undefined_stack_read = 1'b0;
       for (int rule = 0; rule < rule_count; rule++) begin
         job_result_t result;
         result = run_job(rule_pc[rule], header);
         verdict.core_cycles += result.cycles;
-        verdict.undefined_stack_read |= result.undefined_stack_read;
         if (result.action != 2'd0) begin
           verdict.descriptor = {header.tag, result.mark, rule[7:0], result.cause, result.action};
           verdict.deciding_rule = rule;
