@@ -1443,6 +1443,173 @@ module cpfc_cluster_tb;
       expect_counters();
     endtask
 
+    // An abort of each slot meets its JA -1 loops in either phase
+    task automatic run_abort_meets_jump();
+      start_test("abort_meets_jump");
+      load_rule_set(abort_jump_rules());
+      for (int i = 0; i < 64; i++) begin
+        header_item item;
+        item = random_header(i, random, i < 32 ? 0 : 40);
+        item.set_length(random.range(8, 128));
+        item.expected_cause = 0;
+        item.expected_rule = 0;
+        offer(item);
+      end
+      drain();
+      expect_counters();
+    endtask
+
+    // Every fourth header reaches rule 4 and passes behind the trapped loops
+    task automatic run_limit_in_jump_loop();
+      int limits[2] = '{37, 40};
+      start_test("limit_in_jump_loop");
+      foreach (limits[i]) begin
+        load_rule_set(limit_loop_rules(limits[i]));
+        expect_register(ADDR_CYCLE_LIMIT, limits[i]);
+        for (int j = 0; j < 32; j++) begin
+          header_item item;
+          int deciding_rule;
+          item = random_header(100 * i + j, random, 0);
+          item.set_length(32);
+          deciding_rule = LIMIT_LOOP_RULES;
+          for (int rule = LIMIT_LOOP_RULES - 1; rule >= 0; rule--) begin
+            item.bytes[rule][0] = j % 4 == 3 || random.chance(60);
+            if (!item.bytes[rule][0]) begin
+              deciding_rule = rule;
+            end
+          end
+          item.expected_cause = deciding_rule < LIMIT_LOOP_RULES ? CAUSE_CYCLE_LIMIT : 0;
+          item.expected_rule = deciding_rule;
+          offer(item);
+        end
+        drain();
+      end
+    endtask
+
+    // Refused configuration writes with headers in flight
+    task automatic run_live_config_write();
+      rule_set rules;
+      logic [31:0] status;
+      int accepted_before;
+      start_test("live_config_write");
+      rules = live_config_rules();
+      load_rule_set(rules);
+      accepted_before = first_beat_cycles.size();
+      for (int i = 0; i < 80; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(random.range(8, 128));
+        offer(item);
+      end
+      wait (first_beat_cycles.size() >= accepted_before + 4);
+
+      read_register(ADDR_STATUS, status);
+      if (status[1:0] !== 2'b10 || status[6:4] == 3'd0) begin
+        fail($sformatf("STATUS %08h with headers in flight, expected ENABLE, not quiesced, slots in use", status));
+      end
+      write_register(ADDR_RULE_COUNT, 1, RESP_SLVERR);
+      write_register(ADDR_DEFAULT_ACTION, 1, RESP_SLVERR);
+      write_register(ADDR_CYCLE_LIMIT, 40, RESP_SLVERR);
+      expect_register(ADDR_RULE_COUNT, rules.rule_count());
+      expect_register(ADDR_DEFAULT_ACTION, rules.default_action);
+      expect_register(ADDR_CYCLE_LIMIT, rules.cycle_limit);
+
+      // ENABLE may change in flight
+      write_register(ADDR_CONTROL, 1);
+      write_register(ADDR_CONTROL, 0);
+      read_register(ADDR_STATUS, status);
+      if (status[1] !== 1'b0) begin
+        fail($sformatf("STATUS %08h after CONTROL.ENABLE was cleared", status));
+      end
+      write_register(ADDR_CONTROL, 1);
+      expect_register(ADDR_CONTROL, 1);
+      if (header_queue.size() == 0) begin
+        fail("the headers ran out before the configuration writes ended");
+      end
+      expect_configuration();
+      drain();
+      expect_counters();
+    endtask
+
+    // A four-beat header cut by a clk reset after its second beat, in a gap
+    // before beat 2 and with beat 2 offered
+    task automatic run_reset_clk_mid_header();
+      rule_set rules;
+      start_test("reset_clk_mid_header");
+      rules = header_gap_rules();
+      for (int variant = 0; variant < 2; variant++) begin
+        header_item cut;
+        int origin;
+        origin = 1000 * (variant + 1);
+        load_rule_set(rules);
+        for (int i = 0; i < 10; i++) begin
+          header_item item;
+          item = random_header(origin + i, random, 0);
+          item.set_length(128);
+          if (i == 6) begin
+            cut = item;
+            cut.gap_before[2] = variant == 0 ? 40 : 0;
+          end
+          offer(item);
+        end
+        wait (sending_tag == cut.tag && beats_taken == 2);
+        fork
+          reset_clk_domain(8);
+          begin
+            wait (!rst_n);
+            wait (rst_n);
+            write_register(ADDR_RULE_PC, rules.rule_pc[0]);
+          end
+        join
+        if (beats_taken != 0 || sending_tag != origin + 7 || hdr_tvalid !== 1'b1) begin
+          fail($sformatf("sender at beat %0d of tag %0d after the reset, expected the first beat of tag %0d",
+                         beats_taken, sending_tag, origin + 7));
+        end
+        restore_rules(rules);
+        drain();
+        expect_counters();
+      end
+    endtask
+
+    task automatic run_stack_misaligned();
+      header_item items[$];
+      start_test("stack_misaligned");
+      load_rule_set(stack_misaligned_rules());
+      for (int round = 0; round < 4; round++) begin
+        for (int variant = 0; variant < MISALIGNED_VARIANTS; variant++) begin
+          header_item item;
+          item = random_header(0, random, 0);
+          item.set_length(32);
+          item.bytes[0] = variant;
+          item.expected_cause = MISALIGNED_CAUSES[variant];
+          item.expected_rule = 0;
+          items.push_back(item);
+        end
+      end
+      items.shuffle();
+      foreach (items[i]) begin
+        items[i].tag = i;
+        offer(items[i]);
+      end
+      drain();
+    endtask
+
+    // Every rule matches nothing, so every header takes the default drop
+    task automatic run_stack_reuse_zero();
+      start_test("stack_reuse_zero");
+      load_rule_set(stack_reuse_rules());
+      for (int i = 0; i < 96; i++) begin
+        header_item item;
+        item = random_header(i, random, i < 48 ? 0 : 30);
+        item.set_length(64);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+      expect_counters();
+    endtask
+
     task automatic run_directed();
       run_slot_reuse();
       run_header_gaps();
@@ -1454,6 +1621,12 @@ module cpfc_cluster_tb;
       run_axil_phase();
       run_reset_axil_mid_transfer();
       run_pc_range();
+      run_abort_meets_jump();
+      run_limit_in_jump_loop();
+      run_live_config_write();
+      run_reset_clk_mid_header();
+      run_stack_misaligned();
+      run_stack_reuse_zero();
     endtask
 
     // Start-up and register reset values
@@ -1526,6 +1699,12 @@ module cpfc_cluster_tb;
       "deep_queues": bench.run_deep_queues();
       "abort_release": bench.run_abort_release();
       "cycle_limit_setting": bench.run_cycle_limit_setting();
+      "abort_meets_jump": bench.run_abort_meets_jump();
+      "limit_in_jump_loop": bench.run_limit_in_jump_loop();
+      "live_config_write": bench.run_live_config_write();
+      "reset_clk_mid_header": bench.run_reset_clk_mid_header();
+      "stack_misaligned": bench.run_stack_misaligned();
+      "stack_reuse_zero": bench.run_stack_reuse_zero();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

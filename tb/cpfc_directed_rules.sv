@@ -747,4 +747,267 @@ package cpfc_directed_rules;
     return rules;
   endfunction
 
+  // Abort meeting a taken jump: rule 0 drops with header byte 3 as its mark
+  // after a delay of 0 to 3 cycles set by byte 0, so that the abort reaches
+  // the loops of rules 1 to 9 in both phases of their JA -1.
+  localparam int ABORT_LOOP_RULES = 9;
+
+  function automatic rule_set abort_jump_rules();
+    rule_set rules;
+    program_builder decide;
+    rules = new("abort_meets_jump");
+    decide = new();
+    decide.emit(load(1, 4, 1, 0));
+    decide.emit(load(1, 5, 1, 3));
+    decide.jump(jmp_imm(JMP_JSET, 4, 1, 0), "skip_two");
+    decide.emit(alu64_imm(ALU_ADD, 6, 1));
+    decide.emit(alu64_imm(ALU_ADD, 6, 1));
+    decide.label("skip_two");
+    decide.jump(jmp_imm(JMP_JSET, 4, 2, 0), "skip_three");
+    decide.emit(alu64_imm(ALU_ADD, 6, 1));
+    decide.emit(alu64_imm(ALU_ADD, 6, 1));
+    decide.emit(alu64_imm(ALU_ADD, 6, 1));
+    decide.label("skip_three");
+    decide.emit(mov64_reg(0, 5));
+    decide.emit(alu64_imm(ALU_LSH, 0, 16));
+    decide.emit(alu64_imm(ALU_OR, 0, 2));
+    decide.emit(exit_insn());
+    rules.add_rule(decide);
+    for (int rule = 1; rule <= ABORT_LOOP_RULES; rule++) begin
+      program_builder endless;
+      endless = new();
+      endless.emit(jump_always(-1));
+      rules.add_rule(endless);
+    end
+    rules.cycle_limit = 4000;
+    return rules;
+  endfunction
+
+  // Cycle limit in a jump loop: rule k exits with no match when bit 0 of
+  // header byte k is set, else it enters a JA -1 loop, one cycle earlier when
+  // bit 1 is set. Rule 4 passes with header byte 5 as its mark.
+  localparam int LIMIT_LOOP_RULES = 4;
+
+  function automatic rule_set limit_loop_rules(int cycle_limit);
+    rule_set rules;
+    program_builder last;
+    rules = new($sformatf("limit_in_jump_loop_%0d", cycle_limit));
+    for (int rule = 0; rule < LIMIT_LOOP_RULES; rule++) begin
+      program_builder code;
+      code = new();
+      code.emit(load(1, 4, 1, rule));
+      code.jump(jmp_imm(JMP_JSET, 4, 1, 0), "no_match");
+      code.jump(jmp_imm(JMP_JSET, 4, 2, 0), "loop");
+      code.emit(alu64_imm(ALU_ADD, 6, 1));
+      code.emit(alu64_imm(ALU_ADD, 6, 1));
+      code.label("loop");
+      code.emit(jump_always(-1));
+      code.label("no_match");
+      code.emit(exit_insn());
+      rules.add_rule(code);
+    end
+    last = new();
+    last.emit(load(1, 0, 1, 5));
+    last.emit(alu64_imm(ALU_LSH, 0, 16));
+    last.emit(alu64_imm(ALU_OR, 0, 1));
+    last.emit(exit_insn());
+    rules.add_rule(last);
+    rules.cycle_limit = cycle_limit;
+    rules.default_action = 2'd2;
+    return rules;
+  endfunction
+
+  // Live configuration: rule 0 loops 0 to 31 times by header byte 1 and
+  // matches nothing, rule 1 passes when bit 0 of byte 2 is set and rule 2
+  // drops when bit 1 is set. Each refused write would change some verdicts:
+  // a rule count of 1, another default action, or a limit that cuts rule 0.
+  function automatic rule_set live_config_rules();
+    rule_set rules;
+    program_builder counted;
+    program_builder pass_rule;
+    program_builder drop_rule;
+    rules = new("live_config_write");
+    counted = new();
+    counted.emit(load(1, 6, 1, 1));
+    counted.emit(alu64_imm(ALU_AND, 6, 31));
+    counted.jump(jmp_imm(JMP_JEQ, 6, 0, 0), "done");
+    counted.label("loop");
+    counted.emit(alu64_imm(ALU_ADD, 7, 3));
+    counted.emit(alu64_imm(ALU_SUB, 6, 1));
+    counted.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+    counted.label("done");
+    counted.emit(exit_insn());
+    rules.add_rule(counted);
+
+    pass_rule = new();
+    pass_rule.emit(load(1, 4, 1, 2));
+    pass_rule.jump(jmp_imm(JMP_JSET, 4, 1, 0), "match");
+    pass_rule.emit(exit_insn());
+    pass_rule.label("match");
+    pass_rule.emit(load(1, 0, 1, 3));
+    pass_rule.emit(alu64_imm(ALU_LSH, 0, 16));
+    pass_rule.emit(alu64_imm(ALU_OR, 0, 1));
+    pass_rule.emit(exit_insn());
+    rules.add_rule(pass_rule);
+
+    drop_rule = new();
+    drop_rule.emit(load(1, 4, 1, 2));
+    drop_rule.jump(jmp_imm(JMP_JSET, 4, 2, 0), "match");
+    drop_rule.emit(exit_insn());
+    drop_rule.label("match");
+    drop_rule.emit(load(1, 0, 1, 4));
+    drop_rule.emit(alu64_imm(ALU_LSH, 0, 16));
+    drop_rule.emit(alu64_imm(ALU_OR, 0, 2));
+    drop_rule.emit(exit_insn());
+    rules.add_rule(drop_rule);
+    rules.cycle_limit = 1000;
+    rules.default_action = 2'd3;
+    return rules;
+  endfunction
+
+  // Stack reuse. Every rule matches nothing when the stack reads as the
+  // specification says, and the default action drops. A dirty job leaves
+  // words 61 to 63 nonzero and ends on a store. A reader loads word 63,
+  // never stored in its job, into R0, so a stale 1 passes. A partial job
+  // stores a byte of word 62 and a half of word 61 and loads both words
+  // whole, so any stale byte leaves R0 nonzero.
+  localparam int STACK_ROLE_DIRTY = 0;
+  localparam int STACK_ROLE_READER = 1;
+  localparam int STACK_ROLE_PARTIAL = 2;
+
+  function automatic void emit_stack_role(program_builder code, int role);
+    case (role)
+      STACK_ROLE_DIRTY: begin
+        code.emit(store_imm(8, 10, -16, -1));
+        code.emit(store_imm(8, 10, -24, -1));
+        code.emit(store_imm(8, 10, -8, 1));
+        code.emit(exit_insn());
+      end
+      STACK_ROLE_READER: begin
+        code.emit(load(8, 0, 10, -8));
+        code.emit(exit_insn());
+      end
+      default: begin
+        code.emit(store_imm(1, 10, -13, 32'h5A));
+        code.emit(store_imm(2, 10, -22, 32'h1234));
+        code.emit(load(8, 4, 10, -16));
+        code.emit(load(4, 6, 10, -24));
+        code.emit(load(4, 7, 10, -20));
+        code.emit(alu64_imm(ALU_XOR, 4, 32'h5A00_0000));
+        code.emit(alu64_imm(ALU_XOR, 6, 32'h1234_0000));
+        code.emit(mov64_reg(0, 4));
+        code.emit(alu64_reg(ALU_OR, 0, 6));
+        code.emit(alu64_reg(ALU_OR, 0, 7));
+        code.emit(exit_insn());
+      end
+    endcase
+  endfunction
+
+  // Rules 0, 1 and 4 take their role from header bytes 0, 1 and 4, so that
+  // every core runs every role in a changing order whichever cores the
+  // scheduler picks. Rules 2, 3 and 5 are a dirty job, a reader and a
+  // partial job in that order.
+  function automatic rule_set stack_reuse_rules();
+    int fixed_roles[3] = '{STACK_ROLE_DIRTY, STACK_ROLE_READER, STACK_ROLE_PARTIAL};
+    int selector_bytes[3] = '{0, 1, 4};
+    rule_set rules;
+    program_builder code[6];
+    rules = new("stack_reuse_zero");
+    for (int rule = 0; rule < 6; rule++) begin
+      code[rule] = new();
+    end
+    foreach (selector_bytes[i]) begin
+      program_builder selector;
+      selector = code[i < 2 ? i : 4];
+      selector.emit(load(1, 4, 1, selector_bytes[i]));
+      selector.emit(alu64_imm(ALU_AND, 4, 3));
+      selector.jump(jmp_imm(JMP_JEQ, 4, STACK_ROLE_DIRTY, 0), "dirty");
+      selector.jump(jmp_imm(JMP_JEQ, 4, STACK_ROLE_READER, 0), "reader");
+      emit_stack_role(selector, STACK_ROLE_PARTIAL);
+      selector.label("dirty");
+      emit_stack_role(selector, STACK_ROLE_DIRTY);
+      selector.label("reader");
+      emit_stack_role(selector, STACK_ROLE_READER);
+    end
+    emit_stack_role(code[2], fixed_roles[0]);
+    emit_stack_role(code[3], fixed_roles[1]);
+    emit_stack_role(code[5], fixed_roles[2]);
+    foreach (code[rule]) begin
+      rules.add_rule(code[rule]);
+    end
+    rules.default_action = 2'd2;
+    return rules;
+  endfunction
+
+  // Misaligned stack accesses: header byte 0 picks the variant. Variants 0
+  // to 3 trap. Variants 4 and 5 store header bytes 8 to 11 at r10-12 and
+  // read word 62 back by 4- and 8-byte loads, and variant 5 stores the whole
+  // word from header bytes 16 to 23 first, so its result holds whether or not
+  // unstored bytes read zero. A wrong value ends to host with mark 00BD.
+  localparam int MISALIGNED_VARIANTS = 6;
+  localparam int MISALIGNED_CAUSES[MISALIGNED_VARIANTS] = '{CAUSE_STORE_WINDOW, CAUSE_LOAD_WINDOW,
+                                                            CAUSE_STORE_WINDOW, CAUSE_LOAD_WINDOW, 0, 0};
+
+  function automatic rule_set stack_misaligned_rules();
+    rule_set rules;
+    program_builder code;
+    rules = new("stack_misaligned");
+    code = new();
+    code.emit(load(1, 5, 1, 0));
+    code.emit(load(4, 4, 1, 8));
+    code.emit(load(4, 6, 1, 16));
+    code.emit(load(4, 7, 1, 20));
+    for (int variant = 0; variant < MISALIGNED_VARIANTS; variant++) begin
+      code.jump(jmp_imm(JMP_JEQ, 5, variant, 0), $sformatf("variant_%0d", variant));
+    end
+    code.emit(exit_insn());
+
+    code.label("variant_0");
+    code.emit(store_reg(8, 10, 4, -12));
+    code.label("variant_1");
+    code.emit(load(8, 4, 10, -12));
+    code.label("variant_2");
+    code.emit(store_imm(2, 10, -9, 1));
+    code.label("variant_3");
+    code.emit(load(4, 4, 10, -10));
+
+    // Word 62 below its stored half reads zero
+    code.label("variant_4");
+    code.emit(mov64_imm(6, 0));
+    code.emit(mov64_imm(7, 0));
+    code.jump_to("readback");
+
+    // Word 62 whole, then its upper half again
+    code.label("variant_5");
+    code.emit(mov64_reg(8, 7));
+    code.emit(alu64_imm(ALU_LSH, 8, 32));
+    code.emit(alu64_reg(ALU_OR, 8, 6));
+    code.emit(store_reg(8, 10, 8, -16));
+
+    code.label("readback");
+    code.emit(store_reg(4, 10, 4, -12));
+    code.emit(load(4, 5, 10, -12));
+    code.emit(load(4, 8, 10, -16));
+    code.emit(load(8, 9, 10, -16));
+    code.emit(alu64_reg(ALU_XOR, 5, 4));
+    code.emit(alu64_reg(ALU_XOR, 8, 6));
+    code.emit(mov64_reg(0, 4));
+    code.emit(alu64_imm(ALU_LSH, 0, 32));
+    code.emit(alu64_reg(ALU_OR, 0, 6));
+    code.emit(alu64_reg(ALU_XOR, 9, 0));
+    code.emit(alu64_reg(ALU_OR, 5, 8));
+    code.emit(alu64_reg(ALU_OR, 5, 9));
+    code.jump(jmp_imm(JMP_JNE, 5, 0, 0), "wrong");
+    code.emit(mov64_reg(0, 4));
+    code.emit(alu64_imm(ALU_LSH, 0, 16));
+    code.emit(alu64_imm(ALU_OR, 0, 1));
+    code.emit(exit_insn());
+    code.label("wrong");
+    code.emit(mov64_imm(0, 32'h00BD_0003));
+    code.emit(exit_insn());
+    rules.add_rule(code);
+    rules.default_action = 2'd1;
+    return rules;
+  endfunction
+
 endpackage
