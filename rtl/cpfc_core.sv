@@ -105,6 +105,7 @@ module cpfc_core (
   logic [3:0]  memory_dst;
   logic [63:0] memory_result;
   logic        memory_load_stack;
+  logic        memory_word_written;
   logic        memory_cross;
   logic [2:0]  memory_offset;
   logic [1:0]  memory_size;
@@ -114,6 +115,7 @@ module cpfc_core (
   logic [7:0]  memory_store_byte_enable;
   logic [9:0]  memory_store_word;
   logic [63:0] header_low_word;
+  logic [63:0] stack_word_written;
 
   // Decode stage
 
@@ -594,6 +596,13 @@ module cpfc_core (
     end
   end
 
+  // Written flag of the stack word addressed in E. A store to the same word in
+  // M counts as written, so that a second store to a word does not clear the
+  // bytes of the first; a load never sees that case, since it stalls in E.
+  logic stack_word_stored;
+
+  assign stack_word_stored = memory_store && memory_store_word[5:0] == address[8:3];
+
   // Memory stage load
 
   logic memory_take_instruction;
@@ -639,6 +648,7 @@ module cpfc_core (
     memory_dst <= execute_dst;
     memory_result <= execute_muldiv ? muldiv_result : alu_result;
     memory_load_stack <= stack_ok;
+    memory_word_written <= stack_word_written[address[8:3]] || stack_word_stored;
     memory_cross <= execute_second_word;
     memory_offset <= address[2:0];
     memory_size <= execute_size;
@@ -674,8 +684,10 @@ module cpfc_core (
   always_comb begin
     if (memory_cross) begin
       load_low = header_low_word;
-    end else if (memory_load_stack) begin
+    end else if (memory_load_stack && memory_word_written) begin
       load_low = stack_read_data;
+    end else if (memory_load_stack) begin
+      load_low = 64'd0;
     end else begin
       load_low = header_read_data;
     end
@@ -693,10 +705,30 @@ module cpfc_core (
 
   assign memory_write_value = memory_load ? load_value : memory_result;
 
+  // Stack written flags
+
+  // The flags clear on the edge that takes the next job. A store of the old
+  // job that is in M on that edge still writes the SRAM, but the clear wins,
+  // so the new job reads that word as zero.
+  always_ff @(posedge clk) begin
+    if (!rst_n || head_take) begin
+      stack_word_written <= 64'd0;
+    end else if (memory_store) begin
+      stack_word_written[memory_store_word[5:0]] <= 1'b1;
+    end
+  end
+
+  // The first store of a job to a word writes all eight bytes, with zeros in
+  // the bytes it does not select
+  always_comb begin
+    for (int i = 0; i < 8; i++) begin
+      stack_write_data[8 * i +: 8] = memory_store_byte_enable[i] ? memory_store_data[8 * i +: 8] : 8'h00;
+    end
+  end
+
   assign stack_write_enable = memory_store;
   assign stack_write_address = memory_store_word[5:0];
-  assign stack_write_data = memory_store_data;
-  assign stack_write_byte_enable = memory_store_byte_enable;
+  assign stack_write_byte_enable = memory_word_written ? memory_store_byte_enable : 8'hFF;
 
   // Job result
   logic [15:0] exit_code;

@@ -893,6 +893,10 @@ module cpfc_partition_tb;
     check_value_after("two word stores to one word", fill, second, 64'h1122_3344_5566_7788);
     second = '{store_k(B, 10, -8, 32'h77), store_k(H, 10, -6, 32'h8899), mov_k(4, 0), load(DW, 6, 10, -8)};
     check_value_after("byte then half store to one word", fill, second, 64'h8899_0077);
+    second = '{mov_k(4, -1), store_x(B, 10, 4, -8), load(DW, 6, 10, -8)};
+    check_value_after("byte store of an all-ones register then dw load", fill, second, 64'hFF);
+    second = '{store_k(W, 10, -8, -1), load(DW, 6, 10, -8)};
+    check_value_after("word store of a negative immediate then dw load", fill, second, 64'hFFFF_FFFF);
     second = '{store_k(DW, 10, -8, 5), load(DW, 6, 10, -16)};
     check_value_after("unstored word beside a stored one", fill, second, 64'd0);
     second = '{store_k(W, 10, -8, 7), load(W, 6, 10, -4)};
@@ -1045,10 +1049,13 @@ module cpfc_partition_tb;
   function automatic void random_body(ref logic [63:0] words[$], input int length, input bit allow_traps);
     logic [7:0] sizes [4];
     int body_start;
+    int stored_words;
     sizes = '{B, H, W, DW};
 
-    // Every stack word the body may load is stored first
-    for (int k = 1; k <= 4; k++) begin
+    // Some of the four stack words that the body may load are stored first,
+    // and the others read as zero until the body stores them
+    stored_words = pick(0, 4);
+    for (int k = 1; k <= stored_words; k++) begin
       words.push_back(store_k(DW, 10, -8 * k, int'($urandom())));
     end
     body_start = words.size();
