@@ -76,7 +76,7 @@ CHECKS_CPUS ?= 12-14
 CHECKS_OPENROAD := taskset -c $(CHECKS_CPUS) openroad -no_init -no_splash -exit
 CHECKS_STA := taskset -c $(CHECKS_CPUS) sta -no_splash -exit
 CHECKS_PARTITION_ODB ?= $(PARTITION_FINAL).odb
-CHECKS_CLUSTER_ODB ?= $(CLUSTER_DIR)/6_final.odb
+CHECKS_CLUSTER_ODB ?= $(CLUSTER_FINAL).odb
 LEVELS := partition cluster
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
@@ -85,11 +85,14 @@ KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Each signoff run is reported and the own checks still run, so that one
 # make gives every verdict. Only SIGNOFF PASS counts as passed.
-signoff: partition-gds partition-views $(CLUSTER_DIR)/6_final.gds
+signoff: partition-gds partition-views $(CLUSTER_FINAL).gds cluster-power-sources
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
+	signoff run signoff/partition.toml -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition 2>&1 \
+	  | tee $(CHECKS_DIR)/signoff_partition.log; \
+	signoff run signoff/cluster.toml $(CLUSTER_SIGNOFF_VARS) -j 8 --out build/signoff/cluster 2>&1 \
+	  | tee $(CHECKS_DIR)/signoff_cluster.log; \
 	for level in $(LEVELS); do \
-	  signoff run signoff/$$level.toml -j 8 --out build/signoff/$$level 2>&1 | tee $(CHECKS_DIR)/signoff_$$level.log; \
 	  tail -1 $(CHECKS_DIR)/signoff_$$level.log | grep -q "SIGNOFF PASS" || status=1; \
 	done; \
 	$(MAKE) checks || status=1; \

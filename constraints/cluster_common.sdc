@@ -70,6 +70,12 @@ set_input_delay {*}$axil_outside -max 1241.2 [get_ports "scan_in\[$axil_chain\]"
 set_input_delay {*}$axil_outside -min 0 [get_ports "scan_in\[$axil_chain\]"]
 set_output_delay {*}$axil_outside -max 1241.2 [get_ports "scan_out\[$axil_chain\]"]
 set_output_delay {*}$axil_outside -min 0 [get_ports "scan_out\[$axil_chain\]"]
+# With scan_en at 0 every scan flop takes D, so no scan_in value reaches a register, and nothing
+# outside samples scan_out. Their setup is therefore checked in shift only, whose half-period budget
+# they meet. Hold stays checked, since the shift mode's hold is at the same launch edge.
+set_false_path -setup -from [get_ports scan_in*]
+# Scan outputs are sampled in shift only, so their setup is checked there.
+set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 # rst_n and rst_axil_n are asserted asynchronously by the system and reach only the first stage of

@@ -15,10 +15,8 @@ CLUSTER_CELL_CHECK = taskset -c $(CLUSTER_CPUS) env $(CELL_CHECK)
 CLUSTER_OPENROAD := QT_QPA_PLATFORM=offscreen taskset -c $(CLUSTER_CPUS) openroad -no_init -no_splash -exit
 CLUSTER_ROUTE_OPENROAD := taskset -c $(CLUSTER_ROUTE_CPUS) openroad -no_init -no_splash -exit
 # Clock latency inside the partition's timing arcs at SS, which the top's tree adds to the
-# partition clock pins' arrival. The views in use are written from the placed partition, whose
-# arcs carry none. Views written from the routed partition carry its tree's mean register latency
-# (about 194 ps), and this is then set to that figure.
-CLUSTER_PARTITION_LATENCY_PS := 0
+# partition clock pins' arrival. The partition's views stage writes it beside the views.
+CLUSTER_PARTITION_LATENCY_PS = $(shell cat $(CLUSTER_PARTITION_VIEWS)/cpfc_partition_latency_SS.txt)
 
 CLUSTER_ENV = CLUSTER_BUILD=$(CLUSTER_DIR) PARTITION_DIR=$(CLUSTER_PARTITION_VIEWS) CELLS_DIR=$(CELLS_DIR) \
   THREADS=$(NUM_THREADS) NETLIST=$(CLUSTER_DIR)/1_synth.v PARTITION_LATENCY=$(CLUSTER_PARTITION_LATENCY_PS)
@@ -30,19 +28,30 @@ CLUSTER_FILES := $(filter-out $(wildcard rtl/cpfc_partition*.sv rtl/cpfc_core*.s
 # The views are hashed into the floorplan's signature rather than named as
 # prerequisites, so that a cluster build never starts the partition's flow,
 # which makes them. New views rerun the cluster from its floorplan.
-CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_PARTITION_VIEWS)/,cpfc_partition.lef cpfc_partition_SS.lib cpfc_partition_FF.lib)
+CLUSTER_VIEW_FILES := $(addprefix $(CLUSTER_PARTITION_VIEWS)/,cpfc_partition.lef cpfc_partition_SS.lib cpfc_partition_FF.lib \
+  cpfc_partition_latency_SS.txt)
 CLUSTER_SYNTH_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/synth,flow/synth.tcl $(CLUSTER_FILES),$(CLUSTER_PERIOD_PS))
 CLUSTER_FLOORPLAN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/floorplan,flow/cluster/floorplan.tcl flow/cluster/libraries.tcl $(CLUSTER_SDC) $(CLUSTER_VIEW_FILES),)
 CLUSTER_PDN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/pdn,flow/cluster/pdn.tcl,)
 CLUSTER_SCAN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/scan,flow/partition/scan.tcl,)
 CLUSTER_PLACE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/place,flow/cluster/place.tcl $(CLUSTER_SDC),$(NUM_THREADS))
-CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster/cts.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(NUM_THREADS) $(CLUSTER_PARTITION_LATENCY_PS))
+CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster/cts.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(NUM_THREADS))
 CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_route,flow/cluster/global_route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
+# The database that the GDS and sign-off are made from: the routed one, or the
+# ECO stage's when CLUSTER_ECO is 1.
+CLUSTER_ECO ?= 0
+ifeq ($(CLUSTER_ECO),1)
+CLUSTER_FINAL := $(CLUSTER_DIR)/7_eco
+else
+CLUSTER_FINAL := $(CLUSTER_DIR)/6_final
+endif
+
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-global-route \
-  cluster-route cluster-gds cluster-image cluster-signoff
+  cluster-route cluster-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
 
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
@@ -52,7 +61,8 @@ cluster-place: $(CLUSTER_DIR)/3_place.odb
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-global-route: $(CLUSTER_DIR)/5_1_global_route.odb
 cluster-route: $(CLUSTER_DIR)/6_final.odb
-cluster-gds: $(CLUSTER_DIR)/6_final.gds
+cluster-eco: $(CLUSTER_DIR)/7_eco.odb
+cluster-gds: $(CLUSTER_FINAL).gds
 
 # Synthesis
 $(CLUSTER_DIR)/1_synth.v: $(CLUSTER_SYNTH_SIGNATURE) $(CELLS_DIR)/approved_cells.txt $(CLUSTER_PARTITION_VIEWS)/cpfc_partition_SS.lib
@@ -98,17 +108,33 @@ $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_ROUTE_SIGNATURE) $(CLUSTER_DIR)/5_1_global
 	CHECK_DESIGN=$(CLUSTER_DIR)/6_final.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
 	  | tee $(CLUSTER_DIR)/logs/6_final_netlist_cells.log
 
-# GDS: the routed DEF with the kit's cells and the partition's own layout
-$(CLUSTER_DIR)/6_final.gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_DIR)/6_final.odb $(PARTITION_DIR)/6_final.gds
-	DEF_FILE=$(CLUSTER_DIR)/6_final.def GDS_FILE=$@ PARTITION_GDS=$(PARTITION_DIR)/6_final.gds \
+# ECO on the routed database
+$(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_ECO_SIGNATURE) $(CLUSTER_DIR)/6_final.odb
+	$(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/7_eco.log
+	CHECK_DESIGN=$@ $(CLUSTER_CELL_CHECK) | tee $(CLUSTER_DIR)/logs/7_eco_cells.log
+	CHECK_DESIGN=$(CLUSTER_DIR)/7_eco.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
+	  | tee $(CLUSTER_DIR)/logs/7_eco_netlist_cells.log
+
+# GDS: the final DEF with the kit's cells and the partition's own layout
+$(CLUSTER_FINAL).gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_FINAL).odb $(PARTITION_FINAL).gds
+	DEF_FILE=$(CLUSTER_FINAL).def GDS_FILE=$@ PARTITION_GDS=$(PARTITION_FINAL).gds \
 	  PARTITION_LEF=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef \
-	  taskset -c $(CLUSTER_CPUS) $(PYTHON_EXE) flow/cluster/gds.py 2>&1 | tee $(CLUSTER_DIR)/logs/6_gds.log
+	  taskset -c $(CLUSTER_CPUS) $(PYTHON_EXE) flow/cluster/gds.py 2>&1 | tee $(CLUSTER_DIR)/logs/$(notdir $(CLUSTER_FINAL))_gds.log
 
 # Layout picture
-cluster-image: $(CLUSTER_DIR)/6_final.odb
+cluster-image: $(CLUSTER_FINAL).odb
 	DATABASE=$< IMAGE_FILE=$(CLUSTER_DIR)/cluster_layout.png $(CLUSTER_OPENROAD) flow/cluster/image.tcl 2>&1 \
 	  | tee $(CLUSTER_DIR)/logs/6_image.log
 
+# Supply feed points
+# The committed list in the sign-off configuration must match the bump array that the grid stage
+# wrote, or the drop analysis would feed the grid where no bump is.
+cluster-power-sources: $(CLUSTER_DIR)/2_2_pdn.odb
+	python3 flow/cluster/power_sources.py $(CLUSTER_DIR) $(CLUSTER_DIR)/cluster_power.toml
+	diff -u signoff/cluster_power.toml $(CLUSTER_DIR)/cluster_power.toml
+
 # Sign-off
-cluster-signoff: $(CLUSTER_DIR)/6_final.gds
-	taskset -c $(CLUSTER_ROUTE_CPUS) signoff run signoff/cluster.toml -j 8 --out build/signoff/cluster
+CLUSTER_SIGNOFF_VARS := -D final=$(notdir $(CLUSTER_FINAL)) -D partition_final=$(notdir $(PARTITION_FINAL))
+
+cluster-signoff: $(CLUSTER_FINAL).gds cluster-power-sources
+	taskset -c $(CLUSTER_ROUTE_CPUS) signoff run signoff/cluster.toml $(CLUSTER_SIGNOFF_VARS) -j 8 --out build/signoff/cluster

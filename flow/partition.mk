@@ -156,4 +156,4 @@ partition-image: $(PARTITION_FINAL).odb
 
 # Sign-off
 partition-signoff: partition
-	signoff run signoff/partition.toml -j 8 --out build/signoff/partition
+	signoff run signoff/partition.toml -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition

@@ -1,11 +1,16 @@
-include = "signoff/cluster.limits.toml"
+include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design = "designs/cluster.json"
 related_clocks = [["clk", "clk_axil"]]
 
+# The final databases: the routed ones, or an ECO stage's (-D final=7_eco)
+[vars]
+final = "6_final"
+partition_final = "6_final"
+
 [files]
 synth = "build/cluster/1_synth.v"
-odb = "build/cluster/6_final.odb"
-gds = "build/cluster/6_final.gds"
+odb = "build/cluster/$final.odb"
+gds = "build/cluster/$final.gds"
 
 [[mode]]
 name = "func"
@@ -18,7 +23,7 @@ sdc = ["constraints/cluster_shift.sdc"]
 [[macro]]
 name = "cpfc_partition"
 lef = "build/partition/cpfc_partition.lef"
-gds = "build/partition/6_final.gds"
+gds = "build/partition/$partition_final.gds"
 lib = { slow = "build/partition/cpfc_partition_SS.lib", typical = "build/partition/cpfc_partition_TT.lib", fast = "build/partition/cpfc_partition_FF.lib" }
 
 [[macro]]

@@ -1,10 +1,14 @@
 include = "signoff/partition.limits.toml"
 design = "designs/partition.json"
 
+# The final database: the routed one, or the ECO stage's (-D final=7_eco)
+[vars]
+final = "6_final"
+
 [files]
 synth = "build/partition/1_synth.v"
-odb = "build/partition/6_final.odb"
-gds = "build/partition/6_final.gds"
+odb = "build/partition/$final.odb"
+gds = "build/partition/$final.gds"
 
 [[mode]]
 name = "func"

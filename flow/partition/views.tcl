@@ -18,7 +18,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 # Each corner is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
 write_timing_model -library_name cpfc_partition_$corner -cell_name cpfc_partition $output/cpfc_partition_$corner.lib
-puts [format "views: %s mean register latency %.1f ps" $corner [mean_clock_arrival clk]]
+# Register latency for the top
+# The top's clock tree aims its own registers at the partition clock pins' arrival plus this figure.
+set latency [mean_clock_arrival clk]
+puts [format "views: %s mean register latency %.1f ps" $corner $latency]
+set latency_file [open $output/cpfc_partition_latency_$corner.txt w]
+puts $latency_file [format "%.1f" $latency]
+close $latency_file
 
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $output/cpfc_partition.lef

@@ -1,0 +1,119 @@
+# Cancale-PFC cluster ECO on the routed database: timing repair and incremental routing
+
+source flow/cluster/libraries.tcl
+source flow/cluster/clock_report.tcl
+set build $::env(CLUSTER_BUILD)
+read_db $build/6_final.odb
+source $platform/setRC.tcl
+source $cells_dir/dont_use.tcl
+set ::clock_tree_built 1
+read_sdc constraints/cluster.sdc
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
+set block [ord::get_db_block]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Starting placement
+# Cells placed before the ECO are locked around detailed placement, so that
+# only new and resized cells move.
+set before {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+}
+
+remove_fillers
+
+# Repair
+set_routing_layers -signal M2-M7 -clock M2-M7
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5 -setup_margin 3
+
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Touched nets
+# A net whose pins were added, moved or resized loses its wires, so that the
+# incremental global route and the detailed router draw it again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
+
+# Detailed route of the touched nets
+detailed_route \
+  -output_drc $build/reports/7_eco_route_drc.rpt \
+  -droute_end_iter 64 \
+  -verbose 1
+
+set markers 0
+if {[file exists $build/reports/7_eco_route_drc.rpt]} {
+  set report [open $build/reports/7_eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "eco detailed route: $markers violations"
+if {$markers > 0} {
+  error "eco: detailed routing left $markers violations"
+}
+
+# Fill
+filler_placement {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+global_connect
+check_placement -verbose
+
+# Final database
+# It is written before extraction, which drops the router's patches.
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+write_verilog $build/7_eco.v
+
+# Extracted timing
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
+report_cluster_clocks "after the ECO, extracted"
+report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
+report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
