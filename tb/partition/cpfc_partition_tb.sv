@@ -904,6 +904,17 @@ module cpfc_partition_tb;
     second = '{mov_k(4, -1), store_x(H, 10, 4, -14), encode(LDX | MEMSX | W, 6, 10, -16, 0)};
     check_value_after("half store then signed word load", fill, second, 64'hFFFF_FFFF_FFFF_0000);
 
+    // A store marks its own word only, and not the word that differs from it in one address bit
+    for (int b = 0; b < 6; b++) begin
+      int stored;
+      int other;
+      stored = 8 * 21 - 512;
+      other = 8 * (21 ^ (1 << b)) - 512;
+      fill = '{store_k(DW, 10, stored, -1), store_k(DW, 10, other, -1), mov_k(0, 0), exit_insn()};
+      second = '{store_k(B, 10, stored, 32'h5A), load(DW, 6, 10, other), load(DW, 4, 10, stored), alu64_x(OR, 6, 4)};
+      check_value_after($sformatf("flag of word 21 apart from word %0d", 21 ^ (1 << b)), fill, second, 64'h5A);
+    end
+
     // Store-to-load stall on a first store
     second = '{store_k(B, 10, -8, 5), load(DW, 4, 10, -8), mov_k(0, 1), exit_insn()};
     check_timing("load of a word being stored first", second, 4 + 1);
