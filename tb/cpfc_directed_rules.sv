@@ -867,10 +867,11 @@ package cpfc_directed_rules;
 
   // Stack reuse. Every rule matches nothing when the stack reads as the
   // specification says, and the default action drops. A dirty job leaves
-  // words 61 to 63 nonzero and ends on a store. A reader loads word 63,
-  // never stored in its job, into R0, so a stale 1 passes. A partial job
-  // stores a byte of word 62 and a half of word 61 and loads both words
-  // whole, so any stale byte leaves R0 nonzero.
+  // words 0, 31 and 61 to 63 nonzero and ends on a store. A reader loads
+  // words 63 and 31, never stored in its job, into R0, so a stale 1 passes.
+  // A partial job stores part of words 0, 31, 61 and 62 and loads each word
+  // whole, so any stale byte leaves R0 nonzero. Words 0 and 31 differ from
+  // the others in bit 5 of the word index.
   localparam int STACK_ROLE_DIRTY = 0;
   localparam int STACK_ROLE_READER = 1;
   localparam int STACK_ROLE_PARTIAL = 2;
@@ -880,24 +881,37 @@ package cpfc_directed_rules;
       STACK_ROLE_DIRTY: begin
         code.emit(store_imm(8, 10, -16, -1));
         code.emit(store_imm(8, 10, -24, -1));
+        code.emit(store_imm(8, 10, -264, -1));
+        code.emit(store_imm(8, 10, -512, -1));
         code.emit(store_imm(8, 10, -8, 1));
         code.emit(exit_insn());
       end
       STACK_ROLE_READER: begin
         code.emit(load(8, 0, 10, -8));
+        code.emit(load(8, 4, 10, -264));
+        code.emit(alu64_reg(ALU_OR, 0, 4));
         code.emit(exit_insn());
       end
       default: begin
         code.emit(store_imm(1, 10, -13, 32'h5A));
         code.emit(store_imm(2, 10, -22, 32'h1234));
+        code.emit(store_imm(1, 10, -263, 32'h3C));
+        code.emit(store_imm(4, 10, -508, 32'h77));
         code.emit(load(8, 4, 10, -16));
         code.emit(load(4, 6, 10, -24));
         code.emit(load(4, 7, 10, -20));
+        code.emit(load(8, 8, 10, -264));
+        code.emit(load(8, 9, 10, -512));
         code.emit(alu64_imm(ALU_XOR, 4, 32'h5A00_0000));
         code.emit(alu64_imm(ALU_XOR, 6, 32'h1234_0000));
+        code.emit(alu64_imm(ALU_XOR, 8, 32'h3C00));
+        code.emit(alu64_imm(ALU_RSH, 9, 32));
+        code.emit(alu64_imm(ALU_XOR, 9, 32'h77));
         code.emit(mov64_reg(0, 4));
         code.emit(alu64_reg(ALU_OR, 0, 6));
         code.emit(alu64_reg(ALU_OR, 0, 7));
+        code.emit(alu64_reg(ALU_OR, 0, 8));
+        code.emit(alu64_reg(ALU_OR, 0, 9));
         code.emit(exit_insn());
       end
     endcase
