@@ -137,3 +137,81 @@ was seen.
        count, with scan flops and hold repair in.
      - A run record in ``runs/`` with both counts and the decision.
      - Done: ``runs/num_cores.rst`` (eight cores, 171,950 placed cells projected)
+
+Second review
+-------------
+
+A second reading of the plan against the requirements worked six more cases
+through it. Each row gives the case as it held for the plan, what was done,
+and the test that shows the result now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - SR-1
+     - A rule stores 1 at ``r10-8`` and exits. The next job on that core
+       loads ``r10-8`` without storing it and reads 1, so its verdict depends
+       on which core ran it and what ran there before.
+     - Serious
+     - A written flag per stack word, cleared at the job switch. Unwritten
+       words read zero and a job's first store to a word writes zeros into
+       its other bytes. The interface now states that unstored bytes read
+       zero.
+     - Bench test ``stack_reuse_zero``, partition bench tests of the switch
+       edge cases.
+     - Failed before 84e6f32, passes after (runs ``+test=directed``)
+   * - SR-2
+     - The plan ranked a taken jump above every job end. A ``JA -1`` loop
+       then never yields to the cycle limit, and an abort meeting a taken
+       jump fetches the jump target for the next job.
+     - Serious
+     - Abort and cycle-limit expiry rank above a taken jump in the next-PC
+       select. The RTL already squashed a jump on either, so only the
+       specification changed.
+     - Bench tests ``abort_meets_jump`` and ``limit_in_jump_loop``.
+     - Passes on the RTL before and after 84e6f32
+   * - SR-3
+     - A live write of ``RULE_COUNT`` lets the merge retire a header with the
+       old default while a higher rule of the old set would still drop it.
+     - Serious
+     - ``RULE_COUNT``, ``DEFAULT_ACTION`` and ``CYCLE_LIMIT`` are written
+       only while quiesced and are answered ``SLVERR`` otherwise, as the
+       register table already said.
+     - Bench test ``live_config_write``.
+     - Passes, no RTL change
+   * - SR-4
+     - ``rst_n`` alone during a four-beat header. A sender that is not reset
+       offers beat 2 afterwards, and the slicer takes it as a first beat with
+       an undefined tag.
+     - Moderate
+     - ``rst_n`` is the header stream's reset, as ``ARESETn`` is in the AMBA
+       AXI4-Stream protocol. The sender is reset with the cluster and starts
+       again with a first beat, and no descriptor is sent for the header cut
+       off.
+     - Bench test ``reset_clk_mid_header``.
+     - Passes, no RTL change
+   * - SR-5
+     - An 8-byte store at ``r10-12`` spans two stack words, which the one
+       word a cycle stack cannot write.
+     - Moderate
+     - Stack accesses must be naturally aligned and a misaligned one traps
+       (causes 5 and 6), so no stack access spans two words.
+     - Bench test ``stack_misaligned``.
+     - Passes on the RTL after 84e6f32
+   * - SR-6
+     - The top's drop analysis sees each partition as a macro. With only the
+       SRAM figures, a partition draws 6 mW and its 20,000 cells nothing.
+     - Serious
+     - Each partition instance counts with the power of its own sign-off
+       run, measured under the cluster workload, at its supply pins. The top
+       grid was rebuilt for that load with M8 and M9 filled by straps and a
+       denser bump lattice.
+     - The top's sign-off ``power`` and ``ir`` checks.
+     - See the README for the top's sign-off state

@@ -14,14 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Top grid
 # M7 is the only top signal layer over the partitions, so its straps stay narrow. A 5 um pitch
-# leaves about 70% of its tracks to the trunk and halved the worst static drop in the strip
-# against a 10 um pitch, where the M1 and M2 rails carry the cells' current to the via stacks.
+# leaves about 70% of its tracks to the trunk. M8 and M9 carry supplies only, and the drop is set
+# by how far the current spreads on them from the bumps: straps of 1.6 um every 20 um left 3.0%
+# in the strip beside the notch, so both layers are filled with straps just under the deck's
+# 2 um maximum width, VDD and VSS alternating at its 1 um spacing for wide metal.
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 2.0
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 8.4 -pitch 20.0 -offset 4.0
+add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
@@ -37,25 +39,25 @@ add_pdn_connect -grid partition -layers {M6 M7} -cut_pitch 0.078
 pdngen
 
 # Bump array
-# Each rail has a bump every 40 um where its own M8 and M9 straps cross inside the L, 10 um or more
-# from the edge. The list feeds the drop analysis and the sign-off configuration's power sources.
-proc strap_centers {block net layer} {
+# Bumps stand on a square lattice, VDD and VSS in a checkerboard, counted from the east edge so
+# that a column runs just inside the notch's vertical edge, where the header ports bring the densest
+# top logic. Every bump keeps 10 um from the die's edges and the notch, and lands on the nearest
+# M9 strap of its own net. The lists feed the flow's drop estimate and the sign-off sources.
+set bump_pitch [ord::microns_to_dbu 24.0]
+set edge [ord::microns_to_dbu 10.0]
+
+proc strap_centers {block net} {
   set centers {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
-      if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} continue
-      if {$layer eq "M9"} {
-        lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
-      } else {
-        lappend centers [expr {([$box yMin] + [$box yMax]) / 2}]
-      }
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend centers [expr {([$box xMin] + [$box xMax]) / 2}]
     }
   }
   return [lsort -integer -unique $centers]
 }
 
 set die_box [$block getDieArea]
-set edge [ord::microns_to_dbu 10.0]
 set outline [[$block getDieAreaPolygon] getPoints]
 for {set i 0} {$i < [$outline size]} {incr i} {
   set point [$outline get $i]
@@ -63,19 +65,31 @@ for {set i 0} {$i < [$outline size]} {incr i} {
     set notch [list [$point getX] [$point getY]]
   }
 }
+
 foreach net {VDD VSS} {
-  set channel [open $build/bumps_$net.loc w]
-  set count 0
-  foreach x [lmap {a b} [strap_centers $block $net M9] {set a}] {
-    foreach y [lmap {a b} [strap_centers $block $net M8] {set a}] {
-      if {$x < $edge || $y < $edge || $x > [$die_box xMax] - $edge || $y > [$die_box yMax] - $edge} continue
-      if {$x > [lindex $notch 0] - $edge && $y > [lindex $notch 1] - $edge} continue
-      puts $channel [format "%.3f, %.3f, 1.6, 0.63" [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-      incr count
+  set straps($net) [strap_centers $block $net]
+  set bumps($net) [open $build/bumps_$net.loc w]
+  set count($net) 0
+}
+for {set column 0} {[$die_box xMax] - $edge - $column * $bump_pitch >= $edge} {incr column} {
+  set x [expr {[$die_box xMax] - $edge - $column * $bump_pitch}]
+  for {set row 0} {$edge + $row * $bump_pitch <= [$die_box yMax] - $edge} {incr row} {
+    set y [expr {$edge + $row * $bump_pitch}]
+    if {$x > [lindex $notch 0] - $edge && $y > [lindex $notch 1] - $edge} continue
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+    set strap_x [lindex $straps($net) 0]
+    foreach center $straps($net) {
+      if {abs($center - $x) < abs($strap_x - $x)} {
+        set strap_x $center
+      }
     }
+    puts $bumps($net) [format "%.3f, %.3f, 1.6, 0.7" [ord::dbu_to_microns $strap_x] [ord::dbu_to_microns $y]]
+    incr count($net)
   }
-  close $channel
-  puts "Bumps on $net: $count"
+}
+foreach net {VDD VSS} {
+  close $bumps($net)
+  puts "Bumps on $net: $count($net)"
 }
 
 write_db $build/2_2_pdn.odb
