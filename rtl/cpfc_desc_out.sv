@@ -39,14 +39,15 @@ module cpfc_desc_out (
     end
   end
 
-  // The next descriptor is chosen without desc_ready, which then drives only
-  // the load enable of this register and the queue pointers.
+  // Neither desc_ready nor push_valid, which the merge decides late in the
+  // cycle, reaches the data registers' enables. The output register loads
+  // whenever it is free, and holds a stale value only while desc_valid is low.
   logic [63:0] next_data;
 
   assign next_data = from_queue ? queue[head] : push_data;
 
   always_ff @(posedge clk) begin
-    if (load && (from_queue || push_valid)) begin
+    if (load) begin
       desc_data <= next_data;
     end
   end
@@ -68,10 +69,11 @@ module cpfc_desc_out (
     end
   end
 
-  // The tail entry is always free when a descriptor arrives, so it is
-  // written on every push and kept only when the tail moves on.
+  // The tail entry is free unless the queue is full, and no descriptor can
+  // arrive then. It takes the merge's data every cycle and keeps it only
+  // when the tail moves on.
   always_ff @(posedge clk) begin
-    if (push_valid) begin
+    if (queued != 2'd3) begin
       queue[tail] <= push_data;
     end
   end

@@ -14,8 +14,8 @@ proc partition_clock_arrival {} {
 
 proc report_cluster_clocks {label} {
   puts "cluster clocks, $label"
-  report_clock_skew -setup -digits 1
-  report_clock_skew -hold -digits 1
+  # report_clock_skew stops with an assertion in OpenSTA on global-route parasitics, so the
+  # latencies below are read pin by pin instead.
   foreach clock {clk clk_axil} {
     foreach corner {slow fast} {
       puts [format "  %-8s mean register latency %-4s %6.1f ps" $clock $corner [mean_clock_arrival $clock $corner]]
