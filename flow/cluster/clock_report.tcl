@@ -1,4 +1,4 @@
-# Clock tree figures of the cluster, shared by the post-tree stages
+# Clock tree figures and balancing of the cluster, shared by the post-tree stages
 
 # Partition clock pins arrive late at SS by the 5% derate, so the late arrival
 # is divided by it to compare with the registers' mean latency.
@@ -48,4 +48,81 @@ proc report_cluster_clocks {label} {
   }
   puts [format "  register clock pin slew at slow: worst %.1f ps at %s, %d of %d pins over 60 ps" \
     $worst $worst_pin $over [llength $pins]]
+}
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc partition_pin_arrival {inst_name} {
+  return [expr {[get_property [get_pins "$inst_name/clk"] arrival_max_rise] / 1.05}]
+}
+
+proc delay_branch {roots label} {
+  set first [lindex $roots 0]
+  lassign [$first getAvgXY] found x y
+  set location [list [ord::dbu_to_microns [expr {$x - 2000}]] [ord::dbu_to_microns $y]]
+  set pins [lmap iterm $roots {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -load_pins $pins -location $location \
+    -buffer_name ${label}_clock_delay -net_name ${label}_clock_delay
+}
+
+# Partition pins are first levelled with each other: the trunk reaches the west column's
+# partitions well before the far ones, and each partition exchanges data only with the top's
+# registers. Every early partition gets a delay buffer ahead of its leaf buffer until all arrive
+# within a step and a half of the latest. The top's registers of both clocks are then aimed at the
+# partition pins' mean arrival plus the partition's own register latency, so that they switch with
+# the partition's registers. Whichever branch is early gets one delay buffer at a time at its root,
+# and the target is fixed in the first round so that one branch overshooting by a step does not
+# make the others chase it.
+proc balance_cluster_clocks {leaf_inputs register_roots axil_roots partition_roots partition_latency stage estimate} {
+  set step 15.0
+  for {set round 0} {$round < 12} {incr round} {
+    eval $estimate
+    set latest 0.0
+    foreach name [dict keys $leaf_inputs] {
+      set latest [expr {max($latest, [partition_pin_arrival $name])}]
+    }
+    set inserted 0
+    foreach name [dict keys $leaf_inputs] {
+      if {[partition_pin_arrival $name] < $latest - 1.5 * $step} {
+        delay_branch [list [dict get $leaf_inputs $name]] [string map {. _ [ _ ] {}} $name]_${stage}_level_$round
+        incr inserted
+      }
+    }
+    puts [format "Partition level %s round %d: latest %.1f ps, %d delayed" $stage $round $latest $inserted]
+    if {!$inserted} break
+  }
+
+  for {set round 0} {$round < 30} {incr round} {
+    eval $estimate
+    set clk_latency [mean_clock_arrival clk slow]
+    set axil_latency [mean_clock_arrival clk_axil slow]
+    set partition_arrival [partition_clock_arrival]
+    if {$round == 0} {
+      set target [expr {max($clk_latency, $axil_latency, $partition_arrival + $partition_latency)}]
+    }
+    puts [format "Balance %s round %d: clk %.1f, clk_axil %.1f, partition pins %.1f + %.1f, target %.1f ps" \
+      $stage $round $clk_latency $axil_latency $partition_arrival $partition_latency $target]
+    set inserted 0
+    if {$clk_latency < $target - $step} {
+      delay_branch $register_roots register_${stage}_$round
+      incr inserted
+    }
+    if {$axil_latency < $target - $step} {
+      delay_branch $axil_roots axil_${stage}_$round
+      incr inserted
+    }
+    if {$partition_arrival + $partition_latency < $target - $step} {
+      delay_branch $partition_roots partition_${stage}_$round
+      incr inserted
+    }
+    if {!$inserted} break
+  }
 }

@@ -32,16 +32,6 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # Partition branch
-proc net_loads {net} {
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
-  return $loads
-}
-
 # One root buffer at the clk pin drives a buffer beside each partition's clock pin. The trunk
 # between them is long, so repair_clock_nets adds repeaters on it afterwards. The leaf buffers are
 # the largest in the list because a partition clock pin loads up to 318 fF in its placed views.
@@ -64,6 +54,7 @@ foreach inst $partitions {
   lassign [$clock_pin getAvgXY] found x y
   set name [string map {. _ [ _ ] {}} [$inst getName]]_clock
   set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
+  dict set leaf_inputs [$inst getName] [$buffer findITerm A]
   set macro_box [$inst getBBox]
   if {$y < ([$macro_box yMin] + [$macro_box yMax]) / 2} {
     set buffer_y [expr {[$macro_box yMin] - 3000}]
@@ -86,53 +77,9 @@ estimate_parasitics -placement
 report_cluster_clocks "as built"
 
 # Balance
-# The top's registers of both clocks are aimed at the partition pins' mean arrival plus the
-# partition's own register latency, so that they switch with the partition's registers. Whichever
-# branch is early gets one delay buffer at a time at its root.
-set partition_latency $::env(PARTITION_LATENCY)
-set delay_master BUFx4_ASAP7_75t_R
 set axil_net [[$block findBTerm clk_axil] getNet]
-set axil_roots [net_loads $axil_net]
-set partition_roots [list [$root findITerm A]]
-
-proc delay_branch {roots label count} {
-  global delay_master
-  set first [lindex $roots 0]
-  lassign [$first getAvgXY] found x y
-  set location [list [ord::dbu_to_microns [expr {$x - 2000}]] [ord::dbu_to_microns $y]]
-  set pins [lmap iterm $roots {sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-  insert_buffer -buffer_cell $delay_master -load_pins $pins -location $location \
-    -buffer_name ${label}_clock_delay_$count -net_name ${label}_clock_delay_$count
-}
-
-# The target is fixed in the first round, so that one branch overshooting by a step does not make
-# the others chase it.
-set step 15.0
-for {set round 0} {$round < 30} {incr round} {
-  estimate_parasitics -placement
-  set clk_latency [mean_clock_arrival clk slow]
-  set axil_latency [mean_clock_arrival clk_axil slow]
-  set partition_arrival [partition_clock_arrival]
-  if {$round == 0} {
-    set target [expr {max($clk_latency, $axil_latency, $partition_arrival + $partition_latency)}]
-  }
-  puts [format "Balance round %d: clk %.1f, clk_axil %.1f, partition pins %.1f + %.1f, target %.1f ps" \
-    $round $clk_latency $axil_latency $partition_arrival $partition_latency $target]
-  set inserted 0
-  if {$clk_latency < $target - $step} {
-    delay_branch $register_roots register $round
-    incr inserted
-  }
-  if {$axil_latency < $target - $step} {
-    delay_branch $axil_roots axil $round
-    incr inserted
-  }
-  if {$partition_arrival + $partition_latency < $target - $step} {
-    delay_branch $partition_roots partition $round
-    incr inserted
-  }
-  if {!$inserted} break
-}
+balance_cluster_clocks $leaf_inputs $register_roots [net_loads $axil_net] [list [$root findITerm A]] \
+  $::env(PARTITION_LATENCY) tree {estimate_parasitics -placement}
 detailed_placement
 estimate_parasitics -placement
 

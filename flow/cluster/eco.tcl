@@ -29,7 +29,7 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Repair
-set_routing_layers -signal M2-M7 -clock M2-M7
+set_routing_layers -signal M2-M7 -clock M5-M7
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100

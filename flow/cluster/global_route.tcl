@@ -13,7 +13,9 @@ read_sdc constraints/cluster.sdc
 # Routing layers
 # Top signals use M2 to M7 and M1 only for pin access. The partitions block M1 to M6 over their
 # whole area, so M7 (vertical) is the only top layer that crosses them. M8 and M9 carry the supplies.
-set_routing_layers -signal M2-M7 -clock M2-M7
+# Clocks stay on M5 to M7, whose resistance the tree was built for. Routed down to M2, the trunk to
+# the far partitions ran 89 ps later at SS, which left hold at -64.5 ps and setup at -101.2 ps.
+set_routing_layers -signal M2-M7 -clock M5-M7
 
 # The 12 um channels need every track. With a 0.25 adjustment the column channel beside the
 # descriptor box overflowed on M3 and M5 (15,747 after three rounds), with none 3,317.
@@ -48,7 +50,7 @@ report_tns -digits 1
 # Repair on global-route parasitics
 repair_design
 repair_timing -setup -setup_margin 15 -repair_tns 100
-repair_timing -hold -hold_margin 15 -setup_margin 10
+repair_timing -hold -hold_margin 8 -setup_margin 10
 
 global_route -start_incremental
 detailed_placement
