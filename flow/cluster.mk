@@ -1,7 +1,8 @@
 # cpfc_cluster: synthesis with the partition as a black box, floorplan, power grid, placement, clock tree, routing and GDS
 
 CLUSTER_DIR ?= build/cluster
-CLUSTER_CPUS ?= 8-11
+CLUSTER_CPUS ?= 8-14
+CLUSTER_THREADS := 7
 CLUSTER_ROUTE_CPUS ?= 7-14
 CLUSTER_ROUTE_THREADS := 8
 CLUSTER_PERIOD_PS := 1241.2
@@ -19,8 +20,8 @@ CLUSTER_ROUTE_OPENROAD := taskset -c $(CLUSTER_ROUTE_CPUS) openroad -no_init -no
 CLUSTER_PARTITION_LATENCY_PS = $(shell cat $(CLUSTER_PARTITION_VIEWS)/cpfc_partition_latency_SS.txt)
 
 CLUSTER_ENV = CLUSTER_BUILD=$(CLUSTER_DIR) PARTITION_DIR=$(CLUSTER_PARTITION_VIEWS) CELLS_DIR=$(CELLS_DIR) \
-  THREADS=$(NUM_THREADS) NETLIST=$(CLUSTER_DIR)/1_synth.v PARTITION_LATENCY=$(CLUSTER_PARTITION_LATENCY_PS)
-CLUSTER_ROUTE_ENV = $(subst THREADS=$(NUM_THREADS),THREADS=$(CLUSTER_ROUTE_THREADS),$(CLUSTER_ENV))
+  THREADS=$(CLUSTER_THREADS) NETLIST=$(CLUSTER_DIR)/1_synth.v PARTITION_LATENCY=$(CLUSTER_PARTITION_LATENCY_PS)
+CLUSTER_ROUTE_ENV = $(subst THREADS=$(CLUSTER_THREADS),THREADS=$(CLUSTER_ROUTE_THREADS),$(CLUSTER_ENV))
 
 CLUSTER_ALL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["files"]))')
 CLUSTER_FILES := $(filter-out $(wildcard rtl/cpfc_partition*.sv rtl/cpfc_core*.sv rtl/cpfc_sram_*.sv),$(CLUSTER_ALL_FILES))
@@ -34,8 +35,8 @@ CLUSTER_SYNTH_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/synth,flow/syn
 CLUSTER_FLOORPLAN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/floorplan,flow/cluster/floorplan.tcl flow/cluster/libraries.tcl $(CLUSTER_SDC) $(CLUSTER_VIEW_FILES),)
 CLUSTER_PDN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/pdn,flow/cluster/pdn.tcl,)
 CLUSTER_SCAN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/scan,flow/partition/scan.tcl,)
-CLUSTER_PLACE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/place,flow/cluster/place.tcl $(CLUSTER_SDC),$(NUM_THREADS))
-CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster/cts.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(NUM_THREADS))
+CLUSTER_PLACE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/place,flow/cluster/place.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
+CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster/cts.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
 CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_route,flow/cluster/global_route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
