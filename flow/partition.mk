@@ -38,9 +38,10 @@ ECO_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/eco,flow/partition/eco
 GDS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/gds,flow/partition/gds.py,)
 VIEWS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/views,flow/partition/views.tcl flow/partition/common.tcl $(PARTITION_SDC),)
 
-# The database that the GDS, the views and sign-off are made from: the routed
-# one, or the ECO stage's when PARTITION_ECO is 1.
-PARTITION_ECO ?= 0
+# The database that the GDS, the views and sign-off are made from: the ECO
+# stage's, or the routed one when PARTITION_ECO is 0. The ECO repairs the slew
+# and hold misses that only the extracted routing shows.
+PARTITION_ECO ?= 1
 ifeq ($(PARTITION_ECO),1)
 PARTITION_FINAL := $(PARTITION_DIR)/7_eco
 else

@@ -5,7 +5,7 @@ related_clocks = [["clk", "clk_axil"]]
 # The final databases: the routed ones, or an ECO stage's (-D final=7_eco)
 [vars]
 final = "6_final"
-partition_final = "6_final"
+partition_final = "7_eco"
 
 [files]
 synth = "build/cluster/1_synth.v"

@@ -1,9 +1,9 @@
 include = "signoff/partition.limits.toml"
 design = "designs/partition.json"
 
-# The final database: the routed one, or the ECO stage's (-D final=7_eco)
+# The final database: the ECO stage's, or the routed one (-D final=6_final)
 [vars]
-final = "6_final"
+final = "7_eco"
 
 [files]
 synth = "build/partition/1_synth.v"

@@ -52,7 +52,10 @@ set before [placed_instances $block]
 # Repair
 set_routing_layers -signal M2-M6 -clock M2-M6
 global_route -start_incremental
-repair_design
+# The repair estimates wires from the global route, which read 44 loads of a fanout-101 net in the
+# stack-flag lookup under the 320 ps slew limit that extraction puts at up to 364 ps. A 20% margin
+# makes it buffer such nets.
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 10 -repair_tns 100
 repair_timing -hold -hold_margin 10 -setup_margin 5
 lock_placed $block $before
