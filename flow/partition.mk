@@ -13,8 +13,9 @@ CELL_CHECK = CELLS_DIR=$(CELLS_DIR) openroad -no_init -no_splash -exit flow/cell
 # dates. $(call signature,STAMP,FILES,SETTINGS) rewrites the stamp file only
 # when the hash of the files and settings differs from the one it holds.
 signature = $(shell mkdir -p $(dir $(1)); \
-  { sha256sum $(2); echo '$(3)'; } | sha256sum > $(1).new; \
-  cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); \
+  new=$$(mktemp $(1).XXXXXX); \
+  { sha256sum $(2); echo '$(3)'; } | sha256sum > $$new; \
+  cmp -s $$new $(1) && rm $$new || mv $$new $(1); \
   echo $(1))
 
 PARTITION_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/partition.json"))["files"]))' 2>/dev/null)
