@@ -18,3 +18,12 @@ cluster_cts,cluster,4_cts,-51.3,-5754.7,13.4,,,3224,21944,3.7,cf562cf,partition 
 cluster_global_route,cluster,5_1_global_route,-183.9,-1923.1,-102.7,0,,,,,268603d,no layer adjustment; stage unfinished: setup repaired from -231.1 ps, hold repair on 832 endpoints not finished in the time box; no database
 partition_rebuilt_signoff,partition,6_final,11.5,0,4.5,0,0,2477,21063,1.2,0ec0355,whole sign-off run: 27 passed, record missing its runs/signoff.csv
 partition_signoff_record,partition,6_final,11.5,0,4.5,0,0,2477,21063,1.2,054bc5f,whole sign-off run with --record: SIGNOFF PASS
+partition_flags_cts,partition,4_cts,41.8,0,9.3,,,,,,84e6f32,stack written flags; 1674 hold buffers; placed +61.6 ps
+partition_flags_global_route,partition,5_1_global_route,-7.6,-7.6,0.3,0,,,,,84e6f32,148 hold buffers after setup repair to +20.2 ps
+partition_flags_route,partition,6_final,5.6,0,-3.3,0,0,,,,84e6f32,flow's extraction; 44 loads over the 320 ps slew limit on one fanout-101 net
+partition_flags_eco,partition,7_eco,12.6,0,7.8,0,0,,21851,0.9,c6323ea,repair with 20% slew margin; 5 nets buffered; 60 hold buffers; flow's extraction
+partition_flags_signoff,partition,7_eco,3.5,0,4.4,0,0,2549,21851,0.9,c6323ea,whole sign-off run with --record: SIGNOFF PASS; IR 0.76%; power 19.48 mW; mutants 93.3% and 95%
+cluster_place_desc_ready,cluster,3_place,5.2,0,10.7,,,,,,1b00382,run A; estimated wires and ideal clocks
+cluster_cts_desc_ready,cluster,4_cts,7.6,0,12.9,,,,,,1b00382,run A; 1905 hold buffers; partition latency 162.4 ps
+cluster_global_route_clocks_m2,cluster,5_1_global_route,-101.2,-19247.5,-64.5,0,,,,,1b00382,run A; clocks down to M2; stopped in hold repair
+cluster_global_route_clocks_m5,cluster,5_1_global_route,-3.2,-14.2,7.2,0,,,,,3508679,run A2 from run A's placement; partition pins levelled; clocks on M5 to M7; after repair
