@@ -1,10 +1,10 @@
 # cpfc_cluster: synthesis with the partition as a black box, floorplan, power grid, placement, clock tree, routing and GDS
 
 CLUSTER_DIR ?= build/cluster
-CLUSTER_CPUS ?= 8-14
-CLUSTER_THREADS := 7
-CLUSTER_ROUTE_CPUS ?= 7-14
-CLUSTER_ROUTE_THREADS := 8
+CLUSTER_CPUS ?= 1-14
+CLUSTER_THREADS := 14
+CLUSTER_ROUTE_CPUS ?= 1-14
+CLUSTER_ROUTE_THREADS := 14
 CLUSTER_PERIOD_PS := 1241.2
 CLUSTER_SDC := constraints/cluster.sdc constraints/cluster_common.sdc
 

@@ -117,11 +117,23 @@ proc unit_cells {block prefixes ports} {
       }
     }
   }
+  # The output registers carry their port's name, and reach the port through an inverter because
+  # the scan flops have only QN, so they are taken by name as well as by the port's driver.
+  set port_names {}
   foreach bterm [$block getBTerms] {
     if {$ports eq "" || [$bterm getIoType] ne "OUTPUT" || ![string match $ports [$bterm getName]]} continue
+    dict set port_names [regsub {\[.*$} [$bterm getName] {}] 1
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set members [[$iterm getInst] getName] [$iterm getInst]
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach port_name [dict keys $port_names] {
+      if {[string first $port_name $name] == 0 && [[$inst getMaster] isSequential]} {
+        dict set members $name $inst
       }
     }
   }
