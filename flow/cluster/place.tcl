@@ -117,8 +117,6 @@ proc unit_cells {block prefixes ports} {
       }
     }
   }
-  # The output registers carry their port's name, and reach the port through an inverter because
-  # the scan flops have only QN, so they are taken by name as well as by the port's driver.
   set port_names {}
   foreach bterm [$block getBTerms] {
     if {$ports eq "" || [$bterm getIoType] ne "OUTPUT" || ![string match $ports [$bterm getName]]} continue
@@ -126,14 +124,6 @@ proc unit_cells {block prefixes ports} {
     foreach iterm [[$bterm getNet] getITerms] {
       if {[$iterm isOutputSignal]} {
         dict set members [[$iterm getInst] getName] [$iterm getInst]
-      }
-    }
-  }
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    foreach port_name [dict keys $port_names] {
-      if {[string first $port_name $name] == 0 && [[$inst getMaster] isSequential]} {
-        dict set members $name $inst
       }
     }
   }
@@ -167,6 +157,17 @@ proc unit_cells {block prefixes ports} {
             set grown 1
           }
         }
+      }
+    }
+  }
+  # The output registers carry their port's name, and reach the port through an inverter because
+  # the scan flops have only QN, so they are taken by name. Their own fan-in stays outside, since
+  # with it the box held twice the cells and global route did not converge in its channel.
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    foreach port_name [dict keys $port_names] {
+      if {[string first $port_name $name] == 0 && [[$inst getMaster] isSequential]} {
+        dict set members $name $inst
       }
     }
   }
