@@ -27,3 +27,7 @@ cluster_place_desc_ready,cluster,3_place,5.2,0,10.7,,,,,,1b00382,run A; estimate
 cluster_cts_desc_ready,cluster,4_cts,7.6,0,12.9,,,,,,1b00382,run A; 1905 hold buffers; partition latency 162.4 ps
 cluster_global_route_clocks_m2,cluster,5_1_global_route,-101.2,-19247.5,-64.5,0,,,,,1b00382,run A; clocks down to M2; stopped in hold repair
 cluster_global_route_clocks_m5,cluster,5_1_global_route,-3.2,-14.2,7.2,0,,,,,3508679,run A2 from run A's placement; partition pins levelled; clocks on M5 to M7; after repair
+cluster_final_first_place,cluster,3_place,12.2,0,13.1,,,,,,c6323ea,frozen RTL; output registers left in the merge region
+cluster_final_first_global_route,cluster,5_1_global_route,-148.8,-6947.2,10.4,0,,,,,c6323ea,desc_data ports at -743.9 ps before repair; stopped
+cluster_final_third_cts,cluster,4_cts,-8.8,,13.4,,,,22375,2.6,dd30600,output registers in the descriptor box (784 cells); 1808 hold buffers
+cluster_final_third_global_route,cluster,5_1_global_route,-947.0,-44114.9,-230.8,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair; not finished at landing

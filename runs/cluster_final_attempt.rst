@@ -1,0 +1,91 @@
+Top on the frozen RTL
+=====================
+
+The top was built from synthesis on the frozen RTL (commit 37f482c) against
+the views of the partition with the stack written flags (run
+``partition_flags_signoff``, 158.1 ps of register latency at SS), with the new
+grid and bump lattice of ``runs/cluster_clock_layers_and_grid.rst``, clocks on
+M5 to M7 and the partition pins levelled. It ran with ``make cluster-route``
+three times, each started again from placement after the cause of the last
+stop was found. None of the three reached detailed routing in this session.
+
+First run: output registers in the merge region
+-----------------------------------------------
+
+Placement met +12.2 ps and the tree +11.7 ps setup and +13.4 ps hold. On
+global-route parasitics the descriptor outputs read -743.9 ps before repair and
+-156.9 ps after::
+
+  Startpoint: desc_data[2]$_DFFE_PP_
+  Endpoint: desc_data[2] (output port clocked by clk)
+       1    30.4   30.1  134.7 1036.8 v wire11078/Y (BUFx16f_ASAP7_75t_SL)
+       1     5.4   25.0  135.1 1171.9 v output7608/Y (BUFx12f_ASAP7_75t_SL)
+                              -156.9   slack (VIOLATED)
+
+The 64 ``desc_data`` registers stood at y = 178 to 191 um, in the merge region,
+180 um from their ports on the south edge. The placement script moves the
+descriptor unit into its box by the ``desc_out`` prefix and by the drivers of
+the ``desc_*`` ports. The output registers carry the port's name, and since
+the scan flops have only QN they reach the port through an inverter, so they
+were in neither set. Global placement had drawn them toward the merge, whose
+data they take.
+
+Second run: the box with the registers' fan-in
+----------------------------------------------
+
+The registers were added by name, and the growth of the unit's fan-in then took
+the descriptor multiplexers as well. The box held 1,455 cells against 720, and
+global route was still removing overflow in the column channel after 26 extra
+rounds (13 had served run A2). It was stopped.
+
+Third run: the registers alone
+------------------------------
+
+With only the registers added the box holds 784 cells, and they stand at its
+north edge, 59 um from the ports. Placement met +11.7 ps, and the tree -8.8 ps
+setup (``desc_ready`` into the queue's pointers) and +13.4 ps hold with 1,808
+hold buffers. Global route needed 25 extra rounds to reach zero overflow, and
+then read -2,641.6 ps setup and -230.8 ps hold before repair. Slew repair
+buffered 202 nets with 464 buffers, after which setup read -947 ps on
+``desc_out.queue[167]``. Run A2 had read -53.8 ps before repair on the previous
+netlist with 13 extra rounds, so the detours of the long global route are the
+first suspect. The run was still repairing at the end of the session's
+landing time.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run A2 (previous netlist)
+     - First run
+     - Third run
+   * - Setup after the tree (ps)
+     - +4.0
+     - +11.7
+     - -8.8
+   * - Hold after the tree (ps)
+     - +13.0
+     - +13.4
+     - +13.4
+   * - Extra global-route rounds
+     - 13
+     - not counted
+     - 25
+   * - Setup before repair at global route (ps)
+     - -53.8
+     - -743.9
+     - -2,641.6
+   * - Setup after repair at global route (ps)
+     - -3.2
+     - -148.8
+     - not reached
+
+What failed or went unchecked
+-----------------------------
+
+* The top has no detailed-routed database, GDS or sign-off run on the frozen
+  RTL. Every check that reads the top's layout stands in ``signoff/pending``.
+* The cause of the third run's global-route figures was not found. The
+  congestion map and the worst nets' routes were not read.
+* The early sign-off run on the first run's tree passes the top's constraints
+  (``exceptions`` 3 of 3, ``constrained`` 19 of 19, ``sdc`` 21 of 21).

@@ -9,78 +9,116 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_place.png" width="320" alt="Trial placement of the cluster">
+<img src="runs/cluster_tree.png" width="320" alt="The top after its clock tree on the frozen RTL">
 
-The design is **not signed off**. The partition is routed and gives SIGNOFF
-PASS in a whole sign-off run (commit 054bc5f, figures in `runs/signoff.csv`). The top is placed on its
-L-shaped floorplan and has its clock tree and a global route, but it is not
-yet routed or signed off.
+The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
+sign-off run at commit c6323ea (figures in `runs/signoff.csv`). The top is
+built on the frozen RTL through its clock tree and global route, but it has no
+detailed-routed database, GDS or sign-off run yet; its open checks stand in
+`signoff/pending`. The top's figures below were read at commits c6323ea to dd30600,
+and this README was written at the commit that carries it.
+
+The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
+from a report, a review or a failing test, named in its commit message.
 
 ## Targets and results
 
 Figures come from the runs named beside them (records in `runs/`, rows in
-`runs/runs.csv`), at the commit given. Timing is at SS (0.63 V, 100 C) for
-setup and FF for hold, with 5% OCV, 37 ps setup and 8 ps hold uncertainty and
-10% on the SRAM views. Every figure that rests on the fakeram views, which are
-typical-only, is an estimate.
+`runs/runs.csv`, sign-off figures in `runs/signoff.csv`). Timing is at SS
+(0.63 V, 100 C) for setup and FF for hold, with 5% OCV, 37 ps setup and 8 ps
+hold uncertainty and 10% on the SRAM views. Every figure that rests on the
+fakeram views, which are typical-only, is an estimate.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Core clock | 805.66 MHz, 1241.2 ps | Partition routed, sign-off timing: +11.5 ps setup (SS), +4.5 ps hold (FF), SIGNOFF PASS | `partition_signoff_record`, 054bc5f |
-| | | Top after its clock tree: -51.3 ps setup, +13.4 ps hold (placement parasitics); -183.9 ps setup after global route | `cluster_clock_tree_and_routing`, 0ec0355 |
-| | | Top placed, ideal clocks: -24 ps setup, +13 ps hold | `cluster_trial_placement`, 2c54724 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 09f973b |
-| Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 09f973b |
-| Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 09f973b |
-| Placed cells | about 174,000 | 171,950 projected at eight cores | `runs/num_cores.rst`, 2be5f66 |
+| Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
+| | | Top, frozen RTL: -8.8 ps setup and +13.4 ps hold after its tree (placement parasitics); global route read -947 ps before setup repair, not routed | `cluster_final_attempt`, dd30600 |
+| | | Top, previous netlist: -3.2 ps setup and +7.2 ps hold after repair at global route | `cluster_global_route_clocks_m5`, 3508679 |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
+| Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
+| Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
+| Placed cells | about 174,000 | 197,183 (8 x 21,851 in the partitions and 22,375 at the top after its tree), 13% over | `partition_flags_signoff`, `cluster_final_attempt` |
 | Cells outside the approved list | 0 | 0 at every checkpoint of both levels | cell check of each stage |
-| SLVT share | 28% at most per level | partition 0.8% after its tree, top 3.3% placed | `partition_clock_tree`, `cluster_trial_placement` |
-| Partition utilization | 52% | 51.2% routed (cells, taps and SRAMs over a 99.09 x 72.36 um core) | `partition_first_signoff`, f7a5dc2 |
-| Channels between partitions | 12 um at most | 12.00 um on the current placement | floorplan check, 0ec0355 |
-| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.66% at 19.35 mW, passing sign-off; top not measured by sign-off yet, its own estimate 3.4% VDD and 4.6% VSS | `partition_first_signoff`, `cluster_trial_placement` |
-| Mutants caught | 85% of 30, 70% of 20 | cluster 29 of 30, 19 of 20; partition 28 of 30, 19 of 20 | `bench_mutants`, 09f973b |
-| Coverage | 90% of lines and branches | passes at both levels | sign-off coverage, 09f973b |
+| SLVT share | 28% at most per level | partition 0.9% after its ECO; top 2.6% after its tree | `partition_flags_eco`, `cluster_final_attempt` |
+| Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
+| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the placed top) | floorplan check, 0ec0355 |
+| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 1.8% VDD and 1.6% VSS by the flow's own estimate with the new grid, not by sign-off | `partition_flags_signoff`, `cluster_clock_layers_and_grid` |
+| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | `partition_flags_signoff`; cluster bench run at 0dc1377 |
+| Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | sign-off coverage, 0dc1377 |
+
+The die of each level at 52% partition utilization and 12 um channels is in
+`runs/die_area.rst`: the partition is 102.330 x 75.330 um and the top an L in a
+339.012 x 345.330 um box.
 
 ## Closed and open
 
-Closed: the partition's sign-off (SIGNOFF PASS); the specification, the interface and the review table; the RTL of
-both levels with `NUM_CORES` = 8; the reference model and the cluster bench
-(twelve runs, every review finding covered and passing); mutants and coverage
-at both levels; the approved cell list and its checker; constraints by mode;
-both levels synthesized and placed on their designed floorplans, the L-shaped
-top with six vertices; CI.
+Closed:
 
-Open, each with its figure in `signoff/pending`, the runs or the table above:
+* The partition with the stack written flags: SIGNOFF PASS in a whole run
+  with `--record` (27 checks, DRC and LVS included).
+* The specification, the interface and the review table, with the second
+  review's six cases settled and each covered by a bench test.
+* The RTL of both levels, frozen, with `NUM_CORES` = 8. The reference model
+  and the cluster bench, twelve runs, every review finding covered and passing.
+* Mutants and coverage at both levels, and in CI.
+* The approved cell list and its checker, constraints by mode, the content
+  stamps of the make flow, and CI on a clean clone with an empty HOME
+  (10 min 54 s at commit c6323ea).
+* The top's flow on its L-shaped floorplan through global route: the grid
+  with M8 and M9 filled and a 24 um bump lattice, clocks on M5 to M7 with the
+  partition pins levelled, the supply sources for sign-off's drop analysis,
+  and an ECO stage for the routed top.
+* The descriptor output's two late paths (`desc_ready` and the merge's
+  `push_valid` into the queue's write enables), found by the top's runs and
+  fixed in the RTL before the freeze.
 
-* The top misses setup by 51 ps after its clock tree, on `desc_ready`
-  through the descriptor queue's pop logic, and by 184 ps after global
-  route. Hold repair at global route did not finish, so the top has no routed
-  database, GDS or sign-off run. Its clock tree was balanced against views
-  without the partition's clock latency (194 ps), and must be rebuilt against
-  the routed partition's views.
-* The top's IR drop is not yet measured by sign-off, and its own estimate is
-  over the 2% share.
+Open, each with its figure in `signoff/pending` or below:
+
+* The top is not routed. On the frozen RTL its global route needed 25 extra
+  rounds to clear overflow and then read -947 ps of setup after slew repair,
+  against -3.2 ps on the previous netlist; the cause was not found. No top
+  GDS, no whole sign-off run of the top, and so no SIGNOFF PASS for the
+  design. Each check that needs the top's layout is a row in
+  `signoff/pending`.
+* The project's own checks were run on the partition only: the four-state run
+  (1,447 samples, none unknown) and the scan shift of both partition chains
+  (513 bits) pass. Flat timing, the top's scan shift and the final cell and
+  floorplan checks need the routed top.
+* The top's static drop is known only from the flow's own estimate.
+* The placed cell count is 197,183 against about 174,000. Each partition
+  places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
+  after its tree and 208 more at global route and in the ECO, and the top
+  22,375 against about 14,000, of them 1,808 hold buffers after its tree. The
+  eight-core decision of `runs/num_cores.rst` projected 171,950.
 * The locked planned cell counts (40,000 a partition and 28,000 at the top)
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
   under which nothing fails, so they stand in `signoff/pending` under keys of
   our own.
-* RTL freeze has not been declared.
-
-The figures above are from the commits named in the table; this README was
-written at the commit that carries it.
+* Mutants that survive the cluster bench, which sign-off runs at both
+  levels: at the partition level a constant bit of an aborted report's cause
+  (the partition bench catches it), an inverted clock of one register-file
+  slice, and `!execute_load` stuck at 1 in `execute_produces`; at the cluster
+  level an inverted register-file slice clock in one core and a header write
+  on the partition's cycle-limit write. By reading the RTL the last four look
+  invisible at the ports (a slice written half a cycle early while the bypass
+  gives the new value, a load-use stall that already covers the term, a word
+  that every header rewrites). That was not proved, and no test for them was
+  added.
 
 ## Building and testing
 
 The project needs these tools on the path, read in place and never copied:
 the `signoff` command (the project's sign-off), Yosys with `read_slang`,
 OpenROAD and OpenSTA, Verilator 5, Icarus Verilog, KLayout, and the ASAP7 kit
-as OpenROAD-flow-scripts installs it (`$FLOW_HOME/platforms/asap7`).
+as OpenROAD-flow-scripts installs it (`$FLOW_HOME/platforms/asap7`). Only
+SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the floorplan and scan check, the failure tests of the project's own checks, and the early sign-off runs |
-| `make` | Both levels from synthesis through placement, and the partition through routing, GDS and views |
-| `make signoff` | Every level rebuilt to GDS, a whole `signoff run` of each, and the project's own checks (`make checks`) |
+| `make` | Both levels from synthesis through placement, and the partition through routing, its ECO, GDS and views |
+| `make signoff` | Both levels rebuilt to GDS, a whole `signoff run` of each, and the project's own checks (`make checks`) |
+| `make checks` | The project's own checks on the final netlists: flat timing across the hierarchy, a scan shift simulation through every chain, a four-state run in Icarus, the approved list and SLVT share, and the floorplan targets |
 
 `.ci/run` installs what the build needs and calls `make ci`.
 
@@ -92,8 +130,8 @@ as OpenROAD-flow-scripts installs it (`$FLOW_HOME/platforms/asap7`).
 | `tb/` | The reference model and the self-checking cluster bench, and smaller benches of the partition and the top |
 | `constraints/` | SDC of each level, one file per mode for sign-off and one flow file |
 | `flow/` | The approved cell list and its checker, synthesis, and one script per stage of each level |
-| `signoff/` | Sign-off configuration of each level, the locked limits and the pending list |
+| `signoff/` | Sign-off configuration of each level, the locked limits, the top's supply sources and the pending list |
 | `designs/` | Design descriptions read by sign-off |
 | `doc/` | The specification, the interface and the review table |
-| `runs/` | The runs table, run records and layout pictures |
+| `runs/` | The runs tables, run records and layout pictures |
 | `tests/cases/` | Inputs of the project's own failure tests |
