@@ -48,9 +48,8 @@ hold buffers. Global route needed 25 extra rounds to reach zero overflow, and
 then read -2,641.6 ps setup and -230.8 ps hold before repair. Slew repair
 buffered 202 nets with 464 buffers, after which setup read -947 ps on
 ``desc_out.queue[167]``. Run A2 had read -53.8 ps before repair on the previous
-netlist with 13 extra rounds, so the detours of the long global route are the
-first suspect. The run was still repairing at the end of the session's
-landing time.
+netlist with 13 extra rounds. The stage's setup repair was still in its first
+round an hour later and was not waited for.
 
 .. list-table::
    :header-rows: 1
@@ -80,12 +79,40 @@ landing time.
      - -148.8
      - not reached
 
+Congestion map
+--------------
+
+A diagnostic global route of the third run's tree with three congestion
+rounds left 9,825 overflow, nearly all of it on M3 (7,662) and M5 (1,389), and
+read -92.2 ps setup before repair. So the -2,641.6 ps of the stage's run come
+from the detours that its 25 extra rounds made to clear that overflow::
+
+  M3             1119628        217948           19.47%             1 /  5 / 7662
+  M5              833791        129892           15.58%             0 /  4 / 1389
+  Total          5342296        720303           13.48%             6 / 14 / 9825
+
+The overflow lies in the south half, in and around the horizontal channel
+between the two partition rows (y 79 to 91 um) and the column channels that
+reach it from the strip. Both rows face that channel with their pins (the
+bottom row is mirrored), so it carries the broadcast bus, the job lanes and the
+results of all six south partitions; ``bus_data[30]`` alone has a guide of
+581 um. Repair buffers placed on straight lines between the west and east
+column channels (for example ``wire8957`` at x 117 um and ``wire8958`` at
+x 222 um, y 118 to 137 um) join nets that would cross the middle partition,
+where no horizontal layer is free. The gap between the middle row and the
+notch is 6.14 um, so the strip's other way east is narrow too.
+
+The fix is the floorplan's: the south rows' pins split between two channels
+(the middle row facing north needs the gap below the notch widened to a full
+channel), and repair buffering kept off the partitions' span. Either changes
+the die and was not tried in this session.
+
 What failed or went unchecked
 -----------------------------
 
 * The top has no detailed-routed database, GDS or sign-off run on the frozen
   RTL. Every check that reads the top's layout stands in ``signoff/pending``.
-* The cause of the third run's global-route figures was not found. The
-  congestion map and the worst nets' routes were not read.
+* The congestion map was read from a three-round diagnostic route, not from
+  the stage's own run, which converged to zero overflow and writes no map.
 * The early sign-off run on the first run's tree passes the top's constraints
   (``exceptions`` 3 of 3, ``constrained`` 19 of 19, ``sdc`` 21 of 21).

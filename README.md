@@ -76,7 +76,9 @@ Open, each with its figure in `signoff/pending` or below:
 
 * The top is not routed. On the frozen RTL its global route needed 25 extra
   rounds to clear overflow and then read -947 ps of setup after slew repair,
-  against -3.2 ps on the previous netlist; the cause was not found. No top
+  against -3.2 ps on the previous netlist. The overflow sits in the
+  horizontal channel that both south partition rows face with their pins
+  (`runs/cluster_final_attempt.rst`), so the fix is in the floorplan. No top
   GDS, no whole sign-off run of the top, and so no SIGNOFF PASS for the
   design. Each check that needs the top's layout is a row in
   `signoff/pending`.
