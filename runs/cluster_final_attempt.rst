@@ -48,8 +48,10 @@ hold buffers. Global route needed 25 extra rounds to reach zero overflow, and
 then read -2,641.6 ps setup and -230.8 ps hold before repair. Slew repair
 buffered 202 nets with 464 buffers, after which setup read -947 ps on
 ``desc_out.queue[167]``. Run A2 had read -53.8 ps before repair on the previous
-netlist with 13 extra rounds. The stage's setup repair was still in its first
-round an hour later and was not waited for.
+netlist with 13 extra rounds. Setup repair ended at -294.8 ps on 48
+endpoints after about 25 minutes, and hold repair then began at -237.0 ps on
+214 endpoints (the scan paths through the descriptor queue). The run was
+stopped there.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +79,7 @@ round an hour later and was not waited for.
    * - Setup after repair at global route (ps)
      - -3.2
      - -148.8
-     - not reached
+     - -294.8 (48 endpoints)
 
 Congestion map
 --------------

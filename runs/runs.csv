@@ -30,4 +30,4 @@ cluster_global_route_clocks_m5,cluster,5_1_global_route,-3.2,-14.2,7.2,0,,,,,350
 cluster_final_first_place,cluster,3_place,12.2,0,13.1,,,,,,c6323ea,frozen RTL; output registers left in the merge region
 cluster_final_first_global_route,cluster,5_1_global_route,-148.8,-6947.2,10.4,0,,,,,c6323ea,desc_data ports at -743.9 ps before repair; stopped
 cluster_final_third_cts,cluster,4_cts,-8.8,,13.4,,,,22375,2.6,dd30600,output registers in the descriptor box (784 cells); 1808 hold buffers
-cluster_final_third_global_route,cluster,5_1_global_route,-947.0,-44114.9,-230.8,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair; not finished at landing
+cluster_final_third_global_route,cluster,5_1_global_route,-294.8,-13245.9,-237.0,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair and -947 ps after; stopped in hold repair
