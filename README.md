@@ -32,7 +32,7 @@ fakeram views, which are typical-only, is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
-| | | Top, frozen RTL: -8.8 ps setup and +13.4 ps hold after its tree (placement parasitics); global route read -947 ps before setup repair, not routed | `cluster_final_attempt`, dd30600 |
+| | | Top, frozen RTL: -8.8 ps setup and +13.4 ps hold after its tree (placement parasitics); global route -294.8 ps after setup repair, not routed | `cluster_final_attempt`, dd30600 |
 | | | Top, previous netlist: -3.2 ps setup and +7.2 ps hold after repair at global route | `cluster_global_route_clocks_m5`, 3508679 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
@@ -75,7 +75,8 @@ Closed:
 Open, each with its figure in `signoff/pending` or below:
 
 * The top is not routed. On the frozen RTL its global route needed 25 extra
-  rounds to clear overflow and then read -947 ps of setup after slew repair,
+  rounds to clear overflow and then read -947 ps of setup after slew repair
+  and -294.8 ps after setup repair,
   against -3.2 ps on the previous netlist. The overflow sits in the
   horizontal channel that both south partition rows face with their pins
   (`runs/cluster_final_attempt.rst`), so the fix is in the floorplan. No top
