@@ -104,10 +104,17 @@ x 222 um, y 118 to 137 um) join nets that would cross the middle partition,
 where no horizontal layer is free. The gap between the middle row and the
 notch is 6.14 um, so the strip's other way east is narrow too.
 
-The fix is the floorplan's: the south rows' pins split between two channels
-(the middle row facing north needs the gap below the notch widened to a full
-channel), and repair buffering kept off the partitions' span. Either changes
-the die and was not tried in this session.
+The fix is the floorplan's. One variant was tried and judged at global
+route: the middle row turned to face north, with a fourth channel in the
+height so that a full 12 um channel lies below the notch (die 339.012 x
+357.210 um). Placement met +4.5 ps and the tree +11.2 ps setup and +13.0 ps
+hold, but the same three-round diagnostic route left 21,782 overflow against
+9,825, now vertical on M3 (11,807) and M5 (9,509) over the west and east
+partitions of the middle row, and read -132.7 ps before repair. The stage's
+own route needed more than 24 extra rounds. The variant was dropped, and the
+floorplan script is unchanged. The nets that the router drives through the
+partitions on M3 and M5, where those layers are blocked, while M7 over them is
+used to only 9%, were not traced.
 
 What failed or went unchecked
 -----------------------------

@@ -31,3 +31,5 @@ cluster_final_first_place,cluster,3_place,12.2,0,13.1,,,,,,c6323ea,frozen RTL; o
 cluster_final_first_global_route,cluster,5_1_global_route,-148.8,-6947.2,10.4,0,,,,,c6323ea,desc_data ports at -743.9 ps before repair; stopped
 cluster_final_third_cts,cluster,4_cts,-8.8,,13.4,,,,22375,2.6,dd30600,output registers in the descriptor box (784 cells); 1808 hold buffers
 cluster_final_third_global_route,cluster,5_1_global_route,-294.8,-13245.9,-237.0,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair and -947 ps after; stopped in hold repair
+cluster_middle_row_north_cts,cluster,4_cts,11.2,,13.0,,,,,,d78db2e,floorplan variant on top of this commit and not committed: middle row facing north, a fourth channel in the height; dropped
+cluster_middle_row_north_global_route_probe,cluster,5_1_global_route,-132.7,,-1.0,21782,,,,,d78db2e,floorplan variant not committed; three congestion rounds before repair; 9825 on the committed floorplan
