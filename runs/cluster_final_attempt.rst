@@ -93,24 +93,25 @@ from the detours that its 25 extra rounds made to clear that overflow::
   M5              833791        129892           15.58%             0 /  4 / 1389
   Total          5342296        720303           13.48%             6 / 14 / 9825
 
-The overflow lies in the south half, in and around the horizontal channel
-between the two partition rows (y 79 to 91 um) and the column channels that
-reach it from the strip. Both rows face that channel with their pins (the
-bottom row is mirrored), so it carries the broadcast bus, the job lanes and the
-results of all six south partitions; ``bus_data[30]`` alone has a guide of
-581 um. Repair buffers placed on straight lines between the west and east
-column channels (for example ``wire8957`` at x 117 um and ``wire8958`` at
-x 222 um, y 118 to 137 um) join nets that would cross the middle partition,
-where no horizontal layer is free. The gap between the middle row and the
-notch is 6.14 um, so the strip's other way east is narrow too.
+The overflow is vertical (6,765 of the 7,197 congested cells). Most of it
+lies over the east part of the middle column's middle-row partition (x 200 to
+220 um, y 80 to 160 um), beside the east column channel, where only M7 is free
+to vertical wires; the rest is in the west column channel around the
+descriptor box (y 40 to 80 um). Both carry the traffic between the strip and
+the six south partitions: the broadcast bus (``bus_data[30]`` alone has a
+guide of 581 um), the job lanes and the results. Repair buffers placed on
+straight lines between the column channels (for example ``wire8957`` at
+x 117 um and ``wire8958`` at x 222 um, y 118 to 137 um) also join nets across
+the middle partition, where no horizontal layer is free, and those cells
+overflow horizontally.
 
 The fix is the floorplan's. One variant was tried and judged at global
 route: the middle row turned to face north, with a fourth channel in the
 height so that a full 12 um channel lies below the notch (die 339.012 x
 357.210 um). Placement met +4.5 ps and the tree +11.2 ps setup and +13.0 ps
 hold, but the same three-round diagnostic route left 21,782 overflow against
-9,825, now vertical on M3 (11,807) and M5 (9,509) over the west and east
-partitions of the middle row, and read -132.7 ps before repair. The stage's
+9,825, vertical on M3 (11,807) and M5 (9,509) over the west and east
+partitions of the middle row and the north-west column, and read -132.7 ps before repair. The stage's
 own route needed more than 24 extra rounds. The variant was dropped, and the
 floorplan script is unchanged. The nets that the router drives through the
 partitions on M3 and M5, where those layers are blocked, while M7 over them is

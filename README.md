@@ -43,8 +43,8 @@ fakeram views, which are typical-only, is an estimate.
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
 | Channels between partitions | 12 um at most | 12.00 um (floorplan check on the placed top) | floorplan check, 0ec0355 |
 | Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 1.8% VDD and 1.6% VSS by the flow's own estimate with the new grid, not by sign-off | `partition_flags_signoff`, `cluster_clock_layers_and_grid` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | `partition_flags_signoff`; cluster bench run at 0dc1377 |
-| Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | sign-off coverage, 0dc1377 |
+| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
+| Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
 
 The die of each level at 52% partition utilization and 12 um channels is in
 `runs/die_area.rst`: the partition is 102.330 x 75.330 um and the top an L in a
@@ -63,7 +63,7 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
-  (10 min 54 s at commit c6323ea).
+  (9 min 7 s at commit 6e3807e).
 * The top's flow on its L-shaped floorplan through global route: the grid
   with M8 and M9 filled and a 24 um bump lattice, clocks on M5 to M7 with the
   partition pins levelled, the supply sources for sign-off's drop analysis,
@@ -75,13 +75,16 @@ Closed:
 Open, each with its figure in `signoff/pending` or below:
 
 * The top is not routed. On the frozen RTL its global route needed 25 extra
-  rounds to clear overflow and then read -947 ps of setup after slew repair
-  and -294.8 ps after setup repair,
-  against -3.2 ps on the previous netlist. The overflow sits in the
-  horizontal channel that both south partition rows face with their pins
-  (`runs/cluster_final_attempt.rst`), so the fix is in the floorplan. No top
-  GDS, no whole sign-off run of the top, and so no SIGNOFF PASS for the
-  design. Each check that needs the top's layout is a row in
+  rounds to clear overflow, then read -947 ps of setup after slew repair and
+  -294.8 ps after setup repair, against -3.2 ps on the previous netlist. The
+  overflow is vertical, over the middle partition beside the east column
+  channel and in the west column channel, where the traffic between the strip
+  and the six south partitions runs (`runs/cluster_final_attempt.rst`), so
+  the fix is in the floorplan. One
+  variant, the middle row facing north with a full channel below the notch,
+  was judged at global route and dropped (21,782 overflow against 9,825).
+  There is no top GDS and no whole sign-off run of the top, and so no SIGNOFF
+  PASS for the design. Each check that needs the top's layout is a row in
   `signoff/pending`.
 * The project's own checks were run on the partition only: the four-state run
   (1,447 samples, none unknown) and the scan shift of both partition chains
