@@ -74,6 +74,9 @@ utilization 51.1%, clock latency 234.9 ps at SS and skew 49.8 ps, mutants
 93.3% of all and 95% of the control set. The views written from the ECO
 database give the top a mean register latency of 158.1 ps at SS.
 
+The picture ``runs/partition_layout.png`` is drawn from the ECO database by
+``make partition-image``.
+
 What failed or went unchecked
 -----------------------------
 
