@@ -1,8 +1,8 @@
 # cpfc_cluster: synthesis with the partition as a black box, floorplan, power grid, placement, clock tree, routing and GDS
 
 CLUSTER_DIR ?= build/cluster
-CLUSTER_CPUS ?= 1-14
-CLUSTER_THREADS := 14
+CLUSTER_CPUS ?= 1-7
+CLUSTER_THREADS := 7
 CLUSTER_ROUTE_CPUS ?= 1-14
 CLUSTER_ROUTE_THREADS := 14
 CLUSTER_PERIOD_PS := 1241.2
@@ -37,9 +37,9 @@ CLUSTER_PDN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/pdn,flow/cluster
 CLUSTER_SCAN_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/scan,flow/partition/scan.tcl,)
 CLUSTER_PLACE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/place,flow/cluster/place.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
 CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster/cts.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
-CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_route,flow/cluster/global_route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
-CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
-CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_route,flow/cluster/global_route.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
 # The database that the GDS and sign-off are made from: the routed one, or the

@@ -29,7 +29,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 
 # Repair
-set_routing_layers -signal M2-M7 -clock M5-M7
+source flow/cluster/routing_layers.tcl
+set_global_routing_layers
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
@@ -73,6 +74,7 @@ puts "eco: [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
 # Detailed route of the touched nets
+set_detailed_routing_layers
 detailed_route \
   -output_drc $build/reports/7_eco_route_drc.rpt \
   -droute_end_iter 64 \

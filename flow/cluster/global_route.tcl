@@ -15,7 +15,13 @@ read_sdc constraints/cluster.sdc
 # whole area, so M7 (vertical) is the only top layer that crosses them. M8 and M9 carry the supplies.
 # Clocks stay on M5 to M7, whose resistance the tree was built for. Routed down to M2, the trunk to
 # the far partitions ran 89 ps later at SS, which left hold at -64.5 ps and setup at -101.2 ps.
-set_routing_layers -signal M2-M7 -clock M5-M7
+#
+# The global router copies a block's obstruction onto the top routing layer when the layer below
+# it is blocked, so with M7 as the top layer it saw no track over the partitions and drove the
+# bus across them on M3 and M5 (9,823 overflow after three rounds). Its range therefore ends at
+# M8, which the adjustment below empties, and the detailed router keeps to M2 to M7.
+source flow/cluster/routing_layers.tcl
+set_global_routing_layers
 
 # The 12 um channels need every track. With a 0.25 adjustment the column channel beside the
 # descriptor box overflowed on M3 and M5 (15,747 after three rounds), with none 3,317.

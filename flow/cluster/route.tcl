@@ -8,7 +8,8 @@ source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cluster.sdc
-set_routing_layers -signal M2-M7 -clock M5-M7
+source flow/cluster/routing_layers.tcl
+set_detailed_routing_layers
 
 # Detailed route
 detailed_route \
