@@ -57,16 +57,22 @@ proc layer_number {name} {
 }
 
 # Routing layer settings of the flow
+# A global-route range may end one layer higher when that layer is emptied by
+# an adjustment of 1.0 in the same script. The layer below is then the top.
 proc routing_setting {scripts} {
   set found {}
   foreach script $scripts {
     set channel [open $script]
-    foreach line [split [read $channel] \n] {
+    set text [read $channel]
+    close $channel
+    foreach line [split $text \n] {
       if {[regexp {set_routing_layers\s.*-signal\s+(M\d+)-(M\d+)} $line -> low high]} {
+        if {[regexp "set_global_routing_layer_adjustment\\s+$high\\s+1(\\.0*)?\\s" "$text\n"]} {
+          set high M[expr {[string range $high 1 end] - 1}]
+        }
         lappend found [list $script $low $high]
       }
     }
-    close $channel
   }
   return $found
 }
