@@ -191,9 +191,11 @@ proc record_region {block name box} {
   puts [format "Region %-10s (%.3f, %.3f) (%.3f, %.3f)" $name {*}$box]
 }
 
-# Descriptor queue and output register at the south end of the column channel next to the strip
+# Descriptor queue and output register in the column channel next to the strip, from the south
+# edge to the row channel. The unit, its read multiplexers included, takes about 1,450 cells.
 set column_channel_x [expr {$margin + $partition_width}]
-record_region $block descriptor [list [expr {$column_channel_x + 1.08}] $inset_y [expr {$column_channel_x + $channel - 1.08}] 60.0]
+set descriptor_top [expr {$margin + $partition_height - 1.08}]
+record_region $block descriptor [list [expr {$column_channel_x + 1.08}] $inset_y [expr {$column_channel_x + $channel - 1.08}] $descriptor_top]
 
 # Merge and AXI4-Lite slave at the strip's south end, the rest of the top above them
 set merge_top [expr {$south_top + 1.08 + 45.0}]

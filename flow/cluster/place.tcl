@@ -160,15 +160,58 @@ proc unit_cells {block prefixes ports} {
       }
     }
   }
-  # The output registers carry their port's name, and reach the port through an inverter because
-  # the scan flops have only QN, so they are taken by name. Their own fan-in stays outside, since
-  # with it the box held twice the cells and global route did not converge in its channel.
+  return [dict values $members]
+}
+
+# Registers named by prefix or by the output port they drive, with the logic between them
+# The output registers carry their port's name and reach the port through an inverter, because the
+# scan flops have only QN. The logic taken is what lies both after and before the registers, which
+# holds the queue's read multiplexers but not the merge's multiplexers of push_data, which read only
+# merge registers. Left outside, the read multiplexers stood in the merge region and each queue bit
+# ran up the column channel and back (832 nets across one channel cut of about 780 tracks).
+proc register_unit_cells {block prefixes ports} {
+  set registers {}
   foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} continue
     set name [$inst getName]
-    foreach port_name [dict keys $port_names] {
-      if {[string first $port_name $name] == 0 && [[$inst getMaster] isSequential]} {
-        dict set members $name $inst
+    foreach pattern [concat [lmap prefix $prefixes {string cat $prefix .*}] [lmap port $ports {string cat $port *}]] {
+      if {[string match $pattern $name]} {
+        dict set registers $name $inst
       }
+    }
+  }
+
+  foreach direction {after before} {
+    set reached {}
+    set front [dict values $registers]
+    while {[llength $front]} {
+      set next {}
+      foreach inst $front {
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL}} continue
+          if {$direction eq "after" && ![$iterm isOutputSignal]} continue
+          if {$direction eq "before" && ![$iterm isInputSignal]} continue
+          foreach other [$net getITerms] {
+            if {$direction eq "after" && ![$other isInputSignal]} continue
+            if {$direction eq "before" && ![$other isOutputSignal]} continue
+            set cell [$other getInst]
+            set master [$cell getMaster]
+            if {[$master isBlock] || [$master isSequential] || [dict exists $reached [$cell getName]]} continue
+            dict set reached [$cell getName] $cell
+            lappend next $cell
+          }
+        }
+      }
+      set front $next
+    }
+    set $direction $reached
+  }
+
+  set members $registers
+  foreach {name inst} $after {
+    if {[dict exists $before $name]} {
+      dict set members $name $inst
     }
   }
   return [dict values $members]
@@ -189,7 +232,31 @@ proc move_into_region {block name cells} {
   puts [format "Region %-10s %5d cells, %5d moved in" $name [llength $cells] $moved]
 }
 
-move_into_region $block descriptor [unit_cells $block {desc_out} desc_*]
+# The descriptor unit is spread over its box by rank, so that its cells keep the order that global
+# placement gave them and fill the box evenly. Pushed to the nearest edge instead, they stood packed
+# along the box's north edge, where global route overflowed.
+proc spread_into_region {block name cells} {
+  lassign [region_box $block $name] x0 y0 x1 y1
+  set width [expr {$x1 - $x0 - [ord::microns_to_dbu 2.0]}]
+  set height [expr {$y1 - $y0 - [ord::microns_to_dbu 1.0]}]
+  set count [llength $cells]
+  set by_x [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 0]}]]
+  set by_y [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]]
+  set rank 0
+  foreach entry $by_x {
+    dict set new_x [lindex $entry 0] [expr {$x0 + $width * $rank / max($count - 1, 1)}]
+    incr rank
+  }
+  set rank 0
+  foreach entry $by_y {
+    set inst [lindex $entry 0]
+    $inst setLocation [dict get $new_x $inst] [expr {$y0 + $height * $rank / max($count - 1, 1)}]
+    incr rank
+  }
+  puts [format "Region %-10s %5d cells spread by rank" $name $count]
+}
+
+spread_into_region $block descriptor [register_unit_cells $block {desc_out} {desc_data desc_valid}]
 move_into_region $block merge [unit_cells $block {merge axil_regs} {}]
 
 # Scan chains
