@@ -2,6 +2,9 @@ include = ["signoff/cluster.limits.toml", "signoff/cluster_power.toml"]
 design = "designs/cluster.json"
 related_clocks = [["clk", "clk_axil"]]
 
+# The top's GDS holds eight partitions, so its decks run about ten times as long as a partition's.
+patience = 4
+
 # The final databases: the routed ones, or an ECO stage's (-D final=7_eco)
 [vars]
 final = "6_final"

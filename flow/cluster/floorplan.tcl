@@ -170,8 +170,10 @@ set west_names [port_names {clk_axil rst_axil_n axil_* scan_en scan_mode scan_in
 place_pin_line $west_names {M4 M6} west 0 $south_top [expr {$south_top + $channel}]
 
 # Descriptors on the south edge below the column channel next to the strip
+# They are on M5 alone. On M7 the detailed router found no path from two of them to their output
+# buffers in the first row (DRT-0255), while their M5 neighbours routed.
 set desc_names [port_names {desc_valid desc_ready desc_data*}]
-place_pin_line $desc_names {M5 M7} south 0 [expr {$margin + $partition_width}] [expr {$margin + $partition_width + $channel}]
+place_pin_line $desc_names {M5} south 0 [expr {$margin + $partition_width}] [expr {$margin + $partition_width + $channel}]
 
 set unplaced {}
 foreach bterm [$block getBTerms] {

@@ -99,10 +99,10 @@ foreach {x0} [lrange $xs 0 end-1] x1 [lrange $xs 1 end] {
 }
 
 set_placement_padding -global -left 1 -right 1
-global_placement -timing_driven -routability_driven -density 0.55 -keep_resize_below_overflow 0
-foreach blockage $blockages {
-  odb::dbBlockage_destroy $blockage
-}
+# The density is kept low because the units are spread over their boxes afterwards on top of the
+# cells that global placement left there. At 0.55 the merge box's north part was then 65 to 78%
+# covered, and the detailed router stopped converging at about 10,000 violations.
+global_placement -timing_driven -routability_driven -density 0.40 -keep_resize_below_overflow 0
 
 # Units into their boxes
 # Synthesis flattens the top, so a unit is found by its registers' names (and, for the descriptor
@@ -217,24 +217,10 @@ proc register_unit_cells {block prefixes ports} {
   return [dict values $members]
 }
 
-proc move_into_region {block name cells} {
-  lassign [region_box $block $name] x0 y0 x1 y1
-  set moved 0
-  foreach inst $cells {
-    set box [$inst getBBox]
-    set x [expr {min(max([$box xMin], $x0), $x1 - [$box getDX])}]
-    set y [expr {min(max([$box yMin], $y0), $y1 - [$box getDY])}]
-    if {$x != [$box xMin] || $y != [$box yMin]} {
-      $inst setLocation $x $y
-      incr moved
-    }
-  }
-  puts [format "Region %-10s %5d cells, %5d moved in" $name [llength $cells] $moved]
-}
-
-# The descriptor unit is spread over its box by rank, so that its cells keep the order that global
-# placement gave them and fill the box evenly. Pushed to the nearest edge instead, they stood packed
-# along the box's north edge, where global route overflowed.
+# Each unit is spread over its box by rank, so that its cells keep the order that global placement
+# gave them and fill the box evenly. Pushed to the nearest edge instead, the descriptor unit stood
+# packed along its box's north edge, where global route overflowed, and the merge along its own at
+# 65% density, where the detailed router left 22,000 of its 25,042 violations after two passes.
 proc spread_into_region {block name cells} {
   lassign [region_box $block $name] x0 y0 x1 y1
   set width [expr {$x1 - $x0 - [ord::microns_to_dbu 2.0]}]
@@ -256,8 +242,14 @@ proc spread_into_region {block name cells} {
   puts [format "Region %-10s %5d cells spread by rank" $name $count]
 }
 
-spread_into_region $block descriptor [register_unit_cells $block {desc_out} {desc_data desc_valid}]
-move_into_region $block merge [unit_cells $block {merge axil_regs} {}]
+set descriptor_cells [register_unit_cells $block {desc_out} {desc_data desc_valid}]
+set merge_cells [unit_cells $block {merge axil_regs} {}]
+spread_into_region $block descriptor $descriptor_cells
+spread_into_region $block merge $merge_cells
+
+foreach blockage $blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Scan chains
 # One chain a clock domain, in nearest-neighbour order from its scan input. The reset synchronizers
