@@ -33,3 +33,16 @@ cluster_final_third_cts,cluster,4_cts,-8.8,,13.4,,,,22375,2.6,dd30600,output reg
 cluster_final_third_global_route,cluster,5_1_global_route,-294.8,-13245.9,-237.0,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair and -947 ps after; stopped in hold repair
 cluster_middle_row_north_cts,cluster,4_cts,11.2,,13.0,,,,,,d78db2e,floorplan variant on top of this commit and not committed: middle row facing north, a fourth channel in the height; dropped
 cluster_middle_row_north_global_route_probe,cluster,5_1_global_route,-132.7,,-1.0,21782,,,,,d78db2e,floorplan variant not committed; three congestion rounds before repair; 9825 on the committed floorplan
+cluster_m7_probe_before,cluster,5_1_global_route,-94.8,-6621.9,,9823,,,,,ae75b6c,three-round probe of the frozen-RTL tree; M7 over the partitions at zero capacity in the router; before repair
+cluster_m7_probe_after,cluster,5_1_global_route,-81.1,-3913.1,,1631,,,,,739b9f8,same tree and probe with the router's range ending at an emptied M8; before repair
+cluster_m7_full_route,cluster,5_1_global_route,-1730.9,-100184.4,-234.7,0,,,,,739b9f8,37 extra rounds; detours of about 350 um in the descriptor box; before repair; stopped
+cluster_descriptor_unit_place,cluster,3_place,12.0,0,13.2,743,,,,,7865f07,descriptor unit with its read multiplexers spread over the column channel; overflow from a three-round probe
+cluster_descriptor_unit_cts,cluster,4_cts,17.8,0,11.0,,,,21637,1.0,7865f07,1754 hold buffers
+cluster_descriptor_unit_global_route,cluster,5_1_global_route,8.5,0,5.3,0,,,,,7865f07,-44.9 ps before repair; descriptor ports then on M5 and M7
+cluster_descriptor_unit_route,cluster,5_2_route,,,,0,25291,,,,7865f07,descriptor ports on M5 (committed in 09b7f88); 32025 then 25042 and 25291 violations after three passes; 22000 at the merge box's north edge; stopped
+cluster_merge_spread_cts,cluster,4_cts,22.4,0,13.9,,,,21903,1.9,09b7f88,merge unit spread by rank at density 0.55 (not committed as such); 2024 hold buffers
+cluster_merge_spread_global_route,cluster,5_1_global_route,2.0,0,6.9,0,,,,,09b7f88,-39.0 ps before repair; same run as the row above
+cluster_merge_spread_route,cluster,5_2_route,,,,0,10136,,,,09b7f88,20444 then 10383 and 10136 violations after three passes; merge box north part 65 to 78% covered; stopped
+cluster_density_040_place,cluster,3_place,10.9,0,13.1,,,,,,09b7f88,global placement at 0.40; densest 10 um square 66%
+cluster_density_040_cts,cluster,4_cts,15.4,0,12.0,,,,,,09b7f88,507 hold buffers
+cluster_density_040_global_route,cluster,5_1_global_route,5.9,0,11.3,0,,,,,09b7f88,-51.3 ps before repair

@@ -12,11 +12,13 @@ partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 <img src="runs/cluster_tree.png" width="320" alt="The top after its clock tree on the frozen RTL">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
-sign-off run at commit c6323ea (figures in `runs/signoff.csv`). The top is
-built on the frozen RTL through its clock tree and global route, but it has no
-detailed-routed database, GDS or sign-off run yet; its open checks stand in
-`signoff/pending`. The top's figures below were read at commits c6323ea to dd30600,
-and this README was written at the commit that carries it.
+sign-off run, first at commit c6323ea and again on the same database rebuilt at
+ae75b6c (figures in `runs/signoff.csv`). The top is built on the frozen RTL
+through global route, where it meets timing after repair, but its detailed
+route does not converge, so it has no final database, GDS or sign-off run yet.
+Its open checks stand in `signoff/pending`. The top's figures below were read
+at commits 739b9f8 to 09b7f88, and this README was written at the commit that
+carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -32,14 +34,13 @@ fakeram views, which are typical-only, is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
-| | | Top, frozen RTL: -8.8 ps setup and +13.4 ps hold after its tree (placement parasitics); global route -294.8 ps after setup repair, not routed | `cluster_final_attempt`, dd30600 |
-| | | Top, previous netlist: -3.2 ps setup and +7.2 ps hold after repair at global route | `cluster_global_route_clocks_m5`, 3508679 |
+| | | Top: +15.4 ps setup and +12.0 ps hold after its tree; +5.9 ps and +11.3 ps after repair at global route (-51.3 ps before); not detail-routed | `cluster_density_040_cts`, `cluster_density_040_global_route`, 09b7f88 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 174,000 | 197,183 (8 x 21,851 in the partitions and 22,375 at the top after its tree), 13% over | `partition_flags_signoff`, `cluster_final_attempt` |
+| Placed cells | about 174,000 | 196,424 (8 x 21,851 in the partitions and 21,616 logic cells at the top after global route), 13% over | `partition_flags_signoff`, `cluster_density_040_global_route` |
 | Cells outside the approved list | 0 | 0 at every checkpoint of both levels | cell check of each stage |
-| SLVT share | 28% at most per level | partition 0.9% after its ECO; top 2.6% after its tree | `partition_flags_eco`, `cluster_final_attempt` |
+| SLVT share | 28% at most per level | partition 0.9% after its ECO; top 2.3% after global route | `partition_flags_eco`, `cluster_density_040_global_route` |
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
 | Channels between partitions | 12 um at most | 12.00 um (floorplan check on the placed top) | floorplan check, 0ec0355 |
 | Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 1.8% VDD and 1.6% VSS by the flow's own estimate with the new grid, not by sign-off | `partition_flags_signoff`, `cluster_clock_layers_and_grid` |
@@ -67,34 +68,37 @@ Closed:
 * The top's flow on its L-shaped floorplan through global route: the grid
   with M8 and M9 filled and a 24 um bump lattice, clocks on M5 to M7 with the
   partition pins levelled, the supply sources for sign-off's drop analysis,
-  and an ECO stage for the routed top.
+  and an ECO stage for the routed top. Global route now sees M7 over the
+  partitions (its range ends at an emptied M8, because the router copies a
+  block's obstructions onto the top layer of its range), and the descriptor
+  unit with its read multiplexers fills the column channel from the south
+  edge to the row channel. Global route clears its overflow and meets
+  +5.9 ps setup and +11.3 ps hold after repair
+  (`runs/cluster_routing_capacity.rst`).
 * The descriptor output's two late paths (`desc_ready` and the merge's
   `push_valid` into the queue's write enables), found by the top's runs and
   fixed in the RTL before the freeze.
 
 Open, each with its figure in `signoff/pending` or below:
 
-* The top is not routed. On the frozen RTL its global route needed 25 extra
-  rounds to clear overflow, then read -947 ps of setup after slew repair and
-  -294.8 ps after setup repair, against -3.2 ps on the previous netlist. The
-  overflow is vertical, over the middle partition beside the east column
-  channel and in the west column channel, where the traffic between the strip
-  and the six south partitions runs (`runs/cluster_final_attempt.rst`), so
-  the fix is in the floorplan. One
-  variant, the middle row facing north with a full channel below the notch,
-  was judged at global route and dropped (21,782 overflow against 9,825).
-  There is no top GDS and no whole sign-off run of the top, and so no SIGNOFF
-  PASS for the design. Each check that needs the top's layout is a row in
-  `signoff/pending`.
+* The top's detailed route does not converge. In the last three runs it
+  stalled after two passes at 25,291, 10,136 and 8,727 violations. The first
+  two stalls lay at the merge region's north edge, where moved merge cells
+  stood at 65 to 78% density, and each run lowered that density. The flow now
+  ends a detailed route after 12 passes and carries its violations on to the
+  final database for sign-off to judge. There is no top GDS and no whole
+  sign-off run of the top, and so no SIGNOFF PASS for the design. Each check
+  that needs the top's layout is a row in `signoff/pending`.
 * The project's own checks were run on the partition only: the four-state run
   (1,447 samples, none unknown) and the scan shift of both partition chains
-  (513 bits) pass. Flat timing, the top's scan shift and the final cell and
+  (513 bits) pass, again in this build. Flat timing, the top's scan shift and the final cell and
   floorplan checks need the routed top.
 * The top's static drop is known only from the flow's own estimate.
-* The placed cell count is 197,183 against about 174,000. Each partition
+* The placed cell count is 196,424 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the top
-  22,375 against about 14,000, of them 1,808 hold buffers after its tree. The
+  21,616 against about 14,000 after global route, of them 507 hold buffers
+  after its tree. The
   eight-core decision of `runs/num_cores.rst` projected 171,950.
 * The locked planned cell counts (40,000 a partition and 28,000 at the top)
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
