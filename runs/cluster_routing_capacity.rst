@@ -123,7 +123,7 @@ placement now aims at 0.40, and the densest 10 um square of the box is 66%.
    * - Density 0.40
      - +5.9
      - +11.3
-     - 18,721, 8,727, 8,023 (3,914 after pass 5, 2,326 after pass 11)
+     - 18,721, 8,727, 8,023 (3,914 after pass 4, 2,326 after pass 11)
 
 What failed or went unchecked
 -----------------------------
