@@ -123,7 +123,7 @@ placement now aims at 0.40, and the densest 10 um square of the box is 66%.
    * - Density 0.40
      - +5.9
      - +11.3
-     - 18,721, 8,727, 8,023 (3,914 after pass 4, 2,326 after pass 11)
+     - 18,721, 8,727, 8,023 (3,914 after pass 4, 1,835 after pass 12)
 
 What failed or went unchecked
 -----------------------------
@@ -131,9 +131,14 @@ What failed or went unchecked
 * The top's detailed route has not converged in any run, so there is no top
   GDS or sign-off run. The flow now caps detailed routing at 12 passes and
   carries the violations on for sign-off to judge.
-* Where the last run's violations lie was not read before this record was
-  written; the two earlier stalls were located from a probe's marker file and
-  from the cell density.
+* The last run ended its twelve passes at 1,835 violations, 1,828 of them
+  again in the merge box's north part (x = 120 to 160 um, y = 200 to 220 um),
+  mostly shorts on M3 (532) and end-of-line rules on M2 to M4. The merge region
+  is still too dense there, so the next step is the placement of the merge
+  unit, not the router.
+* The stage then stopped when the timer read back the SPEF that the flow had
+  just written (``STA-1670``, a syntax error at line 20,560 among the clock
+  net names), and make removed its database. That was not looked into.
 * The rank spread keeps the order of the unit's cells in x and in y apart, so
   a unit that global placement had drawn along a diagonal stays denser along
   it. This was seen in the 66% square, not measured further.

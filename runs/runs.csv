@@ -46,4 +46,4 @@ cluster_merge_spread_route,cluster,5_2_route,,,,0,10136,,,,09b7f88,20444 then 10
 cluster_density_040_place,cluster,3_place,10.9,0,13.1,,,,,,09b7f88,global placement at 0.40; densest 10 um square 66%
 cluster_density_040_cts,cluster,4_cts,15.4,0,12.0,,,,,,09b7f88,507 hold buffers
 cluster_density_040_global_route,cluster,5_1_global_route,5.9,0,11.3,0,,,,,09b7f88,-51.3 ps before repair
-cluster_density_040_route,cluster,5_2_route,,,,0,2326,,,,09b7f88,18721 8727 8023 3914 3172 2971 2943 2791 2684 2562 2326 after eleven passes of twelve; last pass running when recorded
+cluster_density_040_route,cluster,5_2_route,,,,0,1835,,,,09b7f88,18721 8727 8023 3914 3172 2971 2943 2791 2684 2562 2326 then 1835 after the twelfth pass; 1828 in x 120-160 y 200-220 um; the stage then stopped reading its own SPEF (STA-1670)

@@ -85,8 +85,9 @@ Open, each with its figure in `signoff/pending` or below:
   last stalled after two passes at 25,291 and 10,136 violations, at the merge
   region's north edge, where moved merge cells stood at 65 to 78% density.
   With that density lowered, the last run fell from 18,721 to 3,914 violations
-  in four of its twelve passes and then slowly to 2,326 after eleven, and was
-  still in its last pass when this was written.
+  in four of its twelve passes and ended at 1,835, of them 1,828 again in the
+  merge box's north part. The stage then stopped reading back its own SPEF
+  (STA-1670), which was not looked into.
   The flow ends a detailed route after 12 passes and carries any violations on
   to the final database for sign-off to judge. There is no top GDS and no whole
   sign-off run of the top, and so no SIGNOFF PASS for the design. Each check
