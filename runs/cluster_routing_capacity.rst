@@ -142,3 +142,9 @@ What failed or went unchecked
 * The rank spread keeps the order of the unit's cells in x and in y apart, so
   a unit that global placement had drawn along a diagonal stays denser along
   it. This was seen in the 66% square, not measured further.
+
+The picture ``runs/cluster_route.png`` is the last run's detailed-routed
+database before fill (supplies hidden), drawn by ``save_image`` in a scratch
+session. The bus crosses the middle and west partitions on M7 and fans out in
+the row channel, and the merge region at the strip's south end is where the
+1,835 violations lie.

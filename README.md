@@ -9,7 +9,7 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_tree.png" width="320" alt="The top after its clock tree on the frozen RTL">
+<img src="runs/cluster_route.png" width="320" alt="The top after its last detailed route, 1,835 violations left">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
 sign-off run, first at commit c6323ea and again on the same database rebuilt at
