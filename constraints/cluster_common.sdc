@@ -26,6 +26,10 @@ set_timing_derate -late -net_delay 1.05
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# The partitions' views carry no slew limit on their input pins, so a long wire into one was left
+# unbuffered (scan_in[15] reached core[7] at 1,368 ps). The kit's limit for cell pins is set on
+# every pin of the top.
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 
@@ -70,12 +74,6 @@ set_input_delay {*}$axil_outside -max 1241.2 [get_ports "scan_in\[$axil_chain\]"
 set_input_delay {*}$axil_outside -min 0 [get_ports "scan_in\[$axil_chain\]"]
 set_output_delay {*}$axil_outside -max 1241.2 [get_ports "scan_out\[$axil_chain\]"]
 set_output_delay {*}$axil_outside -min 0 [get_ports "scan_out\[$axil_chain\]"]
-# With scan_en at 0 every scan flop takes D, so no scan_in value reaches a register, and nothing
-# outside samples scan_out. Their setup is therefore checked in shift only, whose half-period budget
-# they meet. Hold stays checked, since the shift mode's hold is at the same launch edge.
-set_false_path -setup -from [get_ports scan_in*]
-# Scan outputs are sampled in shift only, so their setup is checked there.
-set_false_path -setup -to [get_ports scan_out*]
 
 # Resets
 # rst_n and rst_axil_n are asserted asynchronously by the system and reach only the first stage of

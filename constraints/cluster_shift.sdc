@@ -33,6 +33,8 @@ set_timing_derate -late -net_delay 1.05
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
+# Slew limit of the kit's cell pins, which the partitions' views leave out on their inputs
+set_max_transition 320 [current_design]
 
 source /opt/signoff/sdc.tcl
 

@@ -52,3 +52,26 @@ name = ["scan_in*", "scan_out*"]
 modes = ["func"]
 input_pct = [0.0, 50.0]
 output_pct = [0.0, 50.0]
+
+# Address bits that the register map ignores
+[[allow]]
+what = "unread_input"
+names = ["axil_awaddr[0]", "axil_awaddr[1]", "axil_araddr[0]", "axil_araddr[1]"]
+reason = "the registers are 32 bits wide at byte addresses, and the interface description's Registers section has the two low address bits ignored"
+
+# Reset synchronizers
+# In the shift mode scan_mode holds the synchronizers' outputs inactive, so these entries serve the
+# functional mode alone.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["core_reset.first_stage"]
+modes = ["func"]
+reason = "rst_n is asserted asynchronously by the system and released through the clk domain's two-stage synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_axil_n"]
+to = ["axil_reset.first_stage"]
+modes = ["func"]
+reason = "rst_axil_n is asserted asynchronously by the system and released through the clk_axil domain's two-stage synchronizer"

@@ -52,7 +52,9 @@ $trunk setSigType CLOCK
 foreach inst $partitions {
   set clock_pin [$inst findITerm clk]
   lassign [$clock_pin getAvgXY] found x y
-  set name [string map {. _ [ _ ] {}} [$inst getName]]_clock
+  # The escaped instance name loses its backslashes too. Kept in a net name, they were written to
+  # the SPEF in a form that its reader refuses (STA-1670).
+  set name [string map {\\ {} . _ [ _ ] {}} [$inst getName]]_clock
   set buffer [odb::dbInst_create $block $leaf_master ${name}_buffer]
   dict set leaf_inputs [$inst getName] [$buffer findITerm A]
   set macro_box [$inst getBBox]

@@ -242,10 +242,53 @@ proc spread_into_region {block name cells} {
   puts [format "Region %-10s %5d cells spread by rank" $name $count]
 }
 
+# The rest of the top logic is spread over the strip by rank in y alone, keeping the x that global
+# placement gave it. Global placement had left about 200 um2 of other units' cells in the merge
+# box's north part, and with the merge unit spread on top of them the band from y = 200 to 210 um
+# was 54 to 65% covered, where the detailed router left 1,828 of its 1,835 violations.
+proc spread_rows_into_region {block name cells} {
+  lassign [region_box $block $name] x0 y0 x1 y1
+  set height [expr {$y1 - $y0 - [ord::microns_to_dbu 1.0]}]
+  set x_high [expr {$x1 - [ord::microns_to_dbu 2.0]}]
+  set count [llength $cells]
+  set rank 0
+  foreach entry [lsort -integer -index 1 [lmap inst $cells {list $inst [lindex [$inst getLocation] 1]}]] {
+    set inst [lindex $entry 0]
+    set x [expr {min(max([lindex [$inst getLocation] 0], $x0), $x_high)}]
+    $inst setLocation $x [expr {$y0 + $height * $rank / max($count - 1, 1)}]
+    incr rank
+  }
+  puts [format "Region %-10s %5d cells spread by rank in y" $name $count]
+}
+
+proc cells_in_regions {block names skipped} {
+  set boxes [lmap name $names {region_box $block $name}]
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$inst isFixed] || [dict exists $skipped [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+        lappend cells $inst
+        break
+      }
+    }
+  }
+  return $cells
+}
+
 set descriptor_cells [register_unit_cells $block {desc_out} {desc_data desc_valid}]
 set merge_cells [unit_cells $block {merge axil_regs} {}]
+set unit_members {}
+foreach inst [concat $descriptor_cells $merge_cells] {
+  dict set unit_members [$inst getName] 1
+}
+set strip_cells [cells_in_regions $block {merge strip} $unit_members]
 spread_into_region $block descriptor $descriptor_cells
 spread_into_region $block merge $merge_cells
+spread_rows_into_region $block strip $strip_cells
 
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage
