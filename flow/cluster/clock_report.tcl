@@ -92,7 +92,7 @@ proc balance_cluster_clocks {leaf_inputs register_roots axil_roots partition_roo
     set inserted 0
     foreach name [dict keys $leaf_inputs] {
       if {[partition_pin_arrival $name] < $latest - 1.5 * $step} {
-        delay_branch [list [dict get $leaf_inputs $name]] [string map {. _ [ _ ] {}} $name]_${stage}_level_$round
+        delay_branch [list [dict get $leaf_inputs $name]] [string map {\\ {} . _ [ _ ] {}} $name]_${stage}_level_$round
         incr inserted
       }
     }

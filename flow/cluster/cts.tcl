@@ -115,4 +115,13 @@ report_tns -digits 1
 report_design_area
 report_cell_usage
 
+# Net names
+# A backslash before anything but a bracket makes the route stage's SPEF unreadable (STA-1670),
+# which is found only after detailed routing.
+foreach net [$block getNets] {
+  if {[regexp {\\[^][]} [$net getName]]} {
+    error "cts: net [$net getName] has a backslash that the SPEF reader refuses"
+  }
+}
+
 write_db $build/4_cts.odb

@@ -14,11 +14,12 @@ set_detailed_routing_layers
 # Detailed route
 # The passes are capped so that a route that does not converge still ends in bounded time. Its
 # database then goes on to fill and the final stage with the violations counted below, and sign-off
-# judges them.
+# judges them. At twelve passes the last run still lost about 10% of its violations a pass (318 to
+# 214 in the last), and the late passes take about 3.5 minutes.
 detailed_route \
   -output_drc $build/reports/5_2_route_drc.rpt \
   -output_maze $build/reports/5_2_maze.log \
-  -droute_end_iter 12 \
+  -droute_end_iter 20 \
   -verbose 1
 
 set markers 0
