@@ -15,8 +15,8 @@ partition_route,partition,6_final,24.9,0,5.7,0,0,2502,21064,1.2,24b6217,extracte
 partition_first_signoff,partition,6_final,16.0,0,5.7,0,0,2477,21064,1.2,f7a5dc2,sign-off run without function group and decks; routed before the scan-output fix; IR 0.66%; power 19.35 mW
 cluster_place,cluster,3_place,-20.0,-712.1,13.3,,,3036,20058,3.5,cf562cf,columns a track short of 12 um; res_cause[5:4] held at 0 by case analysis; estimated wires and ideal clocks
 cluster_cts,cluster,4_cts,-51.3,-5754.7,13.4,,,3224,21944,3.7,cf562cf,partition pins on a branch of their own balanced with 0 ps partition latency (placed views); 1521 hold buffers; clk latency 350.5 ps SS
-cluster_global_route,cluster,5_1_global_route,-183.9,-1923.1,-102.7,0,,,,,268603d,no layer adjustment; stage unfinished: setup repaired from -231.1 ps, hold repair on 832 endpoints not finished in the time box; no database
-partition_rebuilt_signoff,partition,6_final,11.5,0,4.5,0,0,2477,21063,1.2,0ec0355,whole sign-off run: 27 passed, record missing its runs/signoff.csv
+cluster_global_route,cluster,5_1_global_route,-183.9,-1923.1,-102.7,0,,,,,268603d,"no layer adjustment; stage unfinished: setup repaired from -231.1 ps, hold repair on 832 endpoints not finished in the time box; no database"
+partition_rebuilt_signoff,partition,6_final,11.5,0,4.5,0,0,2477,21063,1.2,0ec0355,"whole sign-off run: 27 passed, record missing its runs/signoff.csv"
 partition_signoff_record,partition,6_final,11.5,0,4.5,0,0,2477,21063,1.2,054bc5f,whole sign-off run with --record: SIGNOFF PASS
 partition_flags_cts,partition,4_cts,41.8,0,9.3,,,,,,84e6f32,stack written flags; 1674 hold buffers; placed +61.6 ps
 partition_flags_global_route,partition,5_1_global_route,-7.6,-7.6,0.3,0,,,,,84e6f32,148 hold buffers after setup repair to +20.2 ps
@@ -31,7 +31,7 @@ cluster_final_first_place,cluster,3_place,12.2,0,13.1,,,,,,c6323ea,frozen RTL; o
 cluster_final_first_global_route,cluster,5_1_global_route,-148.8,-6947.2,10.4,0,,,,,c6323ea,desc_data ports at -743.9 ps before repair; stopped
 cluster_final_third_cts,cluster,4_cts,-8.8,,13.4,,,,22375,2.6,dd30600,output registers in the descriptor box (784 cells); 1808 hold buffers
 cluster_final_third_global_route,cluster,5_1_global_route,-294.8,-13245.9,-237.0,0,,,,,dd30600,25 extra rounds to zero overflow; -2641.6 ps before slew repair and -947 ps after; stopped in hold repair
-cluster_middle_row_north_cts,cluster,4_cts,11.2,,13.0,,,,,,d78db2e,floorplan variant on top of this commit and not committed: middle row facing north, a fourth channel in the height; dropped
+cluster_middle_row_north_cts,cluster,4_cts,11.2,,13.0,,,,,,d78db2e,"floorplan variant on top of this commit and not committed: middle row facing north, a fourth channel in the height; dropped"
 cluster_middle_row_north_global_route_probe,cluster,5_1_global_route,-132.7,,-1.0,21782,,,,,d78db2e,floorplan variant not committed; three congestion rounds before repair; 9825 on the committed floorplan
 cluster_m7_probe_before,cluster,5_1_global_route,-94.8,-6621.9,,9823,,,,,ae75b6c,three-round probe of the frozen-RTL tree; M7 over the partitions at zero capacity in the router; before repair
 cluster_m7_probe_after,cluster,5_1_global_route,-81.1,-3913.1,,1631,,,,,739b9f8,same tree and probe with the router's range ending at an emptied M8; before repair
@@ -47,3 +47,7 @@ cluster_density_040_place,cluster,3_place,10.9,0,13.1,,,,,,09b7f88,global placem
 cluster_density_040_cts,cluster,4_cts,15.4,0,12.0,,,,,,09b7f88,507 hold buffers
 cluster_density_040_global_route,cluster,5_1_global_route,5.9,0,11.3,0,,,,,09b7f88,-51.3 ps before repair
 cluster_density_040_route,cluster,5_2_route,,,,0,1835,,,,09b7f88,18721 8727 8023 3914 3172 2971 2943 2791 2684 2562 2326 then 1835 after the twelfth pass; 1828 in x 120-160 y 200-220 um; the stage then stopped reading its own SPEF (STA-1670)
+cluster_strip_spread_place,cluster,3_place,11.6,0,15.4,,,,,,ec3ceeb,strip cells spread by rank in y out of the merge box; densest 10 um square 45% after repair (was 66%)
+cluster_strip_spread_cts,cluster,4_cts,22.4,0,13.6,,,,,,ec3ceeb,1686 hold buffers (507 before); scan inputs now timed for setup in the functional mode
+cluster_strip_spread_global_route,cluster,5_1_global_route,-40.6,-140.4,10.3,0,,,22845,2.5,ec3ceeb,-64.4 before repair; worst path clk_axil to clk in the register read multiplexer; cells are logic cells
+cluster_strip_spread_route,cluster,5_2_route,,,,0,214,,,,ec3ceeb,16672 6924 6249 1307 785 625 445 408 377 349 318 then 214 after the twelfth pass; 205 in x 130-170 y 200-220 um (167 M3 shorts); SPEF read-back failed again (STA-1670) at the levelling buffers' nets
