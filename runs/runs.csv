@@ -50,4 +50,7 @@ cluster_density_040_route,cluster,5_2_route,,,,0,1835,,,,09b7f88,18721 8727 8023
 cluster_strip_spread_place,cluster,3_place,11.6,0,15.4,,,,,,ec3ceeb,strip cells spread by rank in y out of the merge box; densest 10 um square 45% after repair (was 66%)
 cluster_strip_spread_cts,cluster,4_cts,22.4,0,13.6,,,,,,ec3ceeb,1686 hold buffers (507 before); scan inputs now timed for setup in the functional mode
 cluster_strip_spread_global_route,cluster,5_1_global_route,-40.6,-140.4,10.3,0,,,22845,2.5,ec3ceeb,-64.4 before repair; worst path clk_axil to clk in the register read multiplexer; cells are logic cells
-cluster_strip_spread_route,cluster,5_2_route,,,,0,214,,,,ec3ceeb,16672 6924 6249 1307 785 625 445 408 377 349 318 then 214 after the twelfth pass; 205 in x 130-170 y 200-220 um (167 M3 shorts); SPEF read-back failed again (STA-1670) at the levelling buffers' nets
+cluster_strip_spread_route,cluster,5_2_route,,,,0,214,,,,ec3ceeb,16672 6924 6249 1307 785 625 445 408 377 349 318 252 then 214 at iteration 12 (the cap); 205 in x 130-170 y 200-220 um (167 M3 shorts); SPEF read-back failed again (STA-1670) at the levelling buffers' nets
+cluster_names_cts,cluster,4_cts,22.4,0,13.6,,,,,,c92f168,same tree as ec3ceeb with the levelling buffers' nets renamed; 1686 hold buffers
+cluster_names_global_route,cluster,5_1_global_route,-40.6,-140.4,10.3,0,,,22845,2.5,c92f168,same as ec3ceeb
+cluster_names_route,cluster,6_final,-84.6,-1700.1,5.6,0,320,,22845,2.5,c92f168,"iterations 0 to 20: 16672 6924 6249 1307 785 625 445 408 377 349 318 252 214 195 182 176 167 then 1450 556 445 320; 319 in x 130-170 y 200-220 um, 209 with VDD or VSS (198 M3 shorts); extracted timing, worst path merge.rule_count to desc_out.queued"

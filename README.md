@@ -9,16 +9,21 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_route.png" width="320" alt="The top after its last detailed route, 1,835 violations left">
+<img src="runs/cluster_route.png" width="320" alt="The routed top, 320 routing violations left at the merge box's north edge">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
 sign-off run, first at commit c6323ea and again on the same database rebuilt at
-ae75b6c (figures in `runs/signoff.csv`). The top is built on the frozen RTL
-through global route, where it meets timing after repair, but its detailed
-route has not converged, so it has no final database, GDS or sign-off run yet.
-Its open checks stand in `signoff/pending`. The top's figures below were read
-at commits 739b9f8 to 09b7f88, and this README was written at the commit that
-carries it.
+ae75b6c (figures in `runs/signoff.csv`). The top is now built on the frozen RTL
+through detailed route, fill and GDS (commit c92f168), and a whole sign-off run
+with `--record` was made on it (run `cluster_names_signoff`). That run ended
+SIGNOFF FAIL. 23 checks passed, routing, DRC, LVS and slack failed under their
+pending rows, and clocks and electrical failed with no row, which they have
+now. The misses are a detailed route that ends with 320 violations at the
+merge box's north edge, V6 spacing in the grid's via arrays beside the notch,
+setup missed by 84.6 ps at SS, slews over the limit and one register clock pin
+over the clock slew limit, on a database that has not been through its ECO
+stage. The top's figures below were read at commits ec3ceeb and c92f168, and
+this README was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -34,16 +39,16 @@ fakeram views, which are typical-only, is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
-| | | Top: +15.4 ps setup and +12.0 ps hold after its tree; +5.9 ps and +11.3 ps after repair at global route (-51.3 ps before); not detail-routed | `cluster_density_040_cts`, `cluster_density_040_global_route`, 09b7f88 |
+| | | Top, routed without its ECO stage: -84.6 ps setup (79 of 6,361 endpoints), +5.6 ps hold in sign-off; flat timing across the hierarchy -94.3 ps setup at SS, +6.6 ps hold at FF | `cluster_names_signoff`, `cluster_names_route`, c92f168 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 174,000 | 196,424 (8 x 21,851 in the partitions and 21,616 logic cells at the top after global route), 13% over | `partition_flags_signoff`, `cluster_density_040_global_route` |
+| Placed cells | about 174,000 | 197,653 (8 x 21,851 in the partitions and 22,845 logic cells at the routed top), 14% over | `partition_flags_signoff`, `cluster_names_route` |
 | Cells outside the approved list | 0 | 0 at every checkpoint of both levels | cell check of each stage |
-| SLVT share | 28% at most per level | partition 0.9% after its ECO; top 2.3% after global route | `partition_flags_eco`, `cluster_density_040_global_route` |
+| SLVT share | 28% at most per level | partition 0.9% after its ECO; routed top 2.5% | `partition_flags_eco`, `cluster_names_route` |
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
-| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the placed top) | floorplan check, 0ec0355 |
-| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 1.8% VDD and 1.6% VSS by the flow's own estimate with the new grid, not by sign-off | `partition_flags_signoff`, `cluster_clock_layers_and_grid` |
+| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the routed top) | `make checks`, c92f168 |
+| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.2 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_names_signoff` |
 | Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
 | Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
 
@@ -65,44 +70,50 @@ Closed:
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
   (9 min 7 s at commit 6e3807e).
-* The top's flow on its L-shaped floorplan through global route: the grid
-  with M8 and M9 filled and a 24 um bump lattice, clocks on M5 to M7 with the
-  partition pins levelled, the supply sources for sign-off's drop analysis,
-  and an ECO stage for the routed top. Global route now sees M7 over the
-  partitions (its range ends at an emptied M8, because the router copies a
-  block's obstructions onto the top layer of its range), and the descriptor
-  unit with its read multiplexers fills the column channel from the south
-  edge to the row channel. Global route clears its overflow and meets
-  +5.9 ps setup and +11.3 ps hold after repair
-  (`runs/cluster_routing_capacity.rst`).
+* The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
+  filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
+  levelled, the supply sources for sign-off's drop analysis, and an ECO stage
+  for the routed top. Global route sees M7 over the partitions (its range ends
+  at an emptied M8, because the router copies a block's obstructions onto the
+  top layer of its range), the descriptor unit with its read multiplexers
+  fills the column channel, and the merge box holds the merge unit alone
+  (`runs/cluster_routing_capacity.rst`, `runs/cluster_merge_edge_and_names.rst`).
+* In the top's whole sign-off run, every check but routing, DRC, LVS, slack,
+  electrical and clocks passes, among them equivalence, gate-level
+  simulation, crossings, placement, grid, macros, power and static drop, and
+  the constraint checks. The project's own checks on the routed top pass
+  apart from flat timing: the scan shift through all 18 chains (33,084 bits),
+  the four-state run, the approved list and SLVT share, and the floorplan
+  targets (`make checks` at c92f168).
 * The descriptor output's two late paths (`desc_ready` and the merge's
   `push_valid` into the queue's write enables), found by the top's runs and
   fixed in the RTL before the freeze.
 
 Open, each with its figure in `signoff/pending` or below:
 
-* The top's detailed route has not converged yet. The two runs before the
-  last stalled after two passes at 25,291 and 10,136 violations, at the merge
-  region's north edge, where moved merge cells stood at 65 to 78% density.
-  With that density lowered, the last run fell from 18,721 to 3,914 violations
-  in four of its twelve passes and ended at 1,835, of them 1,828 again in the
-  merge box's north part. The stage then stopped reading back its own SPEF
-  (STA-1670), which was not looked into.
-  The flow ends a detailed route after 12 passes and carries any violations on
-  to the final database for sign-off to judge. There is no top GDS and no whole
-  sign-off run of the top, and so no SIGNOFF PASS for the design. Each check
-  that needs the top's layout is a row in `signoff/pending`.
-* The project's own checks were run on the partition only: the four-state run
-  (1,447 samples, none unknown) and the scan shift of both partition chains
-  (513 bits) pass, again in this build. Flat timing, the top's scan shift and the final cell and
-  floorplan checks need the routed top.
-* The top's static drop is known only from the flow's own estimate.
-* The placed cell count is 196,424 against about 174,000. Each partition
+* The top's detailed route ends with 320 violations at its cap of router
+  iteration 20, all but one at the merge box's north edge (x = 130 to 170 um,
+  y = 200 to 220 um). Most are M3 shorts and end-of-line rules, 209 of them
+  against the grid's stacked vias from the M2 rails to the M7 straps, where
+  the signal pins are the densest of the top. The route had reached 167 at
+  iteration 16, and the router's area rip-up at iteration 17 rose to 1,450.
+  Sign-off's routing check and LVS (6 shorts) see the same misses
+  (`runs/cluster_merge_edge_and_names.rst`).
+* The deck, drawn on 238 of the top's 1,190 windows, finds 47 V6 spacing
+  markers in the grid's via arrays beside the notch's edge (x = 169.17 um),
+  besides two M4 spacing markers at the merge box's edge.
+* The routed top has not been through its ECO stage. Sign-off reads setup
+  missed by 84.6 ps at SS on 79 endpoints (merge unit to descriptor queue, and
+  the AXI4-Lite register read path from `clk_axil` to `clk`), `hdr_tready` by
+  2.3 ps, 1,326 pins over the 320 ps slew limit at SS, and one register clock
+  pin (`job_take_b[4]`) at 73.9 ps against the clock slew limit of 60 ps.
+  Flat timing across the hierarchy agrees (-94.3 ps setup at SS in the
+  functional mode) and meets hold at FF by 6.6 ps.
+* The placed cell count is 197,653 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
-  after its tree and 208 more at global route and in the ECO, and the top
-  21,616 against about 14,000 after global route, of them 507 hold buffers
-  after its tree. The
-  eight-core decision of `runs/num_cores.rst` projected 171,950.
+  after its tree and 208 more at global route and in the ECO, and the routed
+  top 22,845 against about 14,000, of them 1,686 hold buffers after its tree.
+  The eight-core decision of `runs/num_cores.rst` projected 171,950.
 * The locked planned cell counts (40,000 a partition and 28,000 at the top)
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
   under which nothing fails, so they stand in `signoff/pending` under keys of
