@@ -55,3 +55,4 @@ cluster_names_cts,cluster,4_cts,22.4,0,13.6,,,,,,c92f168,same tree as ec3ceeb wi
 cluster_names_global_route,cluster,5_1_global_route,-40.6,-140.4,10.3,0,,,22845,2.5,c92f168,same as ec3ceeb
 cluster_names_route,cluster,6_final,-84.6,-1700.1,5.6,0,320,,22845,2.5,c92f168,"iterations 0 to 20: 16672 6924 6249 1307 785 625 445 408 377 349 318 252 214 195 182 176 167 then 1450 556 445 320; 319 in x 130-170 y 200-220 um, 209 with VDD or VSS (198 M3 shorts); extracted timing, worst path merge.rule_count to desc_out.queued"
 cluster_names_signoff,cluster,6_final,-84.6,-1318.0,5.6,,49,3115,22845,2.5,c92f168,"whole sign-off run with --record, no ECO stage: SIGNOFF FAIL, 23 passed; clocks and electrical failed; routing (320), drc (49 in 238 of 1190 windows), lvs (6 shorts) and slack open; IR 0.63% VDD 0.70% VSS; 161.2 mW"
+cluster_names_eco,cluster,7_eco,,,,,13,,,,fe228e4,"ECO on the routed top of c92f168 after its sign-off run: 316 slew nets repaired with 395 buffers, setup -84.6 to +5.1 ps on the SPEF with wire-load estimates for new nets, no hold misses; detailed route 10913 1455 1136 297 206 104 74 54 49 45 41 41 26 26 20 20 15 19 18 18 13; then check_placement after fill failed (DPL-0033: 9 overlaps, 9 padding failures) and no database was written"

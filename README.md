@@ -108,7 +108,11 @@ Open, each with its figure in `signoff/pending` or below:
   2.3 ps, 1,326 pins over the 320 ps slew limit at SS, and one register clock
   pin (`job_take_b[4]`) at 73.9 ps against the clock slew limit of 60 ps.
   Flat timing across the hierarchy agrees (-94.3 ps setup at SS in the
-  functional mode) and meets hold at FF by 6.6 ps.
+  functional mode) and meets hold at FF by 6.6 ps. The ECO stage, run once
+  after that sign-off run, repaired the slews and brought the estimated
+  setup to +5.1 ps, and its detailed route ended at 13 violations, but its
+  placement check after fill failed on 9 overlapping cells (DPL-0033), so it
+  wrote no database (run `cluster_names_eco`).
 * The placed cell count is 197,653 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the routed
