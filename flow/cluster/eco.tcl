@@ -32,21 +32,43 @@ remove_fillers
 source flow/cluster/routing_layers.tcl
 set_global_routing_layers
 global_route -start_incremental
+
+# Register clock pins over the slew limit
+# Sign-off holds register clock pins to 60 ps at TT. A register that the tree hung on an upper
+# level's net sees that net's long wire, so it gets a buffer of its own beside it.
+set clock_buffers 0
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin slew_max] <= 55 || [get_property $cell ref_name] eq "cpfc_partition"} {
+    continue
+  }
+  set location [[sta::sta_to_db_inst $cell] getLocation]
+  puts [format "eco: clock pin %s at %.1f ps gets its own buffer" [get_full_name $pin] [get_property $pin slew_max]]
+  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -load_pins $pin -buffer_name clock_slew_buffer_$clock_buffers \
+    -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
+  incr clock_buffers
+}
+
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5 -setup_margin 3
 
+# A resized cell keeps its name but may now overlap its neighbours, so only
+# cells with their old master and place are locked.
+set locked {}
 foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
     $inst setPlacementStatus LOCKED
+    lappend locked $inst
   }
 }
+puts "eco: [llength $locked] cells locked"
 detailed_placement
-foreach inst [$block getInsts] {
-  if {[dict exists $before [$inst getName]]} {
-    $inst setPlacementStatus PLACED
-  }
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
 }
+check_placement -verbose
 
 # Touched nets
 # A net whose pins were added, moved or resized loses its wires, so that the
