@@ -40,6 +40,7 @@ CLUSTER_CTS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/cts,flow/cluster
 CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_route,flow/cluster/global_route.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
 # The database that the GDS and sign-off are made from: the routed one, or the
@@ -62,7 +63,7 @@ cluster-place: $(CLUSTER_DIR)/3_place.odb
 cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-global-route: $(CLUSTER_DIR)/5_1_global_route.odb
 cluster-route: $(CLUSTER_DIR)/6_final.odb
-cluster-eco: $(CLUSTER_DIR)/7_eco.odb
+cluster-eco: $(CLUSTER_DIR)/7_eco.odb $(CLUSTER_DIR)/7_eco.spef
 cluster-gds: $(CLUSTER_FINAL).gds
 
 # Synthesis
@@ -115,6 +116,9 @@ $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_ECO_SIGNATURE) $(CLUSTER_DIR)/6_final.odb
 	CHECK_DESIGN=$@ $(CLUSTER_CELL_CHECK) | tee $(CLUSTER_DIR)/logs/7_eco_cells.log
 	CHECK_DESIGN=$(CLUSTER_DIR)/7_eco.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
 	  | tee $(CLUSTER_DIR)/logs/7_eco_netlist_cells.log
+
+$(CLUSTER_DIR)/7_eco.spef: $(CLUSTER_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/7_eco.odb
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/7_eco_report.log
 
 # GDS: the final DEF with the kit's cells and the partition's own layout
 $(CLUSTER_FINAL).gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_FINAL).odb $(PARTITION_FINAL).gds

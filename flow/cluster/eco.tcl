@@ -129,17 +129,3 @@ check_placement -verbose
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
 write_verilog $build/7_eco.v
-
-# Extracted timing
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
-report_cluster_clocks "after the ECO, extracted"
-report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end
-report_check_types -max_slew -max_capacitance -max_fanout -violators
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
