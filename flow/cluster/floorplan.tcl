@@ -129,7 +129,18 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
   -halo_width_x 1.08 -halo_width_y 1.08
 
 # Pins
-# Pins are spread evenly along one stretch of an edge, alternating over two layers.
+# Pins are spread evenly along one stretch of an edge, alternating over two layers. Each pin is
+# centred on a track of its layer. An M6 pin off its tracks was reached from M7 by a short jog
+# whose two V6 cuts stood 35 to 44 nm apart, which the kit's deck flags (45 nm) and its LEF allows.
+proc track_center {layer horizontal along} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set origin [lindex $tracks 0]
+  set pitch [expr {[lindex $tracks 1] - $origin}]
+  set position [ord::microns_to_dbu $along]
+  return [ord::dbu_to_microns [expr {$origin + round(double($position - $origin) / $pitch) * $pitch}]]
+}
+
 proc place_pin_line {names layers edge fixed from to} {
   set count [llength $names]
   set step [expr {($to - $from) / $count}]
@@ -137,7 +148,7 @@ proc place_pin_line {names layers edge fixed from to} {
   set index 0
   foreach name $names {
     set layer [lindex $layers [expr {$index % [llength $layers]}]]
-    set along [expr {$from + ($index + 0.5) * $step}]
+    set along [track_center $layer [expr {$edge ne "south"}] [expr {$from + ($index + 0.5) * $step}]]
     set thickness [ord::dbu_to_microns [[[ord::get_db_tech] findLayer $layer] getWidth]]
     switch $edge {
       west  { set location [list [expr {$fixed + $depth / 2}] $along]; set size [list $depth $thickness] }

@@ -25,7 +25,10 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 1.956 -pitch 5.0 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_stripe -grid top -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# The stacks from the rails to the M7 straps are two cuts wide. At the strap's full width each stack
+# took about 14 M3 tracks at every rail, and the router's last shorts were M3 wires against them
+# where the top's signal pins are densest.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 add_pdn_connect -grid top -layers {M7 M8}
 # The kit's deck wants 57 nm between V8 cuts, more than the LEF's spacing gives pdngen.
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
