@@ -74,12 +74,15 @@ check_placement -verbose
 
 # Touched nets
 # A net whose pins were added, moved or resized loses its wires, so that the
-# incremental global route and the detailed router draw it again. So do the nets
-# of the cells beside a changed cell in its row: the router sets a cell's pin
-# access by its neighbours, and an untouched scan-enable pin beside a new
-# buffer was left with no access point (DRT-1231).
-proc add_nets {touched_name inst} {
-  upvar $touched_name touched
+# incremental global route gives it new guides.
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -87,71 +90,30 @@ proc add_nets {touched_name inst} {
     }
   }
 }
-
-set rows {}
-set changed {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
-  set name [$inst getName]
-  if {![dict exists $before $name] || [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-    lappend changed $inst
-  }
-}
-
-set reach [ord::microns_to_dbu 0.5]
-set touched {}
-set neighbours 0
-foreach inst $changed {
-  add_nets touched $inst
-  set box [$inst getBBox]
-  foreach entry [dict get $rows [$box yMin]] {
-    lassign $entry low high other
-    if {$other ne $inst && $high >= [$box xMin] - $reach && $low <= [$box xMax] + $reach} {
-      add_nets touched $other
-      incr neighbours
-    }
-  }
-}
-puts "eco: [llength $changed] cells changed, $neighbours beside them"
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
 }
-puts "eco: [dict size $touched] nets touched"
+puts "eco: $changed cells changed, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-# Detailed route of the touched nets
-# The router also takes up the violations that the route stage left. As there, the passes are
-# capped and what is left goes on to sign-off.
-set_detailed_routing_layers
-# A pin that still has no access point stops the router (DRT-1231). Its net then
-# loses its wires as well and the route starts again.
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $build/reports/7_eco_route_drc.rpt -droute_end_iter 20 -verbose 1} message]
-  set route_log [utl::teeStringEnd]
-  if {!$failed} {
-    break
+# Detailed route from the guides
+# Every signal wire is drawn again from the guides. Routed around the touched nets
+# alone, the router stopped at an untouched scan-enable pin that a new neighbour had
+# left without an access point (DRT-1231), and after its wire was taken off, a
+# second route in the same session stalled at 3,261 shorts.
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "eco: detailed route failed: $message"
-  }
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "eco: detailed route failed at $pin_name, which has no net to reroute"
-  }
-  set wire [[$iterm getNet] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-  puts "eco: $pin_name had no access point, its net [[$iterm getNet] getName] is routed again"
 }
+set_detailed_routing_layers
+detailed_route \
+  -output_drc $build/reports/7_eco_route_drc.rpt \
+  -droute_end_iter 20 \
+  -verbose 1
 
 set markers 0
 if {[file exists $build/reports/7_eco_route_drc.rpt]} {
