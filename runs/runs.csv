@@ -56,3 +56,10 @@ cluster_names_global_route,cluster,5_1_global_route,-40.6,-140.4,10.3,0,,,22845,
 cluster_names_route,cluster,6_final,-84.6,-1700.1,5.6,0,320,,22845,2.5,c92f168,"iterations 0 to 20: 16672 6924 6249 1307 785 625 445 408 377 349 318 252 214 195 182 176 167 then 1450 556 445 320; 319 in x 130-170 y 200-220 um, 209 with VDD or VSS (198 M3 shorts); extracted timing, worst path merge.rule_count to desc_out.queued"
 cluster_names_signoff,cluster,6_final,-84.6,-1318.0,5.6,,49,3115,22845,2.5,c92f168,"whole sign-off run with --record, no ECO stage: SIGNOFF FAIL, 23 passed; clocks and electrical failed; routing (320), drc (49 in 238 of 1190 windows), lvs (6 shorts) and slack open; IR 0.63% VDD 0.70% VSS; 161.2 mW"
 cluster_names_eco,cluster,7_eco,,,,,13,,,,fe228e4,"ECO on the routed top of c92f168 after its sign-off run: 316 slew nets repaired with 395 buffers, setup -84.6 to +5.1 ps on the SPEF with wire-load estimates for new nets, no hold misses; detailed route 10913 1455 1136 297 206 104 74 54 49 45 41 41 26 26 20 20 15 19 18 18 13; then check_placement after fill failed (DPL-0033: 9 overlaps, 9 padding failures) and no database was written"
+cluster_names_eco2,cluster,7_eco,-75.1,,-6.2,,10,,,,d4165ab,"second ECO on the routed top of c92f168, only cells with their old master and place locked: legalization and check_placement clean; detailed route 10868 1597 1274 282 157 136 62 56 56 30 28 28 21 21 13 13 11 11 11 10 10; extracted in the same session, worst setup axil_regs.response_data[1], worst hold rule_loader.dropped_count[10]; the session then stopped in report_check_types (STA-0562, garbled argument) and make deleted the database"
+cluster_tracks_place,cluster,3_place,10.9,0,15.4,,,,,,d5320d6,pins on their layer's tracks and rail stacks two cuts wide; same netlist and settings as c92f168 otherwise
+cluster_tracks_cts,cluster,4_cts,11.8,0,12.6,,,,,,d5320d6,1533 hold buffers (1686 on c92f168)
+cluster_tracks_global_route,cluster,5_1_global_route,-0.0,-0.0,8.7,0,,,22573,2.3,d5320d6,-40.1 before repair; M3 resource 1307008 (1119628 on c92f168) and M5 967370 (833791)
+cluster_tracks_route,cluster,6_final,-59.0,-990.8,4.4,0,2,,22573,2.3,d5320d6,"iterations 0 to 20: 13311 4421 3592 456 190 122 90 90 9 8 8 6 5 5 4 2 2 2 2 2 2 in 64 min; an M3 short against a VDD rail stack at the merge box's edge and an M2 spacing marker beside core[0]; extracted timing, worst path clk_axil request registers to axil_regs.response_data; 1232 pins over 320 ps at SS"
+cluster_tracks_eco,cluster,7_eco,,,,,3261,,,,a6f7f22,"ECO on the routed top of d5320d6: 309 slew nets with 434 buffers, setup estimate -59.0 to +5.8 ps, 1 hold buffer, one register clock pin buffered; detailed route around the touched nets and the cells beside them stopped at merge.slot_tag[38]/SE (DRT-1231) twice; after that net's wire was taken off, the route in the same session stalled at 3261 violations from its fifth pass; database discarded"
+cluster_tracks_signoff,cluster,6_final,-59.0,-990.8,4.4,,0,3090,22573,2.3,d5320d6,"whole sign-off run with --record, no ECO stage: SIGNOFF FAIL, 23 passed; drc and clocks failed only on their pending rows, under which nothing failed; routing (2), lvs (1 short), slack and electrical (1232 slews at SS) open; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"

@@ -9,21 +9,22 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_route.png" width="320" alt="The routed top, 320 routing violations left at the merge box's north edge">
+<img src="runs/cluster_route.png" width="320" alt="The routed top of d5320d6, two routing violations left">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
 sign-off run, first at commit c6323ea and again on the same database rebuilt at
-ae75b6c (figures in `runs/signoff.csv`). The top is now built on the frozen RTL
-through detailed route, fill and GDS (commit c92f168), and a whole sign-off run
-with `--record` was made on it (run `cluster_names_signoff`). That run ended
-SIGNOFF FAIL. 23 checks passed, routing, DRC, LVS and slack failed under their
-pending rows, and clocks and electrical failed with no row, which they have
-now. The misses are a detailed route that ends with 320 violations at the
-merge box's north edge, V6 spacing in the grid's via arrays beside the notch,
-setup missed by 84.6 ps at SS, slews over the limit and one register clock pin
-over the clock slew limit, on a database that has not been through its ECO
-stage. The top's figures below were read at commits ec3ceeb and c92f168, and
-this README was written at the commit that carries it.
+ae75b6c (figures in `runs/signoff.csv`). The top was rebuilt from its
+floorplan on commit d5320d6, with its pins on their layer's tracks and the
+grid's rail stacks two cuts wide, through detailed route, fill and GDS, and a
+whole sign-off run with `--record` was made on it (run `cluster_tracks_signoff`).
+That run ended SIGNOFF FAIL with 23 checks passed. DRC and clocks failed only
+because their pending rows had nothing left under them, and the rows are gone.
+Routing, LVS, slack and electrical stay open: the detailed route leaves 2
+violations (one of them an M3 short to VDD, which LVS sees), setup is missed by
+59.0 ps at SS on 58 endpoints, and 1,232 pins are over the slew limit at SS, on
+a database that has not been through its ECO stage. The ECO stage has not yet
+given a database of this top. The top's figures below were read at commit
+d5320d6, and this README was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -39,16 +40,16 @@ fakeram views, which are typical-only, is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
-| | | Top, routed without its ECO stage: -84.6 ps setup (79 of 6,361 endpoints), +5.6 ps hold in sign-off; flat timing across the hierarchy -94.3 ps setup at SS, +6.6 ps hold at FF | `cluster_names_signoff`, `cluster_names_route`, c92f168 |
+| | | Top, routed without its ECO stage: -59.0 ps setup (58 of 6,361 endpoints), +4.4 ps hold in sign-off; flat timing across the hierarchy -83.1 ps setup at SS, +4.4 ps hold at FF | `cluster_tracks_signoff`, `make checks`, d5320d6 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 174,000 | 197,653 (8 x 21,851 in the partitions and 22,845 logic cells at the routed top), 14% over | `partition_flags_signoff`, `cluster_names_route` |
+| Placed cells | about 174,000 | 197,381 (8 x 21,851 in the partitions and 22,573 logic cells at the routed top), 13% over | `partition_flags_signoff`, `cluster_tracks_route` |
 | Cells outside the approved list | 0 | 0 at every checkpoint of both levels | cell check of each stage |
-| SLVT share | 28% at most per level | partition 0.9% after its ECO; routed top 2.5% | `partition_flags_eco`, `cluster_names_route` |
+| SLVT share | 28% at most per level | partition 0.9% after its ECO; routed top 2.3% | `partition_flags_eco`, `cluster_tracks_route` |
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
-| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the routed top) | `make checks`, c92f168 |
-| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.2 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_names_signoff` |
+| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the routed top) | `make checks`, d5320d6 |
+| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.1 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_tracks_signoff` |
 | Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
 | Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
 
@@ -78,45 +79,49 @@ Closed:
   top layer of its range), the descriptor unit with its read multiplexers
   fills the column channel, and the merge box holds the merge unit alone
   (`runs/cluster_routing_capacity.rst`, `runs/cluster_merge_edge_and_names.rst`).
-* In the top's whole sign-off run, every check but routing, DRC, LVS, slack,
-  electrical and clocks passes, among them equivalence, gate-level
-  simulation, crossings, placement, grid, macros, power and static drop, and
-  the constraint checks. The project's own checks on the routed top pass
-  apart from flat timing: the scan shift through all 18 chains (33,084 bits),
-  the four-state run, the approved list and SLVT share, and the floorplan
-  targets (`make checks` at c92f168).
+* In the top's whole sign-off run on d5320d6, every check but routing, LVS,
+  slack and electrical passes or fails only on a pending row with nothing
+  left under it: equivalence, gate-level simulation, crossings, placement,
+  grid, macros, clocks, power and static drop, the constraint checks, and the
+  deck in the 238 of 1,190 windows that it drew. The project's own checks on
+  the routed top pass apart from flat timing: the scan shift through all 18
+  chains (33,084 bits), the four-state run, the approved list and SLVT share,
+  and the floorplan targets (`make checks` at d5320d6).
+* The grid's V6 spacing at the edge pins, and the routing at the merge box's
+  edge, which had ended at 320 violations: the pins now sit on their layer's
+  tracks and the rail stacks are two cuts wide, and the route ends at 2
+  (`runs/cluster_pins_and_stacks.rst`).
 * The descriptor output's two late paths (`desc_ready` and the merge's
   `push_valid` into the queue's write enables), found by the top's runs and
   fixed in the RTL before the freeze.
 
 Open, each with its figure in `signoff/pending` or below:
 
-* The top's detailed route ends with 320 violations at its cap of router
-  iteration 20, all but one at the merge box's north edge (x = 130 to 170 um,
-  y = 200 to 220 um). Most are M3 shorts and end-of-line rules, 209 of them
-  against the grid's stacked vias from the M2 rails to the M7 straps, where
-  the signal pins are the densest of the top. The route had reached 167 at
-  iteration 16, and the router's area rip-up at iteration 17 rose to 1,450.
-  Sign-off's routing check and LVS (6 shorts) see the same misses
-  (`runs/cluster_merge_edge_and_names.rst`).
-* The deck, drawn on 238 of the top's 1,190 windows, finds 47 V6 spacing
-  markers in the grid's via arrays beside the notch's edge (x = 169.17 um),
-  besides two M4 spacing markers at the merge box's edge.
+* The top's detailed route ends with 2 violations at its cap of router
+  iteration 20: an M3 short of `net8582` against a VDD rail stack at the
+  merge box's edge, which sign-off's LVS also finds, and an M2 spacing marker
+  beside `core[0]`.
 * The routed top has not been through its ECO stage. Sign-off reads setup
-  missed by 84.6 ps at SS on 79 endpoints (merge unit to descriptor queue, and
-  the AXI4-Lite register read path from `clk_axil` to `clk`), `hdr_tready` by
-  2.3 ps, 1,326 pins over the 320 ps slew limit at SS, and one register clock
-  pin (`job_take_b[4]`) at 73.9 ps against the clock slew limit of 60 ps.
-  Flat timing across the hierarchy agrees (-94.3 ps setup at SS in the
-  functional mode) and meets hold at FF by 6.6 ps. The ECO stage, run once
-  after that sign-off run, repaired the slews and brought the estimated
-  setup to +5.1 ps, and its detailed route ended at 13 violations, but its
-  placement check after fill failed on 9 overlapping cells (DPL-0033), so it
-  wrote no database (run `cluster_names_eco`).
-* The placed cell count is 197,653 against about 174,000. Each partition
+  missed by 59.0 ps at SS on 58 endpoints, the worst in the AXI4-Lite register
+  read path from the `clk_axil` request registers through the address
+  multiplexer, decoder and read multiplexer to `response_data`, then the merge
+  unit's rule count into the descriptor queue (-48.4 ps) and the register
+  block's event counters (-28.7 ps), and 1,232 pins over the 320 ps slew limit
+  at SS. Flat timing across the hierarchy agrees (-83.1 ps setup at SS in the
+  functional mode) and meets hold at FF by 4.4 ps.
+* The ECO stage has not yet given a database of the rebuilt top. Its repair
+  brought the setup estimate to +5.8 ps, but its detailed route around the
+  touched nets stopped at an untouched pin that had lost its access point
+  (DRT-1231), and a second route in the same session stalled at 3,261
+  violations. The stage now routes every wire again from the guides; that
+  version had not finished when this README was written. On the routed top
+  of c92f168 an earlier ECO run routed to 10 violations, and its own
+  extraction read setup at -75.1 ps, worse than its estimate of +5.1 ps,
+  since the register read path is longer once routed.
+* The placed cell count is 197,381 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the routed
-  top 22,845 against about 14,000, of them 1,686 hold buffers after its tree.
+  top 22,573 against about 14,000, of them 1,533 hold buffers after its tree.
   The eight-core decision of `runs/num_cores.rst` projected 171,950.
 * The locked planned cell counts (40,000 a partition and 28,000 at the top)
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
