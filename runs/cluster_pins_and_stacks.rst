@@ -146,46 +146,83 @@ repair had met these paths at -0.0 ps on estimated wires.
    * - Figure
      - c92f168 (``cluster_names_signoff``)
      - d5320d6 (``cluster_tracks_signoff``)
+     - d5320d6 with the ECO of 56332d4 (``cluster_tracks_eco_signoff``)
    * - Route violations at iteration 20
      - 320
      - 2
+     - 1
    * - Detailed route time
      - 105 min
      - 64 min
+     - 36 min
    * - Deck markers in 238 windows
      - 49 (47 V6, 2 M4)
+     - 0
      - 0
    * - LVS shorts
      - 6
      - 1
+     - 0
    * - Setup at SS, sign-off
      - -84.6 ps on 79 endpoints
      - -59.0 ps on 58 endpoints
+     - -15.9 ps on 3 endpoints
    * - Hold at FF, sign-off
      - +5.6 ps
      - +4.4 ps
+     - -24.5 ps on 2 endpoints
    * - Pins over 320 ps at SS
      - 1,326
      - 1,232
+     - 76
    * - Register clock pins over 60 ps at TT
      - 1
+     - 0
      - 0
    * - Flat timing, setup at SS (func)
      - -94.3 ps
      - -83.1 ps
+     - not run
    * - IR drop VDD / VSS
+     - 0.63% / 0.70%
      - 0.63% / 0.70%
      - 0.63% / 0.70%
    * - Hold buffers after the tree
      - 1,686
      - 1,533
+     - 1,533
+
+ECO from the guides
+-------------------
+
+The ECO stage of commit 56332d4 was run on the routed top of d5320d6 after the
+sign-off run above (run ``cluster_tracks_eco2``). Its repair was the same as
+before, and its route of the whole top from the guides took 36 minutes::
+
+  12066 3349 2427 130 16 5 5 2 2 2 2 2 2 2 2 2 1 1
+
+The one marker left is M4 spacing between ``merge.res_cause[10]`` and
+``core[0]``'s edge. A sign-off run without ``--record`` on that database
+(run ``cluster_tracks_eco_signoff``) reads::
+
+  fail setup/func/SS: -0.015894 ns, axil_regs.request_write to axil_regs.response_data[4]; 3 of 6361 endpoints miss
+  fail hold/func/FF: -0.024459 ns, rule_loader.even_pc[70] to job_a_pc[0]/SI; 2 of 6357 endpoints miss
+  fail slew/func/SS: 76 pins over; worst _19957_/B1 0.3892 ns
+
+The run ended SIGNOFF FAIL with 25 checks passed. LVS finds no short and
+failed only on its pending row, clocks and the deck's 238 windows pass, and
+the record check failed because the figures differ from those recorded for
+the run without the ECO stage. The hold miss is a scan hop from a
+register behind the rule table's clock gate, whose clock arrives 74 ps before
+the capturing register's, as it did on the routed top. There the hop met hold
+by 18.8 ps with its data wire's delay. Drawn again from the guides, that wire
+came out 42 ps faster, after hold repair had been judged on the old wires.
+Repair in the ECO therefore needs either a hold margin that covers the change
+of wires, or a second round on the ECO's own extraction.
 
 Not done or not checked
 -----------------------
 
-* The ECO stage that routes every wire again from the guides was started on
-  the routed top of d5320d6 after this sign-off run; it is not part of these
-  figures.
 * The deck ran on a sample of 238 windows; other draws (``--seed``) were not
   run.
 * The route leaves an M3 short to a VDD rail stack at the merge box's edge,

@@ -63,3 +63,5 @@ cluster_tracks_global_route,cluster,5_1_global_route,-0.0,-0.0,8.7,0,,,22573,2.3
 cluster_tracks_route,cluster,6_final,-59.0,-990.8,4.4,0,2,,22573,2.3,d5320d6,"iterations 0 to 20: 13311 4421 3592 456 190 122 90 90 9 8 8 6 5 5 4 2 2 2 2 2 2 in 64 min; an M3 short against a VDD rail stack at the merge box's edge and an M2 spacing marker beside core[0]; extracted timing, worst path clk_axil request registers to axil_regs.response_data; 1232 pins over 320 ps at SS"
 cluster_tracks_eco,cluster,7_eco,,,,,3261,,,,a6f7f22,"ECO on the routed top of d5320d6: 309 slew nets with 434 buffers, setup estimate -59.0 to +5.8 ps, 1 hold buffer, one register clock pin buffered; detailed route around the touched nets and the cells beside them stopped at merge.slot_tag[38]/SE (DRT-1231) twice; after that net's wire was taken off, the route in the same session stalled at 3261 violations from its fifth pass; database discarded"
 cluster_tracks_signoff,cluster,6_final,-59.0,-990.8,4.4,,0,3090,22573,2.3,d5320d6,"whole sign-off run with --record, no ECO stage: SIGNOFF FAIL, 23 passed; drc and clocks failed only on their pending rows, under which nothing failed; routing (2), lvs (1 short), slack and electrical (1232 slews at SS) open; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
+cluster_tracks_eco2,cluster,7_eco,-15.9,-27.5,-24.5,,1,,,,56332d4,"ECO on the routed top of d5320d6, every signal wire drawn again from the guides: same repair as cluster_tracks_eco (setup estimate +5.8 ps); detailed route 12066 3349 2427 130 16 5 5 2 2 2 2 2 2 2 2 2 1 1 in 36 min, one M4 spacing marker beside core[0]; extracted, worst setup axil_regs.response_data[4], worst hold job_a_pc[0]/SI from rule_loader.even_pc[70], whose clock arrives 74 ps before the capture's as on the routed top, and whose data path came out 42 ps faster once its wire was drawn again; 76 pins over 320 ps at SS"
+cluster_tracks_eco_signoff,cluster,7_eco,-15.9,-27.5,-24.5,,0,3124,,,56332d4,"whole sign-off run without --record on the ECO database of cluster_tracks_eco2: SIGNOFF FAIL, 25 passed; lvs failed only on its pending row (no short left) and record on the figures recorded for cluster_tracks_signoff; routing (1 M4 spacing marker), slack (setup 3 endpoints, hold 2) and electrical (76 slews at SS) open; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"

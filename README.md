@@ -22,9 +22,12 @@ because their pending rows had nothing left under them, and the rows are gone.
 Routing, LVS, slack and electrical stay open: the detailed route leaves 2
 violations (one of them an M3 short to VDD, which LVS sees), setup is missed by
 59.0 ps at SS on 58 endpoints, and 1,232 pins are over the slew limit at SS, on
-a database that has not been through its ECO stage. The ECO stage has not yet
-given a database of this top. The top's figures below were read at commit
-d5320d6, and this README was written at the commit that carries it.
+a database that has not been through its ECO stage. The ECO stage, run after
+that on commit 56332d4, brought setup to -15.9 ps, the slews to 76 and the
+route to one violation with no LVS short, but left a hold miss of 24.5 ps
+(run `cluster_tracks_eco_signoff`, without `--record`: SIGNOFF FAIL with 25 checks passed, under Open below). The
+top's figures below were read at commits d5320d6 and 56332d4, and this README
+was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -41,6 +44,7 @@ fakeram views, which are typical-only, is an estimate.
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
 | | | Top, routed without its ECO stage: -59.0 ps setup (58 of 6,361 endpoints), +4.4 ps hold in sign-off; flat timing across the hierarchy -83.1 ps setup at SS, +4.4 ps hold at FF | `cluster_tracks_signoff`, `make checks`, d5320d6 |
+| | | Top after its ECO stage: -15.9 ps setup (3 endpoints), -24.5 ps hold (2 endpoints) in sign-off | `cluster_tracks_eco_signoff`, 56332d4 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
@@ -109,15 +113,17 @@ Open, each with its figure in `signoff/pending` or below:
   block's event counters (-28.7 ps), and 1,232 pins over the 320 ps slew limit
   at SS. Flat timing across the hierarchy agrees (-83.1 ps setup at SS in the
   functional mode) and meets hold at FF by 4.4 ps.
-* The ECO stage has not yet given a database of the rebuilt top. Its repair
-  brought the setup estimate to +5.8 ps, but its detailed route around the
-  touched nets stopped at an untouched pin that had lost its access point
+* The ECO stage first failed on the rebuilt top: its detailed route around
+  the touched nets stopped at an untouched pin that had lost its access point
   (DRT-1231), and a second route in the same session stalled at 3,261
-  violations. The stage now routes every wire again from the guides; that
-  version had not finished when this README was written. On the routed top
-  of c92f168 an earlier ECO run routed to 10 violations, and its own
-  extraction read setup at -75.1 ps, worse than its estimate of +5.1 ps,
-  since the register read path is longer once routed.
+  violations. It now draws every signal wire again from the guides. Run so
+  (run `cluster_tracks_eco2`), it routed to 1 violation, an M4
+  spacing marker beside `core[0]`, in 36 minutes. Sign-off without `--record`
+  on that database (run `cluster_tracks_eco_signoff`) reads setup at -15.9 ps
+  on 3 endpoints, hold at -24.5 ps at FF on one scan hop whose data wire came
+  out 42 ps faster once drawn again, 76 pins over the slew limit at SS, and no
+  LVS short. The ECO's repair had estimated +5.8 ps of setup and no hold miss after
+  its one hold buffer.
 * The placed cell count is 197,381 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the routed
