@@ -74,7 +74,7 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
-  (6 min 25 s at commit ef00c8a).
+  (at commit 9ad743c, 41 min with the run held to one core).
 * The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
   filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
   levelled, the supply sources for sign-off's drop analysis, and an ECO stage
