@@ -201,7 +201,8 @@ before, and its route of the whole top from the guides took 36 minutes::
 
   12066 3349 2427 130 16 5 5 2 2 2 2 2 2 2 2 2 1 1
 
-The one marker left is M4 spacing between ``merge.res_cause[10]`` and
+The layout after the ECO is in ``runs/cluster_eco.png``, made by the image
+script from that database. The one marker left is M4 spacing between ``merge.res_cause[10]`` and
 ``core[0]``'s edge. A sign-off run without ``--record`` on that database
 (run ``cluster_tracks_eco_signoff``) reads::
 

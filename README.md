@@ -74,7 +74,7 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
-  (at commit 9ad743c, 41 min with the run held to one core).
+  (6 min 27 s at commit 85f704c).
 * The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
   filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
   levelled, the supply sources for sign-off's drop analysis, and an ECO stage
@@ -118,7 +118,7 @@ Open, each with its figure in `signoff/pending` or below:
   (DRT-1231), and a second route in the same session stalled at 3,261
   violations. It now draws every signal wire again from the guides. Run so
   (run `cluster_tracks_eco2`), it routed to 1 violation, an M4
-  spacing marker beside `core[0]`, in 36 minutes. Sign-off without `--record`
+  spacing marker beside `core[0]`, in 36 minutes (layout in `runs/cluster_eco.png`). Sign-off without `--record`
   on that database (run `cluster_tracks_eco_signoff`) reads setup at -15.9 ps
   on 3 endpoints, hold at -24.5 ps at FF on one scan hop whose data wire came
   out 42 ps faster once drawn again, 76 pins over the slew limit at SS, and no
