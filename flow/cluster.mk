@@ -41,19 +41,21 @@ CLUSTER_GLOBAL_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/global_
 CLUSTER_ROUTE_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/route,flow/cluster/route.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster/eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
+CLUSTER_TIMING_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_eco,flow/cluster/timing_eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_TIMING_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
-# The database that the GDS and sign-off are made from: the routed one, or the
-# ECO stage's when CLUSTER_ECO is 1.
-CLUSTER_ECO ?= 0
+# The database that the GDS and sign-off are made from: the timing ECO's after
+# both ECO rounds, or the routed one when CLUSTER_ECO is 0.
+CLUSTER_ECO ?= 1
 ifeq ($(CLUSTER_ECO),1)
-CLUSTER_FINAL := $(CLUSTER_DIR)/7_eco
+CLUSTER_FINAL := $(CLUSTER_DIR)/8_timing_eco
 else
 CLUSTER_FINAL := $(CLUSTER_DIR)/6_final
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-global-route \
-  cluster-route cluster-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
+  cluster-route cluster-eco cluster-timing-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
 
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
@@ -64,6 +66,7 @@ cluster-cts: $(CLUSTER_DIR)/4_cts.odb
 cluster-global-route: $(CLUSTER_DIR)/5_1_global_route.odb
 cluster-route: $(CLUSTER_DIR)/6_final.odb
 cluster-eco: $(CLUSTER_DIR)/7_eco.odb $(CLUSTER_DIR)/7_eco.spef
+cluster-timing-eco: $(CLUSTER_DIR)/8_timing_eco.odb $(CLUSTER_DIR)/8_timing_eco.spef
 cluster-gds: $(CLUSTER_FINAL).gds
 
 # Synthesis
@@ -118,7 +121,17 @@ $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_ECO_SIGNATURE) $(CLUSTER_DIR)/6_final.odb
 	  | tee $(CLUSTER_DIR)/logs/7_eco_netlist_cells.log
 
 $(CLUSTER_DIR)/7_eco.spef: $(CLUSTER_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/7_eco.odb
-	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/7_eco_report.log
+	ECO_STAGE=7_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/7_eco_report.log
+
+# Second ECO round on the first one's extraction
+$(CLUSTER_DIR)/8_timing_eco.odb: $(CLUSTER_TIMING_ECO_SIGNATURE) $(CLUSTER_DIR)/7_eco.odb $(CLUSTER_DIR)/7_eco.spef
+	$(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) flow/cluster/timing_eco.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/8_timing_eco.log
+	CHECK_DESIGN=$@ $(CLUSTER_CELL_CHECK) | tee $(CLUSTER_DIR)/logs/8_timing_eco_cells.log
+	CHECK_DESIGN=$(CLUSTER_DIR)/8_timing_eco.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
+	  | tee $(CLUSTER_DIR)/logs/8_timing_eco_netlist_cells.log
+
+$(CLUSTER_DIR)/8_timing_eco.spef: $(CLUSTER_TIMING_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/8_timing_eco.odb
+	ECO_STAGE=8_timing_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/8_timing_eco_report.log
 
 # GDS: the final DEF with the kit's cells and the partition's own layout
 $(CLUSTER_FINAL).gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_FINAL).odb $(PARTITION_FINAL).gds

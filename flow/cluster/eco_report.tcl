@@ -1,4 +1,4 @@
-# Cancale-PFC cluster ECO result: extraction and timing of the written database
+# Cancale-PFC cluster ECO result: extraction and timing of an ECO stage's database
 
 # The ECO session itself once stopped in report_check_types on a garbled argument
 # (STA-0562) after its database was written, so the extracted figures are read
@@ -6,17 +6,18 @@
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
 set build $::env(CLUSTER_BUILD)
-read_db $build/7_eco.odb
+set stage $::env(ECO_STAGE)
+read_db $build/$stage.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
 read_sdc constraints/cluster.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/7_eco.spef
-read_spef -corner slow $build/7_eco.spef
-read_spef -corner fast $build/7_eco.spef
+write_spef $build/$stage.spef
+read_spef -corner slow $build/$stage.spef
+read_spef -corner fast $build/$stage.spef
 
-report_cluster_clocks "after the ECO, extracted"
+report_cluster_clocks "after $stage, extracted"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end

@@ -1,0 +1,121 @@
+# Cancale-PFC cluster timing ECO on the ECO stage's extracted database
+
+# The ECO stage draws every signal wire again, and its new wires moved a few paths by
+# 20 to 40 ps against the estimate it repaired to. This second round repairs what
+# the new extraction shows, with margins that cover such moves, and draws the wires
+# again in the same way. Routed around the changed nets alone, the router stalled
+# at 300 violations between existing wires (run cluster_timing_eco_incremental).
+source flow/cluster/libraries.tcl
+source flow/cluster/clock_report.tcl
+set build $::env(CLUSTER_BUILD)
+read_db $build/7_eco.odb
+source $platform/setRC.tcl
+source $cells_dir/dont_use.tcl
+set ::clock_tree_built 1
+read_sdc constraints/cluster.sdc
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
+set block [ord::get_db_block]
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# Starting placement
+set before {}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] 1
+  }
+}
+
+remove_fillers
+
+# Repair
+source flow/cluster/routing_layers.tcl
+set_global_routing_layers
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -setup_margin 15 -repair_tns 100
+repair_timing -hold -hold_margin 15 -setup_margin 5
+
+# Legalization of the changed cells
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $placed $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "timing eco: [llength $locked] cells locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Touched nets
+set changed 0
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "timing eco: $changed cells changed, [dict size $touched] nets touched"
+global_route -end_incremental -congestion_report_file $build/reports/8_timing_eco_congestion.rpt
+
+# Detailed route from the guides
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set_detailed_routing_layers
+detailed_route \
+  -output_drc $build/reports/8_timing_eco_route_drc.rpt \
+  -droute_end_iter 20 \
+  -verbose 1
+
+set markers 0
+if {[file exists $build/reports/8_timing_eco_route_drc.rpt]} {
+  set report [open $build/reports/8_timing_eco_route_drc.rpt]
+  set markers [regexp -all -line {^\s*violation type:} [read $report]]
+  close $report
+}
+puts "timing eco detailed route: $markers violations"
+if {$markers > 0} {
+  puts "WARNING: the timing ECO's detailed routing left $markers violations, listed in $build/reports/8_timing_eco_route_drc.rpt"
+}
+
+# Fill
+filler_placement {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+  FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+global_connect
+check_placement -verbose
+
+# Final database
+write_db $build/8_timing_eco.odb
+write_def $build/8_timing_eco.def
+write_verilog $build/8_timing_eco.v
