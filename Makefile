@@ -16,7 +16,13 @@ include flow/cluster.mk
 
 .PHONY: all ci ci-function ci-flow floorplan-check floorplan-check-test
 
-all: partition cluster-place
+# The top's floorplan stamp hashes the partition's views, and make reads it when
+# it starts. On an empty build the views do not exist yet, so the top is made by
+# a second make that starts after them. Otherwise the next make finds the stamp
+# changed and builds the top again from its floorplan.
+all:
+	$(MAKE) partition
+	$(MAKE) cluster-place
 
 # Continuous integration
 # The function checks of both levels, the partition through placement with
@@ -85,7 +91,9 @@ KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
 # Each signoff run is reported and the own checks still run, so that one
 # make gives every verdict. Only SIGNOFF PASS counts as passed.
-signoff: partition-gds partition-views $(CLUSTER_FINAL).gds cluster-power-sources
+signoff:
+	$(MAKE) partition
+	$(MAKE) $(CLUSTER_FINAL).gds cluster-power-sources
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	signoff run signoff/partition.toml -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition 2>&1 \
