@@ -65,3 +65,8 @@ cluster_tracks_eco,cluster,7_eco,,,,,3261,,,,a6f7f22,"ECO on the routed top of d
 cluster_tracks_signoff,cluster,6_final,-59.0,-990.8,4.4,,0,3090,22573,2.3,d5320d6,"whole sign-off run with --record, no ECO stage: SIGNOFF FAIL, 23 passed; drc and clocks failed only on their pending rows, under which nothing failed; routing (2), lvs (1 short), slack and electrical (1232 slews at SS) open; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
 cluster_tracks_eco2,cluster,7_eco,-15.9,-27.5,-24.5,,1,,,,56332d4,"ECO on the routed top of d5320d6, every signal wire drawn again from the guides: same repair as cluster_tracks_eco (setup estimate +5.8 ps); detailed route 12066 3349 2427 130 16 5 5 2 2 2 2 2 2 2 2 2 1 1 in 36 min, one M4 spacing marker beside core[0]; extracted, worst setup axil_regs.response_data[4], worst hold job_a_pc[0]/SI from rule_loader.even_pc[70], whose clock arrives 74 ps before the capture's as on the routed top, and whose data path came out 42 ps faster once its wire was drawn again; 76 pins over 320 ps at SS"
 cluster_tracks_eco_signoff,cluster,7_eco,-15.9,-27.5,-24.5,,0,3124,,,56332d4,"whole sign-off run without --record on the ECO database of cluster_tracks_eco2: SIGNOFF FAIL, 25 passed; lvs failed only on its pending row (no short left) and record on the figures recorded for cluster_tracks_signoff; routing (1 M4 spacing marker), slack (setup 3 endpoints, hold 2) and electrical (76 slews at SS) open; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
+release_ad444f1,partition,7_eco,3.5,,4.4,,,2549,,,ad444f1,"make signoff on a clean clone with an empty build: partition rebuilt bit for bit (same DEF); SIGNOFF PASS, 27 passed; 19.48 mW"
+release_ad444f1,cluster,6_final,-47.0,-719.4,4.8,,0,3089,22573,2.5,ad444f1,"same run, top without its ECO stages: clock tree stage not repeated exactly (mean sink wire 34.99 against 35.01 um); detailed route 13187 4246 3439 414 110 68 27 26 26 2 2 0 in 38 min; sign-off SIGNOFF FAIL, 25 passed, routing and lvs failed only on pending rows written for the other build, slack open (63 endpoints) and electrical open (1222 slews at SS); own checks: flat timing FAIL, scan shift, four-state and approved list PASS; the floorplan check began to rebuild the top (stamp read before the views existed) and the run was stopped"
+cluster_timing_eco_incremental,cluster,8_timing_eco,-4.1,-4.1,10.1,,300,,,,e7ba878,"second ECO round on the extraction of cluster_tracks_eco2 with 10 ps margins, routing only the changed nets (a form of timing_eco.tcl before e7ba878): 22 slew nets with 35 buffers, 9 cells resized, 11 hold buffers, 58 cells and 113 nets; detailed route stopped at slicer.beat_data[187]/SE (DRT-1231), then after that cell's wires were taken off settled at 300 violations, shorts between existing wires; extracted 0 slews; discarded"
+cluster_timing_eco,cluster,8_timing_eco,-5.5,-5.5,13.6,,4,,23106,3.2,e7ba878,"second ECO round on the extraction of cluster_tracks_eco2, margins 15 ps, every signal wire drawn again: 35 slew buffers, 15 cells resized (11 VT), 62 hold buffers on 53 endpoints, 115 cells and 229 nets; detailed route 12310 3177 2357 126 13 13 8 8 4 ... 4 in 43 min (peak 25.4 GB), 4 M6 shorts of merge.res_cause[0] and [1] at core[0]'s obstruction edge x = 105.28 um; extracted worst setup desc_out.queued[1] from held_slot[3]; 5 pins over 320 ps at SS"
+cluster_timing_eco_signoff,cluster,8_timing_eco,-5.5,-5.5,11.5,,4,3131,23106,3.2,e7ba878,"whole sign-off run with --record on the database of cluster_timing_eco: SIGNOFF OPEN, 25 passed; open routing (4 M6 shorts at core[0]'s edge), lvs (VDD and VSS to merge.res_cause[0] and [1]), slack (1 endpoint) and electrical (5 slews at SS); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
