@@ -43,19 +43,21 @@ CLUSTER_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco,flow/cluster
 CLUSTER_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_TIMING_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_eco,flow/cluster/timing_eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
 CLUSTER_TIMING_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
+CLUSTER_VT_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/vt_eco,flow/cluster/vt_eco.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
+CLUSTER_VT_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/vt_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
-# The database that the GDS and sign-off are made from: the timing ECO's after
+# The database that the GDS and sign-off are made from: the threshold ECO's after
 # both ECO rounds, or the routed one when CLUSTER_ECO is 0.
 CLUSTER_ECO ?= 1
 ifeq ($(CLUSTER_ECO),1)
-CLUSTER_FINAL := $(CLUSTER_DIR)/8_timing_eco
+CLUSTER_FINAL := $(CLUSTER_DIR)/9_vt_eco
 else
 CLUSTER_FINAL := $(CLUSTER_DIR)/6_final
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-global-route \
-  cluster-route cluster-eco cluster-timing-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
+  cluster-route cluster-eco cluster-timing-eco cluster-vt-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
 
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
@@ -67,6 +69,7 @@ cluster-global-route: $(CLUSTER_DIR)/5_1_global_route.odb
 cluster-route: $(CLUSTER_DIR)/6_final.odb
 cluster-eco: $(CLUSTER_DIR)/7_eco.odb $(CLUSTER_DIR)/7_eco.spef
 cluster-timing-eco: $(CLUSTER_DIR)/8_timing_eco.odb $(CLUSTER_DIR)/8_timing_eco.spef
+cluster-vt-eco: $(CLUSTER_DIR)/9_vt_eco.odb $(CLUSTER_DIR)/9_vt_eco.spef
 cluster-gds: $(CLUSTER_FINAL).gds
 
 # Synthesis
@@ -132,6 +135,16 @@ $(CLUSTER_DIR)/8_timing_eco.odb: $(CLUSTER_TIMING_ECO_SIGNATURE) $(CLUSTER_DIR)/
 
 $(CLUSTER_DIR)/8_timing_eco.spef: $(CLUSTER_TIMING_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/8_timing_eco.odb
 	ECO_STAGE=8_timing_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/8_timing_eco_report.log
+
+# Threshold swaps on the timing ECO's extraction, with every wire kept
+$(CLUSTER_DIR)/9_vt_eco.odb: $(CLUSTER_VT_ECO_SIGNATURE) $(CLUSTER_DIR)/8_timing_eco.odb $(CLUSTER_DIR)/8_timing_eco.spef
+	$(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/vt_eco.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/9_vt_eco.log
+	CHECK_DESIGN=$@ $(CLUSTER_CELL_CHECK) | tee $(CLUSTER_DIR)/logs/9_vt_eco_cells.log
+	CHECK_DESIGN=$(CLUSTER_DIR)/9_vt_eco.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
+	  | tee $(CLUSTER_DIR)/logs/9_vt_eco_netlist_cells.log
+
+$(CLUSTER_DIR)/9_vt_eco.spef: $(CLUSTER_VT_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/9_vt_eco.odb
+	ECO_STAGE=9_vt_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/9_vt_eco_report.log
 
 # GDS: the final DEF with the kit's cells and the partition's own layout
 $(CLUSTER_FINAL).gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_FINAL).odb $(PARTITION_FINAL).gds
