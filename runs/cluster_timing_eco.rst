@@ -1,5 +1,5 @@
-Top: a second ECO round on the first one's extraction
-====================================================
+Top: a second ECO round and threshold swaps
+===========================================
 
 The top's ECO stage repairs the routed top on its extracted wires and then
 draws every signal wire again from the guides (run ``cluster_tracks_eco2``).
@@ -15,9 +15,9 @@ endpoints and hold by 24.5 ps on one scan hop::
                280.3  280.3   clock network delay (propagated)
                       -24.5   slack (VIOLATED)
 
-Only two endpoints missed hold, but the 40 worst lay within 15 ps. The figures of this
-stage's own report on its extraction equal those of sign-off, so a second
-round of repair can start from them. It is a stage of its own
+Only two endpoints missed hold, but the 40 worst lay within 15 ps. The
+figures of this stage's own report on its extraction equal those of
+sign-off, so a second round of repair can start from them. It is a stage of its own
 (``timing_eco.tcl``, database ``8_timing_eco``), read from ``7_eco.odb`` and
 ``7_eco.spef``.
 
@@ -89,6 +89,31 @@ at 326.9 ps::
 The path's capture clock arrives 71 ps before its launch clock, and an
 ``INVx1`` of the regular threshold drives three loads with a 220 ps slew.
 
+Threshold swaps
+---------------
+
+The last setup miss and the five slews were repaired without touching a
+wire, in a stage of its own (``vt_eco.tcl``, database ``9_vt_eco``, run
+``cluster_vt_eco``, commit 709c367). The kit's threshold flavours of a cell
+share its footprint and pins, so a cell moved to a faster flavour keeps its
+wires and the extraction still holds. ``repair_timing`` with its threshold
+move alone stopped with a segmentation fault in the global router's callback
+(``grt::GlobalRouter::addDirtyNet`` under ``odb::dbInst::swapMaster``), since
+no global route is loaded in that session. The stage therefore makes the
+swaps itself. The driver of each pin over the slew limit moves one flavour
+faster, and so does every cell between the registers of each path under 5 ps
+of setup slack. It stops with an error if any cell is new, gone, moved or of
+another cell than before. On ``8_timing_eco`` it moved 24 cells, two
+``INVx1`` for slew and 22 on the path from ``held_slot[3]``, and extracted
+again in its report the top read::
+
+  worst slack max 1.7
+  worst slack min 13.6
+  tns max 0.0
+
+with no pin over the slew limit. The SLVT share went from 728 to 733 cells of
+23,106 (3.2%).
+
 Sign-off
 --------
 
@@ -106,9 +131,26 @@ found hold met by 11.5 ps::
   PASS  drc          3 of 3 items passed
   SIGNOFF OPEN cluster (not signed off): 25 passed; open: routing, lvs, slack, electrical
 
-It is the first run of the top in which every failure stands on a pending
+It was the first run of the top in which every failure stood on a pending
 row. The deck found nothing in its 238 windows, and static drop and power
-are unchanged (0.63% on VDD, 0.70% on VSS, 161.1 mW).
+were unchanged (0.63% on VDD, 0.70% on VSS, 161.1 mW).
+
+After the threshold swaps, a second whole run with ``--record`` on
+``9_vt_eco`` (run ``cluster_vt_eco_signoff``) left only the route shorts
+open::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        30 of 30 items passed
+  OPEN  lvs          6 of 7 items passed
+  OPEN  routing      4 of 6 items passed
+  SIGNOFF OPEN cluster (not signed off): 27 passed; open: routing, lvs
+
+Setup is met by 1.7 ps at SS (``merge.rule_count[2]`` to
+``desc_out.queued[0]``), hold by 11.5 ps at FF, and the worst slew is
+318.6 ps. The project's checks on it (``make checks`` at 709c367) pass but for
+flat timing, which reads -85.6 ps at SS on the scan path from ``core[4]`` to
+the ``scan_out[9]`` port, where sign-off with the partition's views reads
++12.7 ps.
 
 .. list-table::
    :header-rows: 1
@@ -117,47 +159,59 @@ are unchanged (0.63% on VDD, 0.70% on VSS, 161.1 mW).
      - Routed (d5320d6)
      - First ECO round
      - Second ECO round
+     - Threshold swaps
    * - Run
      - ``cluster_tracks_signoff``
      - ``cluster_tracks_eco_signoff``
      - ``cluster_timing_eco_signoff``
+     - ``cluster_vt_eco_signoff``
    * - Setup at SS
      - -59.0 ps, 58 endpoints
      - -15.9 ps, 3 endpoints
      - -5.5 ps, 1 endpoint
+     - +1.7 ps
    * - Hold
      - +4.4 ps
      - -24.5 ps, 2 endpoints
+     - +11.5 ps
      - +11.5 ps
    * - Pins over the slew limit at SS
      - 1,232
      - 76
      - 5
+     - 0
    * - Route violations
      - 2
      - 1
+     - 4
      - 4
    * - LVS shorts
      - 1
      - 0
      - 2
+     - 2
    * - Logic cells
      - 22,573
      - 23,009
+     - 23,106
      - 23,106
    * - Verdict
      - FAIL, 23 passed
      - FAIL, 25 passed
      - OPEN, 25 passed
+     - OPEN, 27 passed
 
 Not done or not checked
 -----------------------
 
 * The shorts at ``core[0]``'s edge were not repaired. A route of the two
   nets alone would run the incremental router that settled at 300
-  violations above. The cause lies in the floorplan: the top may route in the
-  band between the partition's obstructions and its outline.
+  violations above. Every route of the rebuilt top left its markers on the
+  line where the partition's obstructions end, 1.08 um inside its outline,
+  so the band between them is the likely cause. That was not tested.
 * Each ECO round draws every wire again, so its result moves by a few tens
-  of picoseconds on single paths, and a third round could move others. No
-  third round was run.
+  of picoseconds on single paths. The threshold swaps reach only misses of a
+  few picoseconds, on paths whose cells have a faster approved flavour.
+* The threshold swaps make data paths faster. Hold was read again in the
+  stage's report and in sign-off, and no other check was made on them.
 * The deck ran on 238 windows; other draws were not run.

@@ -70,3 +70,5 @@ release_ad444f1,cluster,6_final,-47.0,-719.4,4.8,,0,3089,22573,2.5,ad444f1,"same
 cluster_timing_eco_incremental,cluster,8_timing_eco,-4.1,-4.1,10.1,,300,,,,e7ba878,"second ECO round on the extraction of cluster_tracks_eco2 with 10 ps margins, routing only the changed nets (a form of timing_eco.tcl before e7ba878): 22 slew nets with 35 buffers, 9 cells resized, 11 hold buffers, 58 cells and 113 nets; detailed route stopped at slicer.beat_data[187]/SE (DRT-1231), then after that cell's wires were taken off settled at 300 violations, shorts between existing wires; extracted 0 slews; discarded"
 cluster_timing_eco,cluster,8_timing_eco,-5.5,-5.5,13.6,,4,,23106,3.2,e7ba878,"second ECO round on the extraction of cluster_tracks_eco2, margins 15 ps, every signal wire drawn again: 35 slew buffers, 15 cells resized (11 VT), 62 hold buffers on 53 endpoints, 115 cells and 229 nets; detailed route 12310 3177 2357 126 13 13 8 8 4 ... 4 in 43 min (peak 25.4 GB), 4 M6 shorts of merge.res_cause[0] and [1] at core[0]'s obstruction edge x = 105.28 um; extracted worst setup desc_out.queued[1] from held_slot[3]; 5 pins over 320 ps at SS"
 cluster_timing_eco_signoff,cluster,8_timing_eco,-5.5,-5.5,11.5,,4,3131,23106,3.2,e7ba878,"whole sign-off run with --record on the database of cluster_timing_eco: SIGNOFF OPEN, 25 passed; open routing (4 M6 shorts at core[0]'s edge), lvs (VDD and VSS to merge.res_cause[0] and [1]), slack (1 endpoint) and electrical (5 slews at SS); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
+cluster_vt_eco,cluster,9_vt_eco,1.7,0.0,13.6,,4,,23106,3.2,709c367,"threshold swaps on the database of cluster_timing_eco, every wire kept: 2 drivers of slew pins and 22 cells on the path from held_slot[3] moved one flavour faster (repair_timing's threshold move crashed in the global router's callback, so the script swaps); extracted again: setup +1.7 ps, no pin over 320 ps; SLVT 733 of 23106"
+cluster_vt_eco_signoff,cluster,9_vt_eco,1.7,0.0,11.5,,4,3131,23106,3.2,709c367,"whole sign-off run with --record on the database of cluster_vt_eco: SIGNOFF OPEN, 27 passed; open routing (the same 4 M6 shorts at core[0]'s edge) and lvs (VDD and VSS to merge.res_cause[0] and [1]); slack, hold and electrical pass (worst slew 318.6 ps); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW; make checks: flat timing -85.6 ps on the scan path to scan_out[9], the other checks pass"

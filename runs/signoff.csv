@@ -10,7 +10,7 @@ cluster,hold_slack_ns,0.01151
 cluster,max_delays_ns,13.7236
 cluster,period_ns,1.2412
 cluster,power_mw,161.118
-cluster,setup_slack_ns,-0.005519
+cluster,setup_slack_ns,0.001711
 cluster,synth_cells,18131
 cluster,timed_endpoints,12971
 cluster,wire_length_um,436972

@@ -16,17 +16,17 @@ sign-off run, first at commit c6323ea, again on the same database rebuilt at
 ae75b6c, and a third time on a clean clone of ad444f1 that `make signoff` built
 from an empty `build/` (figures in `runs/signoff.csv`, record in
 `runs/clean_checkout_signoff.rst`). The top's final database comes from two ECO
-rounds on the routed top of d5320d6. Each round repairs on the extraction of
-the database before it and then draws every signal wire again from the guides.
-A whole sign-off run with `--record` on it (run `cluster_timing_eco_signoff`,
-commit e7ba878) ended SIGNOFF OPEN with 25 checks passed, the first run of the
-top in which every failure stands on a pending row. Four items stay open in
+rounds on the routed top of d5320d6 and a stage of threshold swaps. Each round
+repairs on the extraction of the database before it and then draws every signal
+wire again from the guides, and the last stage moves cells to faster flavours
+with every wire kept. A whole sign-off run with `--record` on it (run
+`cluster_vt_eco_signoff`, commit 709c367) ended SIGNOFF OPEN with 27 checks
+passed and every failure on a pending row. Routing and LVS stay open in
 `signoff/pending`. The detailed route leaves 4 shorts on M6 at `core[0]`'s
-edge, two of which join VDD and VSS to signal nets in LVS, setup is missed by
-5.5 ps at SS on one endpoint, and 5 pins are up to 7 ps over the 320 ps slew
-limit at SS. Hold is met by 11.5 ps. The top's figures below were read at
-commit e7ba878 unless the table names another run, and this README was written
-at the commit that carries it.
+edge, two of which join VDD and VSS to signal nets. Setup is met by 1.7 ps at
+SS and hold by 11.5 ps at FF, and no pin is over the slew limit. The top's
+figures below were read at commit 709c367 unless the table names another run,
+and this README was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -42,17 +42,18 @@ fakeram views, which are typical-only, is an estimate.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 805.66 MHz, 1241.2 ps | Partition: +3.5 ps setup (SS), +4.4 ps hold (FF), SIGNOFF PASS | `partition_flags_signoff`, c6323ea |
-| | | Top after its two ECO rounds: -5.5 ps setup (1 of 6,361 endpoints), +11.5 ps hold in sign-off; flat timing across the hierarchy -85.6 ps setup at SS (scan path to `scan_out[9]`), +6.6 ps hold at FF | `cluster_timing_eco_signoff`, `make checks`, e7ba878 |
+| | | Top after its ECO rounds and threshold swaps: +1.7 ps setup, +11.5 ps hold in sign-off; flat timing across the hierarchy -85.6 ps setup at SS (scan path to `scan_out[9]`), +6.6 ps hold at FF | `cluster_vt_eco_signoff`, `make checks`, 709c367 |
+| | | Top after its two ECO rounds, before the swaps: -5.5 ps setup (1 endpoint), +11.5 ps hold | `cluster_timing_eco_signoff`, e7ba878 |
 | | | Top routed, before its ECO rounds: -59.0 ps setup (58 endpoints) on d5320d6, -47.0 ps (63 endpoints) on the clean clone of ad444f1, whose clock tree came out differently | `cluster_tracks_signoff`, `release_ad444f1` |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles (L = 14 + N measured at the ports) | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 174,000 | 197,914 (8 x 21,851 in the partitions and 23,106 logic cells at the top after its ECO rounds), 14% over | `partition_flags_signoff`, `cluster_timing_eco` |
+| Placed cells | about 174,000 | 197,914 (8 x 21,851 in the partitions and 23,106 logic cells at the final top), 14% over | `partition_flags_signoff`, `cluster_vt_eco` |
 | Cells outside the approved list | 0 | 0 at every checkpoint of both levels | cell check of each stage |
-| SLVT share | 28% at most per level | partition 0.9% after its ECO; top 3.2% after its ECO rounds | `partition_flags_eco`, `cluster_timing_eco` |
+| SLVT share | 28% at most per level | partition 0.9% after its ECO; final top 3.2% | `partition_flags_eco`, `cluster_vt_eco` |
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
-| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the top after its ECO rounds) | `make checks`, e7ba878 |
-| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.1 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_timing_eco_signoff` |
+| Channels between partitions | 12 um at most | 12.00 um (floorplan check on the final top) | `make checks`, 709c367 |
+| Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.1 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_vt_eco_signoff` |
 | Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
 | Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
 
@@ -73,25 +74,26 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
-  (6 min 27 s at commit 85f704c).
+  (7 min 7 s at commit 709c367).
 * The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
   filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
   levelled, the supply sources for sign-off's drop analysis, and two ECO rounds
-  for the routed top, each on the extraction of the database before it. Global
+  for the routed top, each on the extraction of the database before it, then
+  threshold swaps with every wire kept (`runs/cluster_timing_eco.rst`). Global
   route sees M7 over the partitions (its range ends at an emptied M8, because
   the router copies a block's obstructions onto the top layer of its range),
   the descriptor unit with its read multiplexers fills the column channel, and
   the merge box holds the merge unit alone
   (`runs/cluster_routing_capacity.rst`,
   `runs/cluster_merge_edge_and_names.rst`).
-* In the top's whole sign-off run on its final database (e7ba878), every
-  check but routing, LVS, slack and electrical passes: equivalence,
-  gate-level simulation, crossings, placement, grid, macros, clocks, power and
-  static drop, the constraint checks, and the deck in the 238 of 1,190
-  windows that it drew. The project's own checks on that database pass apart
-  from flat timing: the scan shift through all 18 chains (33,084 bits), the
-  four-state run, the approved list and SLVT share, and the floorplan targets
-  (`make checks` at e7ba878).
+* In the top's whole sign-off run on its final database (709c367), every
+  check but routing and LVS passes, setup, hold and slews included:
+  equivalence, gate-level simulation, crossings, placement, grid, macros,
+  clocks, power and static drop, the constraint checks, and the deck in the
+  238 of 1,190 windows that it drew. The project's own checks on that
+  database pass apart from flat timing: the scan shift through all 18 chains
+  (33,084 bits), the four-state run, the approved list and SLVT share, and the
+  floorplan targets (`make checks` at 709c367).
 * `make signoff` on a clean clone of ad444f1 built both levels to GDS from an
   empty `build/` in 2 h 7 min, and ran both sign-off runs and every project
   check but the floorplan check (`runs/clean_checkout_signoff.rst`).
@@ -114,19 +116,17 @@ Open, each with its figure in `signoff/pending` or below:
   band on the top's side, or partition obstructions that reach the outline,
   would remove it, but either means building the top again from its
   floorplan (`runs/cluster_timing_eco.rst`).
-* Setup is missed by 5.5 ps at SS on one endpoint, `desc_out.queued[1]` from
-  `held_slot[3]`, whose capture clock arrives 71 ps before its launch clock,
-  and 5 pins are up to 7 ps over the 320 ps slew limit at SS. Flat timing
-  across the hierarchy reads -85.6 ps at SS in the functional mode, on the
-  scan path from `core[4]`'s last chain register to the `scan_out[9]` port
-  under that mode's budget of half a period, where sign-off with the
-  partition's views reads +12.7 ps on the same port. The difference has not
-  been explained.
+* Flat timing across the hierarchy reads -85.6 ps at SS in the functional
+  mode, on the scan path from `core[4]`'s last chain register to the
+  `scan_out[9]` port under that mode's budget of half a period, where sign-off
+  with the partition's views reads +12.7 ps on the same port. The difference
+  has not been explained.
 * The second ECO round draws every wire again, as the first does, because a
   route of the changed nets alone stopped at an untouched pin without access
   point (DRT-1231) and then settled at 300 violations between existing wires.
   Each new drawing moves a few paths by up to 40 ps, which the rounds' 15 ps
-  margins cover only in part.
+  margins cover only in part. On this top the threshold swaps repaired what
+  the second round left, but a rebuilt top may leave more than swaps reach.
 * The top's clock tree stage did not repeat on the clean clone of ad444f1:
   with the same netlist and thread counts, its routed top came out with no
   route violation and 47.0 ps of setup miss, against 2 and 59.0 ps before.
@@ -138,8 +138,7 @@ Open, each with its figure in `signoff/pending` or below:
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the top
   23,106 against about 14,000, of them 1,533 hold buffers after its tree and
-  63 more in its ECO rounds.
-  The eight-core decision of `runs/num_cores.rst` projected 171,950.
+  63 more in its ECO rounds. The eight-core decision of `runs/num_cores.rst` projected 171,950.
 * The locked planned cell counts (40,000 a partition and 28,000 at the top)
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
   under which nothing fails, so they stand in `signoff/pending` under keys of
@@ -167,7 +166,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 |---|---|
 | `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the floorplan and scan check, the failure tests of the project's own checks, and the early sign-off runs |
 | `make` | Both levels from synthesis through placement, and the partition through routing, its ECO, GDS and views |
-| `make signoff` | Both levels rebuilt to GDS, the top through its two ECO rounds (`CLUSTER_ECO=0` stops it at its routed database), a whole `signoff run` of each, and the project's own checks (`make checks`) |
+| `make signoff` | Both levels rebuilt to GDS, the top through its two ECO rounds and threshold swaps (`CLUSTER_ECO=0` stops it at its routed database), a whole `signoff run` of each, and the project's own checks (`make checks`) |
 | `make checks` | The project's own checks on the final netlists: flat timing across the hierarchy, a scan shift simulation through every chain, a four-state run in Icarus, the approved list and SLVT share, and the floorplan targets |
 
 `.ci/run` installs what the build needs and calls `make ci`.
