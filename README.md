@@ -119,12 +119,16 @@ Open, each with its figure in `signoff/pending` or below:
 * Flat timing across the hierarchy reads -85.6 ps at SS in the functional
   mode, on the scan path from `core[4]`'s last chain register to the
   `scan_out[9]` port under that mode's budget of half a period, where sign-off
-  with the partition's views reads +12.7 ps on the same port. The view's arc
-  from the partition's clock pin to `scan_out[1]` gives 331 ps at the top's
-  load, and the flat path over the same span takes 449 ps, 222 ps of it in
-  the partition's own clock tree. The cause has not been found, and until it
-  is, sign-off's slack on paths that leave or enter a partition may be
-  optimistic.
+  with the partition's views reads +12.7 ps on the same port. Timed alone,
+  the partition takes 449.5 ps from its clock pin to `scan_out[1]`, as flat
+  timing does, 122.5 ps of it in the clock path up to the output of the clock
+  gate `core.memory_gate`. The view's arc gives 324 ps at the same load, close
+  to the path without that part, so the views appear to start the clock of
+  gated registers at the gate's output. Sign-off's slack on paths launched by
+  a partition's gated registers is then optimistic by about that much, and
+  flat timing is the better figure there: it fails 5 endpoints, the four
+  `scan_out` ports and `core[7]`'s `bus_data_in[16]/SI` (-20.5 ps), and
+  passes every other path.
 * The second ECO round draws every wire again, as the first does, because a
   route of the changed nets alone stopped at an untouched pin without access
   point (DRT-1231) and then settled at 300 violations between existing wires.
