@@ -214,4 +214,6 @@ Not done or not checked
   few picoseconds, on paths whose cells have a faster approved flavour.
 * The threshold swaps make data paths faster. Hold was read again in the
   stage's report and in sign-off, and no other check was made on them.
-* The deck ran on 238 windows; other draws were not run.
+* The deck ran on 238 windows in the whole run and on a second draw of 238
+  (``--seed 2``, run ``cluster_vt_eco_drc_seed2``), both without a marker.
+  The draws may overlap, and the other windows were not drawn.

@@ -72,3 +72,4 @@ cluster_timing_eco,cluster,8_timing_eco,-5.5,-5.5,13.6,,4,,23106,3.2,e7ba878,"se
 cluster_timing_eco_signoff,cluster,8_timing_eco,-5.5,-5.5,11.5,,4,3131,23106,3.2,e7ba878,"whole sign-off run with --record on the database of cluster_timing_eco: SIGNOFF OPEN, 25 passed; open routing (4 M6 shorts at core[0]'s edge), lvs (VDD and VSS to merge.res_cause[0] and [1]), slack (1 endpoint) and electrical (5 slews at SS); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW"
 cluster_vt_eco,cluster,9_vt_eco,1.7,0.0,13.6,,4,,23106,3.2,709c367,"threshold swaps on the database of cluster_timing_eco, every wire kept: 2 drivers of slew pins and 22 cells on the path from held_slot[3] moved one flavour faster (repair_timing's threshold move crashed in the global router's callback, so the script swaps); extracted again: setup +1.7 ps, no pin over 320 ps; SLVT 733 of 23106"
 cluster_vt_eco_signoff,cluster,9_vt_eco,1.7,0.0,11.5,,4,3131,23106,3.2,709c367,"whole sign-off run with --record on the database of cluster_vt_eco: SIGNOFF OPEN, 27 passed; open routing (the same 4 M6 shorts at core[0]'s edge) and lvs (VDD and VSS to merge.res_cause[0] and [1]); slack, hold and electrical pass (worst slew 318.6 ps); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW; make checks: flat timing -85.6 ps on the scan path to scan_out[9], the other checks pass"
+cluster_vt_eco_drc_seed2,cluster,9_vt_eco,,,,,0,,,,709c367,"sign-off's deck alone (--only drc --seed 2) on the final top: PASS, a second draw of 238 of 1190 windows without a marker"

@@ -90,7 +90,8 @@ Closed:
   check but routing and LVS passes, setup, hold and slews included:
   equivalence, gate-level simulation, crossings, placement, grid, macros,
   clocks, power and static drop, the constraint checks, and the deck in the
-  238 of 1,190 windows that it drew. The project's own checks on that
+  238 of 1,190 windows that it drew and in a second draw of 238, which may
+  overlap the first (`--seed 2`, run `cluster_vt_eco_drc_seed2`). The project's own checks on that
   database pass apart from flat timing: the scan shift through all 18 chains
   (33,084 bits), the four-state run, the approved list and SLVT share, and the
   floorplan targets (`make checks` at 709c367).
