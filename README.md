@@ -86,15 +86,15 @@ Closed:
   the merge box holds the merge unit alone
   (`runs/cluster_routing_capacity.rst`,
   `runs/cluster_merge_edge_and_names.rst`).
-* In the top's whole sign-off run on its final database (709c367), every
-  check but routing and LVS passes, setup, hold and slews included:
-  equivalence, gate-level simulation, crossings, placement, grid, macros,
-  clocks, power and static drop, the constraint checks, and the deck in the
-  238 of 1,190 windows that it drew and in a second draw of 238, which may
-  overlap the first (`--seed 2`, run `cluster_vt_eco_drc_seed2`). The project's own checks on that
-  database pass apart from flat timing: the scan shift through all 18 chains
-  (33,084 bits), the four-state run, the approved list and SLVT share, and the
-  floorplan targets (`make checks` at 709c367).
+* In the top's whole sign-off run on its final database (709c367), every check
+  but routing and LVS passes, setup, hold and slews included: equivalence,
+  gate-level simulation, crossings, placement, grid, macros, clocks, power and
+  static drop, the constraint checks, and the deck in the 238 of 1,190 windows
+  that it drew and in a second draw of 238, which may overlap the first
+  (`--seed 2`, run `cluster_vt_eco_drc_seed2`). The project's own checks on
+  that database pass apart from flat timing: the scan shift through all 18
+  chains (33,084 bits), the four-state run, the approved list and SLVT share,
+  and the floorplan targets (`make checks` at 709c367).
 * `make signoff` on a clean clone of ad444f1 built both levels to GDS from an
   empty `build/` in 2 h 7 min, and ran both sign-off runs and every project
   check but the floorplan check (`runs/clean_checkout_signoff.rst`).
