@@ -9,7 +9,7 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_timing_eco.png" width="320" alt="The top after its two ECO rounds, commit e7ba878">
+<img src="runs/cluster_timing_eco.png" width="320" alt="The final top, after its ECO rounds (threshold swaps keep every wire), commit e7ba878">
 
 The design is **not signed off**. The partition gives SIGNOFF PASS in a whole
 sign-off run, first at commit c6323ea, again on the same database rebuilt at
@@ -74,7 +74,7 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME
-  (7 min 7 s at commit 709c367).
+  (6 min 11 s at commit a27c682).
 * The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
   filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
   levelled, the supply sources for sign-off's drop analysis, and two ECO rounds
