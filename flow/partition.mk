@@ -144,10 +144,14 @@ $(PARTITION_FINAL).gds: $(GDS_SIGNATURE) $(PARTITION_FINAL).odb
 	DEF_FILE=$(PARTITION_FINAL).def GDS_FILE=$@ TOP=cpfc_partition \
 	  taskset -c $(PARTITION_CPUS) $(PYTHON_EXE) flow/partition/gds.py 2>&1 | tee $(PARTITION_DIR)/logs/6_gds.log
 
+# The route and ECO stages write their SPEF beside the database.
+$(PARTITION_DIR)/6_final.spef: $(PARTITION_DIR)/6_final.odb ;
+$(PARTITION_DIR)/7_eco.spef: $(PARTITION_DIR)/7_eco.odb ;
+
 # Abstract views for the cluster, one corner a session
-$(PARTITION_DIR)/cpfc_partition.lef: $(VIEWS_SIGNATURE) $(PARTITION_FINAL).odb
+$(PARTITION_DIR)/cpfc_partition.lef: $(VIEWS_SIGNATURE) $(PARTITION_FINAL).odb $(PARTITION_FINAL).spef
 	for corner in SS FF TT; do \
-	  OUTPUT_DIR=$(PARTITION_DIR) SDC_FILE=$(PARTITION_SDC) CORNER=$$corner DATABASE=$(PARTITION_FINAL).odb \
+	  OUTPUT_DIR=$(PARTITION_DIR) SDC_FILE=$(PARTITION_SDC) CORNER=$$corner DATABASE=$(PARTITION_FINAL).odb SPEF_FILE=$(PARTITION_FINAL).spef \
 	    $(OPENROAD) flow/partition/views.tcl 2>&1 | tee $(PARTITION_DIR)/logs/6_views_$$corner.log || exit 1; \
 	done
 

@@ -123,6 +123,52 @@ foreach entry $partitions {
   }
 }
 
+# Partition edge bands
+# The partition's abstract obstructs its layers only up to 1.08 um inside its outline on three
+# sides, while its own M6 supply stripes run to the obstruction's edge. The top's detailed route
+# left M6 wire ends in that band which reached 0.33 um into the stripes, so the bands are
+# obstructed here on every layer that the abstract obstructs.
+set partition_height_dbu [$partition_master getHeight]
+set bands 0
+foreach entry $partitions {
+  lassign $entry name inst
+  set box [$inst getBBox]
+  set orientation [$inst getOrient]
+  set seen {}
+  foreach obstruction [$partition_master getObstructions] {
+    set layer [$obstruction getTechLayer]
+    if {[$layer getType] ne "ROUTING"} continue
+    if {[$layer getName] in $seen} {
+      error "floorplan: the partition's abstract has more than one obstruction on [$layer getName]"
+    }
+    lappend seen [$layer getName]
+    set left [expr {[$box xMin] + [$obstruction xMin]}]
+    set right [expr {[$box xMin] + [$obstruction xMax]}]
+    switch $orientation {
+      R0 {
+        set bottom [expr {[$box yMin] + [$obstruction yMin]}]
+        set top [expr {[$box yMin] + [$obstruction yMax]}]
+      }
+      MX {
+        set bottom [expr {[$box yMin] + $partition_height_dbu - [$obstruction yMax]}]
+        set top [expr {[$box yMin] + $partition_height_dbu - [$obstruction yMin]}]
+      }
+      default { error "floorplan: $name has orientation $orientation" }
+    }
+    foreach {x0 y0 x1 y1} [list \
+        [$box xMin] [$box yMin] $left [$box yMax] \
+        $right [$box yMin] [$box xMax] [$box yMax] \
+        $left [$box yMin] $right $bottom \
+        $left $top $right [$box yMax]] {
+      if {$x1 > $x0 && $y1 > $y0} {
+        odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
+        incr bands
+      }
+    }
+  }
+}
+puts "Partition edge bands: $bands obstructions"
+
 # Rows and taps
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \

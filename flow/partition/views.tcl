@@ -13,7 +13,13 @@ source $platform/setRC.tcl
 # about 25 ps better than flat timing.
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+
+# Final parasitics
+# The views read the SPEF that sign-off and flat timing read. Timed straight
+# after extract_parasitics in this session, the same extraction gave a clock
+# to scan_out[1] of 326 ps against 449 ps from the written SPEF at SS, and the
+# views then made every partition path look fast at the top.
+read_spef $::env(SPEF_FILE)
 
 # Each corner is written in a session of its own, because with several corners
 # loaded every view gets the slow corner's clock-to-output.
