@@ -38,7 +38,9 @@ source flow/cluster/routing_layers.tcl
 set_global_routing_layers
 global_route -start_incremental
 
-repair_design
+# The new wires raised some slews by up to 37 ps over the 320 ps limit after a
+# repair to the limit itself, so slews are repaired to 10% under it.
+repair_design -slew_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
 repair_timing -hold -hold_margin 15 -setup_margin 5
 
