@@ -45,19 +45,21 @@ CLUSTER_TIMING_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_ec
 CLUSTER_TIMING_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/timing_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_VT_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/vt_eco,flow/cluster/vt_eco.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_THREADS))
 CLUSTER_VT_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/vt_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
+CLUSTER_SLEW_ECO_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/slew_eco,flow/cluster/slew_eco.tcl flow/cluster/routing_layers.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),$(CLUSTER_ROUTE_THREADS))
+CLUSTER_SLEW_ECO_REPORT_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/slew_eco_report,flow/cluster/eco_report.tcl flow/cluster/clock_report.tcl $(CLUSTER_SDC),)
 CLUSTER_GDS_SIGNATURE := $(call signature,$(CLUSTER_DIR)/stamps/gds,flow/cluster/gds.py,)
 
-# The database that the GDS and sign-off are made from: the threshold ECO's after
-# both ECO rounds, or the routed one when CLUSTER_ECO is 0.
+# The database that the GDS and sign-off are made from: the slew ECO's after both
+# ECO rounds and the threshold swaps, or the routed one when CLUSTER_ECO is 0.
 CLUSTER_ECO ?= 1
 ifeq ($(CLUSTER_ECO),1)
-CLUSTER_FINAL := $(CLUSTER_DIR)/9_vt_eco
+CLUSTER_FINAL := $(CLUSTER_DIR)/10_slew_eco
 else
 CLUSTER_FINAL := $(CLUSTER_DIR)/6_final
 endif
 
 .PHONY: cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-cts cluster-global-route \
-  cluster-route cluster-eco cluster-timing-eco cluster-vt-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
+  cluster-route cluster-eco cluster-timing-eco cluster-vt-eco cluster-slew-eco cluster-gds cluster-image cluster-power-sources cluster-signoff
 
 cluster-synth: $(CLUSTER_DIR)/1_synth.v
 cluster-floorplan: $(CLUSTER_DIR)/2_1_floorplan.odb
@@ -70,6 +72,7 @@ cluster-route: $(CLUSTER_DIR)/6_final.odb
 cluster-eco: $(CLUSTER_DIR)/7_eco.odb $(CLUSTER_DIR)/7_eco.spef
 cluster-timing-eco: $(CLUSTER_DIR)/8_timing_eco.odb $(CLUSTER_DIR)/8_timing_eco.spef
 cluster-vt-eco: $(CLUSTER_DIR)/9_vt_eco.odb $(CLUSTER_DIR)/9_vt_eco.spef
+cluster-slew-eco: $(CLUSTER_DIR)/10_slew_eco.odb $(CLUSTER_DIR)/10_slew_eco.spef
 cluster-gds: $(CLUSTER_FINAL).gds
 
 # Synthesis
@@ -145,6 +148,16 @@ $(CLUSTER_DIR)/9_vt_eco.odb: $(CLUSTER_VT_ECO_SIGNATURE) $(CLUSTER_DIR)/8_timing
 
 $(CLUSTER_DIR)/9_vt_eco.spef: $(CLUSTER_VT_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/9_vt_eco.odb
 	ECO_STAGE=9_vt_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/9_vt_eco_report.log
+
+# Buffers on the long nets from partition pins without a timing arc, with every other wire kept
+$(CLUSTER_DIR)/10_slew_eco.odb: $(CLUSTER_SLEW_ECO_SIGNATURE) $(CLUSTER_DIR)/9_vt_eco.odb $(CLUSTER_DIR)/9_vt_eco.spef
+	$(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) flow/cluster/slew_eco.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/10_slew_eco.log
+	CHECK_DESIGN=$@ $(CLUSTER_CELL_CHECK) | tee $(CLUSTER_DIR)/logs/10_slew_eco_cells.log
+	CHECK_DESIGN=$(CLUSTER_DIR)/10_slew_eco.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
+	  | tee $(CLUSTER_DIR)/logs/10_slew_eco_netlist_cells.log
+
+$(CLUSTER_DIR)/10_slew_eco.spef: $(CLUSTER_SLEW_ECO_REPORT_SIGNATURE) $(CLUSTER_DIR)/10_slew_eco.odb
+	ECO_STAGE=10_slew_eco $(CLUSTER_ENV) $(CLUSTER_OPENROAD) flow/cluster/eco_report.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/10_slew_eco_report.log
 
 # GDS: the final DEF with the kit's cells and the partition's own layout
 $(CLUSTER_FINAL).gds: $(CLUSTER_GDS_SIGNATURE) $(CLUSTER_FINAL).odb $(PARTITION_FINAL).gds

@@ -5,9 +5,9 @@ related_clocks = [["clk", "clk_axil"]]
 # The top's GDS holds eight partitions, so its decks run about ten times as long as a partition's.
 patience = 4
 
-# The final databases: the top's after its ECO rounds and threshold swaps, or the routed one (-D final=6_final)
+# The final databases: the top's after its ECO rounds, threshold swaps and slew buffers, or the routed one (-D final=6_final)
 [vars]
-final = "9_vt_eco"
+final = "10_slew_eco"
 partition_final = "7_eco"
 
 [files]
