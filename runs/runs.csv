@@ -73,3 +73,12 @@ cluster_timing_eco_signoff,cluster,8_timing_eco,-5.5,-5.5,11.5,,4,3131,23106,3.2
 cluster_vt_eco,cluster,9_vt_eco,1.7,0.0,13.6,,4,,23106,3.2,709c367,"threshold swaps on the database of cluster_timing_eco, every wire kept: 2 drivers of slew pins and 22 cells on the path from held_slot[3] moved one flavour faster (repair_timing's threshold move crashed in the global router's callback, so the script swaps); extracted again: setup +1.7 ps, no pin over 320 ps; SLVT 733 of 23106"
 cluster_vt_eco_signoff,cluster,9_vt_eco,1.7,0.0,11.5,,4,3131,23106,3.2,709c367,"whole sign-off run with --record on the database of cluster_vt_eco: SIGNOFF OPEN, 27 passed; open routing (the same 4 M6 shorts at core[0]'s edge) and lvs (VDD and VSS to merge.res_cause[0] and [1]); slack, hold and electrical pass (worst slew 318.6 ps); deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.1 mW; make checks: flat timing -85.6 ps on the scan path to scan_out[9], the other checks pass"
 cluster_vt_eco_drc_seed2,cluster,9_vt_eco,,,,,0,,,,709c367,"sign-off's deck alone (--only drc --seed 2) on the final top: PASS, a second draw of 238 of 1190 windows without a marker"
+partition_views_spef,partition,views,,,,,,,,,d15c3ec,"views written from the final SPEF in place of an in-session extraction: mean register latency SS 158.1 -> 198.2 ps, FF 91.5 -> 121.3 ps, TT 115.4 -> 148.8 ps; clk to scan_out[1] at SS 312.9 -> 429.8 ps at 5.76 fF"
+cluster_views_spef_route,cluster,6_final,-75.1,-499.2,3.6,0,0,,,,d15c3ec,"top rebuilt from its floorplan on the new views, with the partitions' edge bands obstructed on M1 to M6 (144 obstructions); tree target 492.9 ps at SS; global route no overflow, +2.3/+5.1 ps estimated; detailed route 13994 4316 3698 519 136 46 25 12 12 0 in 58 min (peak 23.1 GB); worst setup desc_out.queued[0] from merge.rule_count[4]; flow's extraction"
+cluster_views_spef_eco,cluster,7_eco,2.7,0,2.7,,0,,,,d15c3ec,"first ECO round: 442 slew buffers on 305 nets, 126 cells resized, 2 hold buffers; detailed route 12895 3334 2529 165 21 2 2 0 in 37 min (peak 25.6 GB); 55 pins over 320 ps; flow's extraction"
+cluster_views_spef_timing_eco_nomargin,cluster,8_timing_eco,9.6,0,13.4,,0,,,,d15c3ec,"second ECO round with slews repaired to the limit: 30 buffers on 18 nets, 61 cells resized, 57 hold buffers; route 0 violations; 19 pins over 320 ps, of which the threshold stage reached 3; flow's extraction; superseded"
+cluster_views_spef_timing_eco,cluster,8_timing_eco,10.0,0,10.3,,0,,,,7d6ecf6,"second ECO round with slews repaired to 10% under the limit: 129 buffers on 78 nets, 61 cells resized, 57 hold buffers; detailed route 12562 3250 2456 140 8 5 5 0 in 39 min (peak 25.8 GB); 8 pins over 320 ps; threshold stage: 2 drivers swapped, 2 pins left (merge.result_cause[29] and [28] D); flow's extraction"
+cluster_views_spef_signoff,cluster,9_vt_eco,10.0,,7.0,,0,3170,23436,3.7,7d6ecf6,"whole sign-off run with --record on the threshold stage's database: SIGNOFF FAIL, 26 passed; electrical 2 pins over 320 ps (merge.result_cause[29] 333.5 ps and [28] 329.0 ps at SS, constant nets from core[4]'s res_cause[5:4]); routing and lvs failed only on their pending rows, under which nothing failed; deck clean in 238 of 1190 windows; IR 0.63% VDD 0.70% VSS; 161.2 mW; flat timing func SS +1.0 setup +2.8 hold, func FF hold +6.6 (shift not run)"
+cluster_slew_eco,cluster,10_slew_eco,9.7,0,10.2,,0,,23438,3.7,c7a6c78,"slew ECO: one BUFx4f halfway along each of the 2 nets, 4 nets routed again with every other wire kept; detailed route 187 88 88 5 3 3 0 in 34 min (peak 26.2 GB); no pin over 320 ps; flow's extraction"
+release_7d6ecf6,cluster,4_cts,,,,,,,,,7d6ecf6,"clean clone of d15c3ec, pulled to 7d6ecf6 before the top: the partition's netlist, LEF and views identical to the main build's; the top's 1_synth.v and every database through 4_cts.odb identical byte for byte; stopped by hand in global route to keep memory for the slew ECO's route"
+cluster_slew_eco_signoff,cluster,10_slew_eco,9.7,,7.3,,0,3170,23438,3.7,c7a6c78,"whole sign-off run with --record on the slew ECO's database: SIGNOFF PASS, 29 passed; worst slew 306.8 ps at SS; deck clean in 238 of 1190 windows; LVS traced clean; IR 0.63% VDD 0.70% VSS; 161.2 mW; make checks on it: all five pass, flat timing func SS +1.4 setup +2.4 hold, func FF hold +6.6, shift SS hold +33.4, shift FF hold +10.0; scan shift 18 chains, 33084 bits"
