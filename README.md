@@ -11,8 +11,8 @@ partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 
 <img src="runs/cluster_views_spef.png" width="320" alt="The final top before its slew buffers (every other wire is the same), commit 7d6ecf6">
 
-Both levels give SIGNOFF PASS in whole sign-off runs on the main build. The partition gives SIGNOFF PASS in a whole
-sign-off run, first at commit c6323ea, again on the same database rebuilt at
+Both levels give SIGNOFF PASS in whole sign-off runs. The partition passed
+first at commit c6323ea, again on the same database rebuilt at
 ae75b6c, and a third time on a clean clone of ad444f1 that `make signoff` built
 from an empty `build/` (figures in `runs/signoff.csv`, record in
 `runs/clean_checkout_signoff.rst`). The top was built again from its floorplan
@@ -111,7 +111,7 @@ Closed:
   empty `build/` in 2 h 7 min, and ran both sign-off runs and every project
   check but the floorplan check (`runs/clean_checkout_signoff.rst`). On a
   clean clone of d15c3ec, pulled to 7d6ecf6 before the top began, the
-  partition's netlist, LEF and timing views, and the top's netlist and every
+  partition's netlist, LEF and SS and FF views, and the top's netlist and every
   database through its clock tree, came out byte for byte the same as the
   main build's (run `release_7d6ecf6`, stopped in global route).
 * The grid's V6 spacing at the edge pins, and the routing at the merge box's
