@@ -152,5 +152,7 @@ The figures marked flow come from the stages' own extraction and timing, not
 from sign-off. The threshold stage's own figures at
 9_vt_eco were not used, since sign-off timed that database. Flat timing of
 9_vt_eco ran in the functional mode only (SS setup +1.0 ps, hold +2.8 ps; FF
-hold +6.6 ps) before it was stopped for the slew ECO's database. The final
-top's deck ran on one draw of 238 windows, and no second draw was made.
+hold +6.6 ps) before it was stopped for the slew ECO's database. The deck's
+two draws of 238 windows each (the run's own and ``--seed 2``, run
+``cluster_slew_eco_drc_seed2``) may overlap, and the other windows were not
+drawn.

@@ -82,3 +82,4 @@ cluster_views_spef_signoff,cluster,9_vt_eco,10.0,,7.0,,0,3170,23436,3.7,7d6ecf6,
 cluster_slew_eco,cluster,10_slew_eco,9.7,0,10.2,,0,,23438,3.7,c7a6c78,"slew ECO: one BUFx4f halfway along each of the 2 nets, 4 nets routed again with every other wire kept; detailed route 187 88 88 5 3 3 0 in 34 min (peak 26.2 GB); no pin over 320 ps; flow's extraction"
 release_7d6ecf6,cluster,4_cts,,,,,,,,,7d6ecf6,"clean clone of d15c3ec, pulled to 7d6ecf6 before the top: the partition's netlist, LEF and views identical to the main build's; the top's 1_synth.v and every database through 4_cts.odb identical byte for byte; stopped by hand in global route to keep memory for the slew ECO's route"
 cluster_slew_eco_signoff,cluster,10_slew_eco,9.7,,7.3,,0,3170,23438,3.7,c7a6c78,"whole sign-off run with --record on the slew ECO's database: SIGNOFF PASS, 29 passed; worst slew 306.8 ps at SS; deck clean in 238 of 1190 windows; LVS traced clean; IR 0.63% VDD 0.70% VSS; 161.2 mW; make checks on it: all five pass, flat timing func SS +1.4 setup +2.4 hold, func FF hold +6.6, shift SS hold +33.4, shift FF hold +10.0; scan shift 18 chains, 33084 bits"
+cluster_slew_eco_drc_seed2,cluster,10_slew_eco,,,,,0,,,,a9785ea,"sign-off's deck alone (--only drc --seed 2) on the final top: PASS, a second draw of 238 of 1190 windows without a marker, 1879 s"

@@ -106,7 +106,9 @@ Closed:
   project's own checks on it: flat timing across the hierarchy at SS and FF
   in both modes, the scan shift through all 18 chains, the four-state run,
   the approved list and SLVT share, and the floorplan targets (`make checks`
-  at c7a6c78).
+  at c7a6c78). The deck also passed a second draw of 238 of its 1,190
+  windows, which may overlap the first (`--seed 2`, run
+  `cluster_slew_eco_drc_seed2`).
 * `make signoff` on a clean clone of ad444f1 built both levels to GDS from an
   empty `build/` in 2 h 7 min, and ran both sign-off runs and every project
   check but the floorplan check (`runs/clean_checkout_signoff.rst`). On a
@@ -124,8 +126,6 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or below:
 
-* The top's sign-off drew 238 of the deck's 1,190 windows. An earlier top
-  passed a second draw (`--seed 2`), but this database has had one draw.
 * `make signoff` has not yet run from an empty `build/` to its end with the
   top made in a second make (afa9dc2) and the slew ECO stage. The clean clone
   of 7d6ecf6 was stopped in the top's global route, because a second top
