@@ -9,7 +9,7 @@ built on ASAP7 with an approved cell list at 805.66 MHz, as eight hardened
 partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 (`cpfc_cluster`).
 
-<img src="runs/cluster_views_spef.png" width="320" alt="The final top before its slew buffers (every other wire is the same), commit 7d6ecf6">
+<img src="runs/cluster_slew_eco.png" width="320" alt="The final top after its slew buffers, commit c7a6c78">
 
 Both levels give SIGNOFF PASS in whole sign-off runs. The partition passed
 first at commit c6323ea, again on the same database rebuilt at
