@@ -25,9 +25,10 @@ all:
 	$(MAKE) cluster-place
 
 # Continuous integration
-# The function checks of both levels, the partition through placement with
-# its floorplan and scan check, the failure tests of the project's own checks,
-# and early sign-off of each level. The top is judged early on a synthesized
+# The partition bench with its count of stack writes, the function checks of
+# both levels, the partition through placement with its floorplan and scan
+# check, the failure tests of the project's own checks, and early sign-off of
+# each level. The top is judged early on a synthesized
 # netlist in which the partition is a black box made from its RTL ports,
 # because the partition's own views need its routed database.
 CI_DIR := build/ci
@@ -37,6 +38,7 @@ ci:
 	$(MAKE) -j 2 -O ci-function ci-flow
 
 ci-function:
+	sh tb/partition/run.sh 1
 	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/partition
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster
 

@@ -26,6 +26,12 @@ model = ["rtl/models/fakeram_256x64.v"]
 name = "fakeregfile_64x64"
 model = ["rtl/models/fakeregfile_64x64.v"]
 
+# The partition's own testbench, which drives and checks it at its ports
+[[extra_bench]]
+top = "cpfc_partition_tb"
+files = ["tb/partition/cpfc_partition_asm.sv", "tb/partition/cpfc_partition_model.sv", "tb/partition/cpfc_partition_tb.sv"]
+plusargs = ["+seed=1", "+seed=2"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -61,7 +61,18 @@ module cpfc_partition_tb;
     .scan_out(scan_out)
   );
 
-  always #1 clk = ~clk;
+  // Clock and watchdog settings
+  real    period_ns = 1.2412;
+  longint watchdog_cycles = 1000000;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("watchdog_cycles=%d", watchdog_cycles));
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
 
   // Edge count: the driver sees the number of the last edge, the monitor the
   // number of the edge first_index the one it samples at.
@@ -111,8 +122,16 @@ module cpfc_partition_tb;
 
   task automatic fail(string message);
     errors++;
-    $display("FAIL edge %0d: %s", edge_count, message);
+    $display("BENCH FAIL edge %0d: %s", edge_count, message);
   endtask
+
+  // Watchdog
+  always @(posedge clk) begin
+    if (edge_count > watchdog_cycles) begin
+      $display("BENCH FAIL watchdog after %0d cycles, %0d results checked", edge_count, checks);
+      $finish;
+    end
+  end
 
   always @(posedge clk) begin
     if (rst_n && res_valid) begin
@@ -818,7 +837,10 @@ module cpfc_partition_tb;
     end
   endtask
 
-  // Stack writes seen at the SRAM port, to show that a trapping store writes nothing
+`ifdef STACK_WRITE_PROBE
+  // Stack writes at the SRAM port
+  // Sign-off's benches may not look inside the dut, so this count is built only
+  // by tb/partition/run.sh. It also catches a stray write that no later job reads.
   int stack_writes = 0;
 
   always @(posedge clk) begin
@@ -826,6 +848,7 @@ module cpfc_partition_tb;
       stack_writes++;
     end
   end
+`endif
 
   // Two jobs on one core, the second checked against the model and a hand
   // value. Back to back, the second is queued and starts right behind the
@@ -1015,16 +1038,37 @@ module cpfc_partition_tb;
   task automatic directed_stack_alignment();
     logic [63:0] fill[$];
     logic [63:0] p[$];
+    logic [63:0] reader[$];
     int writes_before;
 
     fill = '{store_k(DW, 10, -16, -1), store_k(DW, 10, -8, -1), mov_k(0, 0), exit_insn()};
 
     p = '{mov_k(0, 1), store_k(DW, 10, -12, -1), exit_insn()};
+`ifdef STACK_WRITE_PROBE
     writes_before = stack_writes;
+`endif
     check_program("dw store at r10-12", p, 2'd3, 6'd6, 16'd0);
+`ifdef STACK_WRITE_PROBE
     if (stack_writes != writes_before) begin
       fail($sformatf("dw store at r10-12: %0d stack writes", stack_writes - writes_before));
     end
+`endif
+
+    // A trapping store writes nothing. A job reads every stack byte that it
+    // has not stored as zero, so only a job that starts in the trap's cycle
+    // could see such a write. The reader is queued to start there, and ORs
+    // all 64 stack words because a wrong write may go to any word.
+    reader = '{};
+    for (int k = 1; k <= 64; k += 2) begin
+      reader.push_back(load(DW, 4, 10, -8 * k));
+      reader.push_back(load(DW, 5, 10, -8 * (k + 1)));
+      reader.push_back(alu64_x(OR, 6, 4));
+      reader.push_back(alu64_x(OR, 6, 5));
+    end
+    check_value_after("stack behind a trapping dw store at r10-12", p, reader, 64'd0);
+    p = '{mov_k(0, 1), store_k(W, 10, 0, -1), exit_insn()};
+    check_value_after("stack behind a trapping store at the stack top", p, reader, 64'd0);
+
     p = '{mov_k(0, 1), load(DW, 4, 10, -12), exit_insn()};
     check_program("dw load at r10-12", p, 2'd3, 6'd5, 16'd0);
 
@@ -1344,9 +1388,10 @@ module cpfc_partition_tb;
              limit_accepted);
 
     if (errors == 0 && checks > 0) begin
-      $display("PASS %0d results checked", checks);
+      $display("%0d results checked in %0d cycles", checks, edge_count);
+      $display("BENCH PASS");
     end else begin
-      $display("FAIL %0d errors in %0d results", errors, checks);
+      $display("BENCH FAIL %0d errors in %0d results", errors, checks);
     end
     $finish;
   end

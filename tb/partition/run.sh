@@ -5,7 +5,7 @@ cd "$(dirname "$0")/../.."
 out=build/rtl_partition/bench
 mkdir -p $out
 
-verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
+verilator --binary --timing --timescale 1ns/1ps -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 +define+STACK_WRITE_PROBE \
   --top-module cpfc_partition_tb -Mdir $out -o partition_tb \
   rtl/cpfc_pkg.sv rtl/cpfc_clock_gate.sv tb/cells/ICGx1_ASAP7_75t_R.sv \
   rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v \
@@ -15,5 +15,5 @@ verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style -CFLAGS -O1 \
   rtl/cpfc_partition_job_queue.sv rtl/cpfc_partition.sv \
   tb/partition/cpfc_partition_asm.sv tb/partition/cpfc_partition_model.sv tb/partition/cpfc_partition_tb.sv
 
-$out/partition_tb +seed=${1:-1} | grep -v '^batch' | tee $out/run.log
-grep -q '^PASS' $out/run.log
+$out/partition_tb +seed=${1:-1} | grep -v -e '^batch' -e '^- ' | tee $out/run.log
+tail -n 1 $out/run.log | grep -qx 'BENCH PASS'

@@ -156,16 +156,18 @@ Open, each with its figure in `signoff/pending` or below:
   misstate the requirements' 20,000 and 14,000. Sign-off fails a pending row
   under which nothing fails, so they stand in `signoff/pending` under keys of
   our own.
-* Mutants that survive the cluster bench, which sign-off runs at both
-  levels: at the partition level a constant bit of an aborted report's cause
-  (the partition bench catches it), an inverted clock of one register-file
-  slice, and `!execute_load` stuck at 1 in `execute_produces`; at the cluster
-  level an inverted register-file slice clock in one core and a header write
-  on the partition's cycle-limit write. By reading the RTL the last four look
-  invisible at the ports (a slice written half a cycle early while the bypass
-  gives the new value, a load-use stall that already covers the term, a word
-  that every header rewrites). That was not proved, and no test for them was
-  added.
+* Four mutants survive. At the partition level, where sign-off runs the
+  partition bench as an extra bench beside the cluster bench, they are the
+  header SRAM written at the falling edge and `!execute_load` stuck at 1 in
+  `execute_produces`. At the cluster level they are an inverted register-file
+  slice clock in one core and a header write on the partition's cycle-limit
+  write. By reading the RTL all
+  four look invisible at the ports (a memory or register written half a cycle
+  early with the same data, a load-use stall that already covers the term, a
+  word that every header rewrites). That was not proved, and no test for them
+  was added. At a release, sign-off counts the cluster bench alone, under
+  which a constant bit of an aborted report's cause also survives at the
+  partition level.
 
 ## Building and testing
 
@@ -177,7 +179,7 @@ SIGNOFF PASS from `signoff` counts as signed off.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: sign-off's lock, design, bench, coverage and mutant checks at both levels, the partition flow through placement, the floorplan and scan check, the failure tests of the project's own checks, and the early sign-off runs |
+| `make ci` | The test command: the partition bench with its count of stack writes, sign-off's lock, design, bench, coverage and mutant checks at both levels (the partition bench counting for coverage and mutants at the partition level), the partition flow through placement, the floorplan and scan check, the failure tests of the project's own checks, and the early sign-off runs |
 | `make` | Both levels from synthesis through placement, and the partition through routing, its ECO, GDS and views |
 | `make signoff` | Both levels rebuilt to GDS, the top through its two ECO rounds, threshold swaps and slew buffers (`CLUSTER_ECO=0` stops it at its routed database), a whole `signoff run` of each, and the project's own checks (`make checks`) |
 | `make checks` | The project's own checks on the final netlists: flat timing across the hierarchy, a scan shift simulation through every chain, a four-state run in Icarus, the approved list and SLVT share, and the floorplan targets |
