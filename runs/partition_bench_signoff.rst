@@ -28,9 +28,10 @@ The partition bench now runs as a second bench of the partition level, with
   script with seed 1. With its condition inverted in a scratch copy the run
   ended ``BENCH FAIL edge 5604: dw store at r10-12: 0 stack writes``.
 
-Each run takes under a second, for 202,000 to 221,000 cycles (run `partition_bench_signoff`). The new check
-was tried on a copy of the RTL in which a trapping store still reaches the
-memory stage, where both readers fail.
+Each run takes under a second, for 202,000 to 221,000 cycles (run
+``partition_bench_signoff``). The new check was tried on a copy of the RTL in
+which a trapping store still reaches the memory stage, where both readers
+fail.
 
 Results
 -------

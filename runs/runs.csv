@@ -83,3 +83,4 @@ cluster_slew_eco,cluster,10_slew_eco,9.7,0,10.2,,0,,23438,3.7,c7a6c78,"slew ECO:
 release_7d6ecf6,cluster,4_cts,,,,,,,,,7d6ecf6,"clean clone of d15c3ec, pulled to 7d6ecf6 before the top: the partition's netlist, LEF and views identical to the main build's; the top's 1_synth.v and every database through 4_cts.odb identical byte for byte; stopped by hand in global route to keep memory for the slew ECO's route"
 cluster_slew_eco_signoff,cluster,10_slew_eco,9.7,,7.3,,0,3170,23438,3.7,c7a6c78,"whole sign-off run with --record on the slew ECO's database: SIGNOFF PASS, 29 passed; worst slew 306.8 ps at SS; deck clean in 238 of 1190 windows; LVS traced clean; IR 0.63% VDD 0.70% VSS; 161.2 mW; make checks on it: all five pass, flat timing func SS +1.4 setup +2.4 hold, func FF hold +6.6, shift SS hold +33.4, shift FF hold +10.0; scan shift 18 chains, 33084 bits"
 cluster_slew_eco_drc_seed2,cluster,10_slew_eco,,,,,0,,,,a9785ea,"sign-off's deck alone (--only drc --seed 2) on the final top: PASS, a second draw of 238 of 1190 windows without a marker, 1879 s"
+partition_bench_signoff,partition,function,,,,,,,,,1ba23a0,"design, bench, coverage and mutants with the partition bench as an extra bench: mutants 29 of 30 (1 set aside) and 19 of 20 (1 proved equivalent), 93.3% and 95% by the cluster bench alone; lines 647 of 647, branches 269 of 270; survivors 11 (header SRAM write clock inverted) and 103 (!execute_load stuck at 1)"

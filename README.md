@@ -56,8 +56,10 @@ fakeram views, which are typical-only, is an estimate.
 | Partition utilization | 52% | 51.1% (cells, taps and SRAMs over a 100.17 x 73.17 um core) | `partition_flags_signoff`, c6323ea |
 | Channels between partitions | 12 um at most | 12.00 um (floorplan check on the final top) | `make checks`, c7a6c78 |
 | Static IR drop | 1.0% partition, 2.0% top, per rail | partition 0.76% at 19.48 mW (sign-off); top 0.63% on VDD and 0.70% on VSS at 161.2 mW (sign-off, supplies at the 1,050 bump points) | `partition_flags_signoff`, `cluster_slew_eco_signoff` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%; cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
-| Coverage | 90% of lines and branches | partition 99.7% and 98.1%, cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95% with its own bench beside the cluster bench, 93.3% and 95% by the cluster bench alone (which binds at a release) | `partition_bench_signoff`, 1ba23a0 |
+| | | cluster 96.7% and 95% | CI on a clean clone, 6e3807e |
+| Coverage | 90% of lines and branches | partition 100% and 99.6% with its own bench, 99.7% and 98.1% by the cluster bench alone | `partition_bench_signoff`, 1ba23a0 |
+| | | cluster 98.9% and 98.2% | CI on a clean clone, 6e3807e |
 
 The die of each level at 52% partition utilization and 12 um channels is in
 `runs/die_area.rst`: the partition is 102.330 x 75.330 um and the top an L in a
@@ -161,13 +163,12 @@ Open, each with its figure in `signoff/pending` or below:
   header SRAM written at the falling edge and `!execute_load` stuck at 1 in
   `execute_produces`. At the cluster level they are an inverted register-file
   slice clock in one core and a header write on the partition's cycle-limit
-  write. By reading the RTL all
-  four look invisible at the ports (a memory or register written half a cycle
-  early with the same data, a load-use stall that already covers the term, a
-  word that every header rewrites). That was not proved, and no test for them
-  was added. At a release, sign-off counts the cluster bench alone, under
-  which a constant bit of an aborted report's cause also survives at the
-  partition level.
+  write. By reading the RTL all four look invisible at the ports (a memory or
+  register written half a cycle early with the same data, a load-use stall
+  that already covers the term, a word that every header rewrites). That was
+  not proved, and no test for them was added. At a release, sign-off counts
+  the cluster bench alone, under which a constant bit of an aborted report's
+  cause also survives at the partition level.
 
 ## Building and testing
 
