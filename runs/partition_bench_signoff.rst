@@ -93,6 +93,14 @@ Survivors left
 
 Neither was proved equivalent, and no test was added for them.
 
+A whole sign-off run of the partition at 1ba23a0, on the same database as
+before, then passed with the new bench in place (run
+``partition_bench_signoff_full``)::
+
+  PASS  mutants      2 of 2 items passed, 493 s
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS partition: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+
 What failed or went unchecked
 -----------------------------
 

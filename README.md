@@ -12,23 +12,24 @@ partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 <img src="runs/cluster_slew_eco.png" width="320" alt="The final top after its slew buffers, commit c7a6c78">
 
 Both levels give SIGNOFF PASS in whole sign-off runs. The partition passed
-first at commit c6323ea, again on the same database rebuilt at
-ae75b6c, and a third time on a clean clone of ad444f1 that `make signoff` built
-from an empty `build/` (figures in `runs/signoff.csv`, record in
-`runs/clean_checkout_signoff.rst`). The top was built again from its floorplan
-at d15c3ec, with the partition's views now written from its final SPEF and the
-bands at the partitions' edges obstructed (`runs/cluster_views_spef.rst`). Its
-final database comes from two ECO rounds on the routed top, a stage of
-threshold swaps and a stage that buffers two long nets from partition pins
-without a timing arc. A whole sign-off run with
+first at commit c6323ea, again on the same database rebuilt at ae75b6c, at
+1ba23a0 with its own bench added to its coverage and mutant checks (run
+`partition_bench_signoff_full`), and on a clean clone of ad444f1 that `make
+signoff` built from an empty `build/` (figures in `runs/signoff.csv`, record
+in `runs/clean_checkout_signoff.rst`). The top was built again from its
+floorplan at d15c3ec, with the partition's views now written from its final
+SPEF and the bands at the partitions' edges obstructed
+(`runs/cluster_views_spef.rst`). Its final database comes from two ECO rounds
+on the routed top, a stage of threshold swaps and a stage that buffers two
+long nets from partition pins without a timing arc. A whole sign-off run with
 `--record` on it (run `cluster_slew_eco_signoff`, commit c7a6c78) ended
 SIGNOFF PASS with 29 checks passed, DRC in its 238 drawn windows and LVS
 included. Setup is met by 9.7 ps at SS and hold by 7.3 ps at FF, and no pin is
 over the slew limit. The project's own checks pass on that database, flat
-timing across the hierarchy included. What is not yet done is a whole
-`make signoff` from an empty `build/` at the current flow (see below).
-The top's figures below were read at the commit that the table names, and this
-README was written at the commit that carries it.
+timing across the hierarchy included. What is not yet done is a whole `make
+signoff` from an empty `build/` at the current flow (see below). The top's
+figures below were read at the commit that the table names, and this README
+was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
