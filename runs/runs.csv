@@ -85,3 +85,4 @@ cluster_slew_eco_signoff,cluster,10_slew_eco,9.7,,7.3,,0,3170,23438,3.7,c7a6c78,
 cluster_slew_eco_drc_seed2,cluster,10_slew_eco,,,,,0,,,,a9785ea,"sign-off's deck alone (--only drc --seed 2) on the final top: PASS, a second draw of 238 of 1190 windows without a marker, 1879 s"
 partition_bench_signoff,partition,function,,,,,,,,,1ba23a0,"design, bench, coverage and mutants with the partition bench as an extra bench: mutants 29 of 30 (1 set aside) and 19 of 20 (1 proved equivalent), 93.3% and 95% by the cluster bench alone; lines 647 of 647, branches 269 of 270; survivors 11 (header SRAM write clock inverted) and 103 (!execute_load stuck at 1)"
 partition_bench_signoff_full,partition,7_eco,3.5,,4.4,,0,2549.3,,,1ba23a0,"whole sign-off run on the main build's partition database with the partition bench as an extra bench: SIGNOFF PASS, 28 passed (lock now applicable); record check within its 2% on all 16 figures; 8.2 min at -j 6 on 7 CPUs beside the top's routing"
+ci_8126271,both,ci,,,,,,,,,8126271,".ci/run on a clean clone with an empty HOME: passed in 5 min 53 s; partition bench BENCH PASS; partition mutants 29 of 30 and 19 of 20, cluster survivors 15 and 104 as before; no ../shared lock beside the clone, so the lock check was not applicable"
