@@ -1,5 +1,100 @@
-make signoff on a clean clone of ad444f1
-========================================
+Sign-off builds on clean clones
+===============================
+
+Clean clone of a9785ea
+----------------------
+
+``make signoff`` was run on a clean clone of commit a9785ea with an empty
+``build/`` and the default thread counts (run ``release_a9785ea``). At that
+commit it builds the partition through its ECO stage, GDS and views, then in a
+second make the top through routing, both ECO rounds, the threshold swaps and
+the slew ECO, runs a whole ``signoff run`` of each level and then the
+project's own checks. The flow files are the same at the current commit. Since
+a9785ea only the partition bench, the partition's sign-off configuration
+(which adds that bench), the CI target and the documents have changed.
+
+The run started at 19:26 and was stopped at about 20:15, in the partition's
+ECO stage, together with every other run on the machine. The same command was
+started again in the same clone at 20:20. The content stamps kept every
+finished stage, and the ECO stage, whose database had not been written, ran
+from its start. The run then ended at 23:35 without another stop, after 4 h 4
+min of running in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Finished
+   * - Partition to its routed database (first invocation)
+     - 20:02
+   * - Partition ECO stage, GDS and its three timing views
+     - 20:39
+   * - Top placement and clock tree
+     - 20:50
+   * - Top detailed route, fill and GDS
+     - 21:25
+   * - First and second ECO rounds
+     - 21:51 and 22:16
+   * - Threshold swaps, then the slew ECO with its GDS
+     - 22:18 and 22:38
+   * - Partition sign-off
+     - 22:44
+   * - Top sign-off
+     - 23:25
+   * - Own checks
+     - 23:35
+
+Both sign-off runs passed, and so did all five of the project's checks::
+
+  partition: SIGNOFF PASS partition: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+  cluster: SIGNOFF PASS cluster: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  PASS  flat-timing
+  PASS  scan-shift
+  PASS  four-state
+  PASS  final-cells
+  PASS  final-floorplan
+
+The clone's results were compared with the main build's, from which the
+README's figures come.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - Against the main build
+   * - Partition netlist, 6_final and 7_eco DEF, LEF, and SS, TT and FF views
+     - byte for byte the same
+   * - Partition GDS
+     - the same geometry (the files differ in their date records)
+   * - Top synthesis netlist, 3_place.odb and 4_cts.odb
+     - byte for byte the same
+   * - Top DEF and netlist of 6_final, 7_eco and 8_timing_eco, netlist of
+       9_vt_eco, DEF and netlist of 10_slew_eco
+     - byte for byte the same
+   * - Top SPEF of each ECO stage
+     - the same but for the date line
+   * - Top GDS of 10_slew_eco
+     - the same geometry
+   * - Top 5_1_global_route.odb and 5_2_route.odb
+     - a few hundred bytes differ, with the same route log and the same DEF
+       written from the routed database
+
+The sign-off figures are therefore those of the main build: setup +3.5 ps and
+hold +4.4 ps in the partition, setup +9.7 ps and hold +7.3 ps at the top with
+161.22 mW, and flat timing in the functional mode +1.4 ps setup at SS and
++6.6 ps hold at FF. The scan shift compared 33,084 bits in 18 chains. The slew
+ECO's detailed route took 17 minutes here against 34 on the main build, where
+it shared the machine with other runs.
+
+What went unchecked
+~~~~~~~~~~~~~~~~~~~
+
+The run was not one uninterrupted invocation. The bytes that differ in the two
+route databases were not traced, since the DEF written from each is the same.
+The deck drew the same 238 of 1,190 windows as on the main build.
+
+Clean clone of ad444f1
+----------------------
 
 ``make signoff`` was run on a clean clone of commit ad444f1, with an empty
 ``build/`` and the default thread counts (run ``release_ad444f1``). At that
@@ -8,7 +103,7 @@ through detailed route, fill and GDS without its ECO stage, runs a whole
 ``signoff run`` of each level and then the project's own checks.
 
 Timeline
---------
+~~~~~~~~
 
 The run started at 08:24 and was stopped by hand at about 11:55, in its last check.
 
@@ -35,7 +130,7 @@ While the top's sign-off ran, the whole run was held (SIGSTOP) from 10:49 to
 No check of that sign-off timed out.
 
 Results
--------
+~~~~~~~
 
 The partition came out bit for bit as in the earlier build (the same DEF)
 and signed off::
@@ -92,7 +187,7 @@ mode at SS, as sign-off) and PASS for the scan shift, the four-state run and
 the approved list.
 
 What went wrong
----------------
+~~~~~~~~~~~~~~~
 
 The floorplan check did not run. Its make found the top's floorplan stamp
 changed and began to build the top again from its floorplan, and the run was

@@ -86,3 +86,4 @@ cluster_slew_eco_drc_seed2,cluster,10_slew_eco,,,,,0,,,,a9785ea,"sign-off's deck
 partition_bench_signoff,partition,function,,,,,,,,,1ba23a0,"design, bench, coverage and mutants with the partition bench as an extra bench: mutants 29 of 30 (1 set aside) and 19 of 20 (1 proved equivalent), 93.3% and 95% by the cluster bench alone; lines 647 of 647, branches 269 of 270; survivors 11 (header SRAM write clock inverted) and 103 (!execute_load stuck at 1)"
 partition_bench_signoff_full,partition,7_eco,3.5,,4.4,,0,2549.3,,,1ba23a0,"whole sign-off run on the main build's partition database with the partition bench as an extra bench: SIGNOFF PASS, 28 passed (lock now applicable); record check within its 2% on all 16 figures; 8.2 min at -j 6 on 7 CPUs beside the top's routing"
 ci_8126271,both,ci,,,,,,,,,8126271,".ci/run on a clean clone with an empty HOME: passed in 5 min 53 s; partition bench BENCH PASS; partition mutants 29 of 30 and 19 of 20, cluster survivors 15 and 104 as before; no ../shared lock beside the clone, so the lock check was not applicable"
+release_a9785ea,both,signoff,,,,,,,,,a9785ea,"make signoff on a clean clone with an empty build/, started 19:26, stopped at 20:15 in the partition ECO, resumed with the same command at 20:20, ended 23:35 (4 h 4 min of running): both SIGNOFF PASS (27 and 29 checks) and all five own checks pass; partition outputs, the top's DEF and netlist of every stage and both GDS geometries identical to the main build's"

@@ -11,25 +11,25 @@ partitions (`cpfc_partition`, one core and three SRAMs each) in an L-shaped top
 
 <img src="runs/cluster_slew_eco.png" width="320" alt="The final top after its slew buffers, commit c7a6c78">
 
-Both levels give SIGNOFF PASS in whole sign-off runs. The partition passed
-first at commit c6323ea, again on the same database rebuilt at ae75b6c, at
+Both levels give SIGNOFF PASS in whole sign-off runs, and `make signoff` on a
+clean clone of a9785ea built both levels from an empty `build/` to their final
+databases and GDS, passed both sign-off runs and all of the project's own
+checks, and repeated the main build's databases (run `release_a9785ea`,
+record in `runs/clean_checkout_signoff.rst`). The flow has not changed since
+that commit. The partition passed first at commit c6323ea, and again at
 1ba23a0 with its own bench added to its coverage and mutant checks (run
-`partition_bench_signoff_full`), and on a clean clone of ad444f1 that `make
-signoff` built from an empty `build/` (figures in `runs/signoff.csv`, record
-in `runs/clean_checkout_signoff.rst`). The top was built again from its
-floorplan at d15c3ec, with the partition's views now written from its final
-SPEF and the bands at the partitions' edges obstructed
-(`runs/cluster_views_spef.rst`). Its final database comes from two ECO rounds
-on the routed top, a stage of threshold swaps and a stage that buffers two
-long nets from partition pins without a timing arc. A whole sign-off run with
-`--record` on it (run `cluster_slew_eco_signoff`, commit c7a6c78) ended
-SIGNOFF PASS with 29 checks passed, DRC in its 238 drawn windows and LVS
-included. Setup is met by 9.7 ps at SS and hold by 7.3 ps at FF, and no pin is
-over the slew limit. The project's own checks pass on that database, flat
-timing across the hierarchy included. What is not yet done is a whole `make
-signoff` from an empty `build/` at the current flow (see below). The top's
-figures below were read at the commit that the table names, and this README
-was written at the commit that carries it.
+`partition_bench_signoff_full`). The top was built again from its floorplan
+at d15c3ec, with the partition's views written from its final SPEF and the
+bands at the partitions' edges obstructed (`runs/cluster_views_spef.rst`). Its
+final database comes from two ECO rounds on the routed top, a stage of
+threshold swaps and a stage that buffers two long nets from partition pins
+without a timing arc. A whole sign-off run with `--record` on it (run
+`cluster_slew_eco_signoff`, commit c7a6c78) ended SIGNOFF PASS with 29 checks
+passed, DRC in its 238 drawn windows and LVS included. Setup is met by 9.7 ps
+at SS and hold by 7.3 ps at FF, and no pin is over the slew limit. The
+project's own checks pass on that database, flat timing across the hierarchy
+included. The figures below were read at the commits that the table names,
+and this README was written at the commit that carries it.
 
 The RTL is frozen at commit 37f482c. After it, an RTL change needs a reason
 from a report, a review or a failing test, named in its commit message.
@@ -112,13 +112,17 @@ Closed:
   at c7a6c78). The deck also passed a second draw of 238 of its 1,190
   windows, which may overlap the first (`--seed 2`, run
   `cluster_slew_eco_drc_seed2`).
-* `make signoff` on a clean clone of ad444f1 built both levels to GDS from an
-  empty `build/` in 2 h 7 min, and ran both sign-off runs and every project
-  check but the floorplan check (`runs/clean_checkout_signoff.rst`). On a
-  clean clone of d15c3ec, pulled to 7d6ecf6 before the top began, the
-  partition's netlist, LEF and SS and FF views, and the top's netlist and every
-  database through its clock tree, came out byte for byte the same as the
-  main build's (run `release_7d6ecf6`, stopped in global route).
+* `make signoff` on a clean clone of a9785ea, the current flow, built both
+  levels from an empty `build/` through the top's slew ECO, and both sign-off
+  runs and all five own checks passed (run `release_a9785ea`). The run was
+  stopped once, in the partition's ECO stage, and resumed with the same
+  command. It ran for 4 h 4 min in all. The partition's views, the top's DEF
+  and netlist at every stage and both GDS geometries are the same as the main
+  build's, so the top's clock tree now repeats on a clean clone as well (on
+  ad444f1 its mean sink wire had been 34.99 against 35.01 um, from inputs of
+  that build that were not found). An earlier clone of ad444f1 had built both
+  levels in 2 h 7 min without the top's ECO stages
+  (`runs/clean_checkout_signoff.rst`).
 * The grid's V6 spacing at the edge pins, and the routing at the merge box's
   edge, which had ended at 320 violations: the pins now sit on their layer's
   tracks and the rail stacks are two cuts wide, and the route ends at 2
@@ -129,10 +133,6 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or below:
 
-* `make signoff` has not yet run from an empty `build/` to its end with the
-  top made in a second make (afa9dc2) and the slew ECO stage. The clean clone
-  of 7d6ecf6 was stopped in the top's global route, because a second top
-  route beside the slew ECO's would have overrun the machine's memory.
 * The ECO rounds draw every wire again, because a route of the changed nets
   alone had stopped at an untouched pin without access point (DRT-1231) and
   then settled at 300 violations after 58 changed cells. Each new drawing
@@ -140,11 +140,6 @@ Open, each with its figure in `signoff/pending` or below:
   slews by up to 37 ps, which its 15 ps timing margins and 10% slew margin
   cover. The slew ECO routed its 4 nets alone and closed, so a route of few
   changed nets can serve, but it was not tried again for a larger change.
-* The top's clock tree stage had not repeated on the clean clone of ad444f1
-  (mean sink wire 34.99 against 35.01 um). From the same placement it now
-  gives the same database on 1 and on 7 CPUs, and the clean clone of
-  7d6ecf6 repeated the top byte for byte through the tree, so the earlier
-  difference came from the inputs of that build; which input was not found.
 * The placed cell count is 198,246 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the top
