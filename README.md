@@ -133,13 +133,16 @@ Closed:
 
 Open, each with its figure in `signoff/pending` or below:
 
-* The ECO rounds draw every wire again, because a route of the changed nets
-  alone had stopped at an untouched pin without access point (DRT-1231) and
-  then settled at 300 violations after 58 changed cells. Each new drawing
-  moves a few paths by up to 40 ps, and the second round's new wires raised
-  slews by up to 37 ps, which its 15 ps timing margins and 10% slew margin
-  cover. The slew ECO routed its 4 nets alone and closed, so a route of few
-  changed nets can serve, but it was not tried again for a larger change.
+* The ECO rounds draw every wire again, and each new drawing moves paths that
+  the round did not touch. In the second round 1,714 setup endpoints moved by
+  more than 10 ps and 8 pins were left over the slew limit, which its 15 ps
+  margins and the later stages cover. Routed around their touched nets alone
+  (run `cluster_eco_incremental_chain`,
+  `runs/cluster_eco_incremental_route.rst`), both rounds ended without a route
+  violation, in about 30% less routing CPU time, at +10.9 ps setup, +14.1 ps
+  hold and only the 2 slews that the slew ECO buffers, against +10.0 ps, +10.3
+  ps and 8 from the flow. That form was run from copies of the scripts and is
+  not yet in the flow, and no database made with it was signed off.
 * The placed cell count is 198,246 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the top
