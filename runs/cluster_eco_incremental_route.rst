@@ -133,11 +133,56 @@ moves over 50 ps, 49 of 50 with the full redraw and 41 of 42 with the touched
 nets alone were gains, most of them on scan inputs with about 1 ns of slack.
 Why those paths gained was not looked into.
 
+Sign-off of the trial
+---------------------
+
+The chain's final database was streamed to GDS with the flow's ``gds.py`` and
+given to a whole ``signoff run`` under a stage name of its own (run
+``cluster_eco_incremental_signoff``)::
+
+  slack setup/func/SS 0.01577 ns (at least 0), merge.result_rule[39]$_DFF_P_/QN to merge.best_mark[37]$_DFFE_PP_/D
+  slack output_setup/func/SS 0.001516 ns (at least 0), core[7].partition/scan_out[0] to scan_out[14]
+  slack hold/func/FF 0.006572 ns (at least 0), hdr_tuser[21] to merge.slot_tag[53]$_DFFE_PP_/D
+  electrical slew/func/SS 0 pins over; worst _19303_/B2 0.3137 ns (at most 0.32)
+  SIGNOFF PASS cluster: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - Flow's final database (``cluster_slew_eco_signoff``)
+     - Trial's final database
+   * - Setup between registers at SS
+     - +9.7 ps
+     - +15.8 ps
+   * - Setup to output ports at SS
+     - +15.6 ps (``scan_out[15]``)
+     - +1.5 ps (``scan_out[14]``)
+   * - Hold at FF
+     - +7.3 ps
+     - +6.6 ps
+   * - Worst slew at SS
+     - 306.8 ps
+     - 313.7 ps
+   * - Wire length
+     - 440,963 um
+     - 442,025 um
+
+The trial passed sign-off, but its worst slack is worse. The output path from
+``core[7]``'s ``scan_out[0]`` to the top's ``scan_out[14]`` lost 14 ps against
+the flow's database, and the flow's own extraction had read +10.7 ps for the
+whole top. The flow's constraints give these outputs 620.6 ps of external
+delay, and why sign-off reads the path at least 9 ps worse than the flow's
+extraction was not looked into. The wire of that net was not compared between
+the two databases either. Before the form is taken into the flow, the port
+paths need their own margin in the ECO rounds.
+
 What went unchecked
 -------------------
 
-The scripts are not in the flow, and no database from them was signed off.
-The router's own check is the only DRC that was made on them. The retry after
+The scripts are not in the flow, and the trial's database was signed off
+only under a stage name outside the flow. The project's own checks, flat
+timing among them, were not run on it. The retry after
 DRT-1231 has not been seen to work. The first round alone is mixed: setup
 ends 2.3 ps better, but hold 2.2 ps worse and nine more pins are over the slew
 limit, which the second round then repaired. The thread count of run

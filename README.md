@@ -141,8 +141,11 @@ Open, each with its figure in `signoff/pending` or below:
   `runs/cluster_eco_incremental_route.rst`), both rounds ended without a route
   violation, in about 30% less routing CPU time, at +10.9 ps setup, +14.1 ps
   hold and only the 2 slews that the slew ECO buffers, against +10.0 ps, +10.3
-  ps and 8 from the flow. That form was run from copies of the scripts and is
-  not yet in the flow, and no database made with it was signed off.
+  ps and 8 from the flow. After the flow's threshold and slew stages on it, a
+  whole sign-off run passed (run `cluster_eco_incremental_signoff`), but its
+  worst setup slack fell to +1.5 ps, on the output path from `core[7]`'s
+  `scan_out[0]` to the top's `scan_out[14]` (+15.6 ps on the flow's database).
+  That form was run from copies of the scripts and is not yet in the flow.
 * The placed cell count is 198,246 against about 174,000. Each partition
   places 21,851 cells against the plan's 20,000, of them 1,674 hold buffers
   after its tree and 208 more at global route and in the ECO, and the top
