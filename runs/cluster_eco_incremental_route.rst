@@ -136,6 +136,11 @@ Why those paths gained was not looked into.
 Sign-off of the trial
 ---------------------
 
+``runs/cluster_eco_incremental.png`` shows the trial's final database, drawn
+by ``flow/cluster/image.tcl`` with the supply straps left out. It looks as the
+flow's final top does (``runs/cluster_slew_eco.png``), since the rounds keep
+the placement of every unchanged cell.
+
 The chain's final database was streamed to GDS with the flow's ``gds.py`` and
 given to a whole ``signoff run`` under a stage name of its own (run
 ``cluster_eco_incremental_signoff``)::
