@@ -90,3 +90,4 @@ release_a9785ea,both,signoff,,,,,,,,,a9785ea,"make signoff on a clean clone with
 cluster_timing_eco_incremental_2,cluster,8_timing_eco,8.3,0,13.6,,0,,,,8126271,"second ECO round alone on the main build's 7_eco from a copy of timing_eco.tcl that routes only the touched nets (no full wire removal, retry on DRT-1231 never needed), 12 threads: 257 cells changed, 490 nets; route 2686 239 197 2 0 in 16 min (2 h 45 min CPU); 2 slews (merge.result_cause[29],[28]); endpoints moved over 10 ps against 7_eco: 622 setup, 149 hold (flow: 1714, 844); flow's extraction; not in the flow"
 cluster_eco_incremental_chain,cluster,10_slew_eco,10.7,0,14.1,,0,,,,8126271,"both ECO rounds from the main build's 6_final routed around their touched nets (copies of eco.tcl and timing_eco.tcl), 14 threads, then the flow's threshold and slew stages: round 1 route 5971 540 340 14 1 1 0 (3 h 06 min CPU), +5.0/+0.5, 64 slews; round 2 2648 182 151 3 1 1 0 (2 h 47 min CPU), +10.9/+14.1, 2 slews; 0 swaps; slew ECO 158 55 55 6 6 0; final +10.7/+14.1, 0 slews; flow's extraction; not signed off, not in the flow"
 cluster_eco_incremental_signoff,cluster,trial_incremental,1.5,,6.6,,0,3170.5,,,23e76cf,"whole sign-off run on the final database of cluster_eco_incremental_chain (streamed by gds.py, given as -D final=trial_incremental): SIGNOFF PASS, 30 passed; setup between registers +15.8 ps, to output ports +1.5 ps (core[7]/scan_out[0] to scan_out[14]); hold FF +6.6 ps; worst slew 313.7 ps; IR 0.63% VDD 0.70% VSS; 161.22 mW; wire length 442025 um; not the flow's database"
+ci_14868a5,both,ci,,,,,,,,,14868a5,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 5 min 13 s; no ../shared lock beside the clone, so the lock check was not applicable"

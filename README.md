@@ -79,7 +79,7 @@ Closed:
 * Mutants and coverage at both levels, and in CI.
 * The approved cell list and its checker, constraints by mode, the content
   stamps of the make flow, and CI on a clean clone with an empty HOME (5 min
-  53 s at commit 8126271, with the partition bench added, run `ci_8126271`).
+  13 s at commit 14868a5, with the partition bench added, run `ci_14868a5`).
 * The top's flow on its L-shaped floorplan to GDS: the grid with M8 and M9
   filled and a 24 um bump lattice, clocks on M5 to M7 with the partition pins
   levelled, the supply sources for sign-off's drop analysis, two ECO rounds
