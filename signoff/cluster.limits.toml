@@ -1,7 +1,7 @@
 # Cancale-PFC cluster (top level): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 28000
+cells = 14000
 
 [limits]
 ir_drop_pct = 2.0
@@ -60,3 +60,8 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_max_header_cycles"
 max = 21.0
+
+# Bounding box of the L at 12 um channels, fixed at RTL freeze (339.012 x 345.330 um)
+[[goal]]
+figure = "die_area_um2"
+max = 117072.0

@@ -1,7 +1,7 @@
 # Cancale-PFC partition (one eBPF core and its three SRAMs): the specification's limits
 kind = "block"
 kit = "asap7"
-cells = 40000
+cells = 20000
 
 [limits]
 ir_drop_pct = 1.0
@@ -25,3 +25,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.037]
+
+# Outline at 52% utilization, fixed at RTL freeze (102.330 x 75.330 um)
+[[goal]]
+figure = "die_area_um2"
+max = 7709.0
