@@ -7,9 +7,12 @@ read_db $build/6_final.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
-read_sdc constraints/cluster.sdc
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+# The SDC is read after the parasitics. Its port budgets take the register nearest the
+# mean clock arrival as reference, and chosen without wire delays that register's clock
+# came 20 to 40 ps late, so port paths read up to 9 ps better than at sign-off.
+read_sdc constraints/cluster.sdc
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 1
@@ -99,21 +102,39 @@ foreach net [dict values $touched] {
 puts "eco: $changed cells changed, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $build/reports/7_eco_congestion.rpt
 
-# Detailed route from the guides
-# Every signal wire is drawn again from the guides. Routed around the touched nets
-# alone, the router stopped at an untouched scan-enable pin that a new neighbour had
-# left without an access point (DRT-1231), and after its wire was taken off, a
-# second route in the same session stalled at 3,261 shorts.
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Detailed route of the touched nets
+# Only the touched nets are routed, so that paths the ECO did not change keep their
+# wires. An untouched pin beside a new cell can be left without an access point
+# (DRT-1231): that cell's other nets then lose their wires too and the route is run again.
+set_detailed_routing_layers
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $build/reports/7_eco_route_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "eco: no instance $inst_name for $pin_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts "eco: wire of [$net getName] taken off for $inst_name"
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-set_detailed_routing_layers
-detailed_route \
-  -output_drc $build/reports/7_eco_route_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
 
 set markers 0
 if {[file exists $build/reports/7_eco_route_drc.rpt]} {

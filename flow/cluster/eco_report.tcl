@@ -10,12 +10,13 @@ set stage $::env(ECO_STAGE)
 read_db $build/$stage.odb
 source $platform/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/cluster.sdc
 
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/$stage.spef
 read_spef -corner slow $build/$stage.spef
 read_spef -corner fast $build/$stage.spef
+# The SDC follows the parasitics, so that its port budgets refer to the routed clock tree.
+read_sdc constraints/cluster.sdc
 
 report_cluster_clocks "after $stage, extracted"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1

@@ -1,10 +1,9 @@
 # Cancale-PFC cluster timing ECO on the ECO stage's extracted database
 
-# The ECO stage draws every signal wire again, and its new wires moved a few paths by
-# 20 to 40 ps against the estimate it repaired to. This second round repairs what
-# the new extraction shows, with margins that cover such moves, and draws the wires
-# again in the same way. Routed around the changed nets alone, the router stalled
-# at 300 violations between existing wires (run cluster_timing_eco_incremental).
+# The first round repairs against estimated wires for its new cells, and their routed
+# wires move a few paths. This second round repairs what that round's extraction shows,
+# with margins of 15 ps for the moves of its own new wires, and again routes only the
+# nets that it touches.
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
 set build $::env(CLUSTER_BUILD)
@@ -12,9 +11,12 @@ read_db $build/7_eco.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
-read_sdc constraints/cluster.sdc
 read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
+# The SDC is read after the parasitics. Its port budgets take the register nearest the
+# mean clock arrival as reference, and chosen without wire delays that register's clock
+# came 20 to 40 ps late, so port paths read up to 9 ps better than at sign-off.
+read_sdc constraints/cluster.sdc
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 1
@@ -85,17 +87,39 @@ foreach net [dict values $touched] {
 puts "timing eco: $changed cells changed, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $build/reports/8_timing_eco_congestion.rpt
 
-# Detailed route from the guides
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+# Detailed route of the touched nets
+# Only the touched nets are routed, so that paths the ECO did not change keep their
+# wires. An untouched pin beside a new cell can be left without an access point
+# (DRT-1231): that cell's other nets then lose their wires too and the route is run again.
+set_detailed_routing_layers
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {
+    detailed_route \
+      -output_drc $build/reports/8_timing_eco_route_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  } message]} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "timing eco: no instance $inst_name for $pin_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts "timing eco: wire of [$net getName] taken off for $inst_name"
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
-set_detailed_routing_layers
-detailed_route \
-  -output_drc $build/reports/8_timing_eco_route_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
 
 set markers 0
 if {[file exists $build/reports/8_timing_eco_route_drc.rpt]} {

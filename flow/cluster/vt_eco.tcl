@@ -10,9 +10,12 @@ read_db $build/8_timing_eco.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
-read_sdc constraints/cluster.sdc
 read_spef -corner slow $build/8_timing_eco.spef
 read_spef -corner fast $build/8_timing_eco.spef
+# The SDC is read after the parasitics. Its port budgets take the register nearest the
+# mean clock arrival as reference, and chosen without wire delays that register's clock
+# came 20 to 40 ps late, so port paths read up to 9 ps better than at sign-off.
+read_sdc constraints/cluster.sdc
 set block [ord::get_db_block]
 set db [ord::get_db]
 
