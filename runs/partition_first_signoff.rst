@@ -5,7 +5,7 @@ The first routed ``cpfc_partition`` (clock tree, global and detailed route,
 fill; commit f7a5dc2, zero router violations) was judged by ``signoff run``
 with the function group left out, since bench, coverage and mutants had
 passed in CI, and with DRC and LVS left out, since no GDS had been written.
-The run read a copy of the routed database in ``build/lead/old``. This
+The run read a saved copy of that routed database. This
 database was routed before the scan stitching removed the RTL's tie buffer
 behind each scan output, so it is superseded, but its timing and layout
 figures decided that the partition needs no ECO once it is rebuilt.
