@@ -88,6 +88,8 @@ CHECKS_CLUSTER_ODB ?= $(CLUSTER_FINAL).odb
 LEVELS := partition cluster
 KIT_NLDM := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
+include flow/checks/correlation.mk
+
 .PHONY: signoff checks checks-test flat-timing flat-timing-test scan-shift scan-shift-test \
   four-state four-state-test final-cells final-floorplan
 
@@ -266,3 +268,237 @@ final-floorplan: $(CHECKS_PARTITION_ODB) $(CHECKS_CLUSTER_ODB)
 	taskset -c $(CHECKS_CPUS) env LEVEL=partition DATABASE=$(CHECKS_PARTITION_ODB) $(FLOORPLAN_CHECK) || status=1; \
 	taskset -c $(CHECKS_CPUS) env LEVEL=cluster DATABASE=$(CHECKS_CLUSTER_ODB) $(FLOORPLAN_CHECK) || status=1; \
 	exit $$status
+
+# Hand-off and release
+# The hand-off is made from the final databases and the sign-off runs as they
+# stand, and never rebuilds a flow stage. Each input is named by its content
+# in a stamp, so a step reruns only when what it reads has changed.
+HANDOFF_DIR ?= build/handoff
+HANDOFF_WORK ?= build/handoff_work/$(notdir $(HANDOFF_DIR))
+HANDOFF_PARTITION_FINAL ?= $(PARTITION_FINAL)
+HANDOFF_CLUSTER_FINAL ?= $(CLUSTER_FINAL)
+HANDOFF_PARTITION_VIEWS ?= $(PARTITION_DIR)
+HANDOFF_PARTITION_SIGNOFF ?= build/signoff/partition
+HANDOFF_CLUSTER_SIGNOFF ?= build/signoff/cluster
+HANDOFF_CPUS ?= 13-14
+HANDOFF_THREADS ?= 2
+HANDOFF_OPENROAD = taskset -c $(HANDOFF_CPUS) openroad -no_init -no_splash -threads $(HANDOFF_THREADS) -exit
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_STAMPS := $(HANDOFF_WORK)/stamps
+HANDOFF_ORIGINS := $(HANDOFF_WORK)/origins
+HANDOFF_LOGS := $(HANDOFF_WORK)/logs
+HANDOFF_LIBERTY := $(HANDOFF_WORK)/liberty
+
+HANDOFF_FINAL_partition = $(HANDOFF_PARTITION_FINAL)
+HANDOFF_FINAL_cluster = $(HANDOFF_CLUSTER_FINAL)
+HANDOFF_SIGNOFF_partition = $(HANDOFF_PARTITION_SIGNOFF)
+HANDOFF_SIGNOFF_cluster = $(HANDOFF_CLUSTER_SIGNOFF)
+HANDOFF_SUPPLY_LAYERS_partition := M6
+HANDOFF_SUPPLY_LAYERS_cluster := M8 M9
+HANDOFF_PARTITION_VIEW_FILES := cpfc_partition.lef $(foreach corner,$(HANDOFF_CORNERS),cpfc_partition_$(corner).lib)
+HANDOFF_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,$(HANDOFF_CORNERS),asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+HANDOFF_CELL_FILES := $(CELLS_DIR)/approved_cells.txt $(CELLS_DIR)/removed_cells.rpt $(CELLS_DIR)/approved_cells.log \
+  flow/cells/approved_cells.tcl flow/cells/check_cells.tcl
+
+# The databases take a few seconds to hash, so only the hand-off goals do it.
+ifneq ($(filter handoff%,$(MAKECMDGOALS)),)
+HANDOFF_INPUT_STAMPS := $(foreach level,$(LEVELS),$(foreach kind,odb def gds spef,\
+  $(call signature,$(HANDOFF_STAMPS)/$(level)_$(kind),$(HANDOFF_FINAL_$(level)).$(kind),)))
+HANDOFF_VIEWS_STAMP := $(call signature,$(HANDOFF_STAMPS)/partition_views,$(addprefix $(HANDOFF_PARTITION_VIEWS)/,$(HANDOFF_PARTITION_VIEW_FILES)),)
+HANDOFF_LIBERTY_STAMP := $(call signature,$(HANDOFF_STAMPS)/liberty,flow/handoff/clock_gates.awk $(addprefix $(KIT_NLDM)/,$(HANDOFF_SEQ_LIBS)),)
+HANDOFF_CELLS_STAMP := $(call signature,$(HANDOFF_STAMPS)/cells,$(HANDOFF_CELL_FILES),)
+HANDOFF_TIMING_STAMP_partition := $(call signature,$(HANDOFF_STAMPS)/partition_timing,flow/handoff/load.tcl \
+  $(HANDOFF_STAMPS)/partition_odb $(HANDOFF_STAMPS)/partition_spef $(HANDOFF_LIBERTY_STAMP),)
+HANDOFF_TIMING_STAMP_cluster := $(call signature,$(HANDOFF_STAMPS)/cluster_timing,flow/handoff/load.tcl \
+  $(HANDOFF_STAMPS)/cluster_odb $(HANDOFF_STAMPS)/cluster_spef $(HANDOFF_LIBERTY_STAMP) $(HANDOFF_VIEWS_STAMP),)
+HANDOFF_SDC_STAMPS := $(foreach level,$(LEVELS),$(call signature,$(HANDOFF_STAMPS)/$(level)_sdc,flow/handoff/sdc.tcl \
+  $(wildcard constraints/$(level)*.sdc) /opt/signoff/sdc.tcl $(HANDOFF_TIMING_STAMP_$(level)),))
+HANDOFF_SLACKS_STAMPS := $(foreach level,$(LEVELS),$(call signature,$(HANDOFF_STAMPS)/$(level)_slacks,flow/handoff/slacks.tcl \
+  $(HANDOFF_TIMING_STAMP_$(level)),))
+HANDOFF_COMPARE_STAMP := $(call signature,$(HANDOFF_STAMPS)/compare,flow/handoff/compare_slacks.tcl,)
+HANDOFF_VIEWS_STAMPS := $(call signature,$(HANDOFF_STAMPS)/cluster_views,flow/handoff/views.tcl $(HANDOFF_TIMING_STAMP_cluster),)
+HANDOFF_STEP_STAMPS := $(foreach level,$(LEVELS),\
+  $(call signature,$(HANDOFF_STAMPS)/$(level)_netlist,flow/handoff/netlist.tcl $(HANDOFF_STAMPS)/$(level)_odb,) \
+  $(call signature,$(HANDOFF_STAMPS)/$(level)_lef_check,flow/handoff/check_lef.tcl $(HANDOFF_STAMPS)/$(level)_odb,$(HANDOFF_SUPPLY_LAYERS_$(level))) \
+  $(call signature,$(HANDOFF_STAMPS)/$(level)_cells,$(HANDOFF_CELLS_STAMP) $(HANDOFF_STAMPS)/$(level)_odb,) \
+  $(call signature,$(HANDOFF_STAMPS)/$(level)_signoff,flow/handoff/signoff_reports.py $(HANDOFF_SIGNOFF_$(level))/report.json \
+    $(wildcard $(HANDOFF_SIGNOFF_$(level))/timing/*/*/*.rpt $(HANDOFF_SIGNOFF_$(level))/timing/*/*/sta.tsv $(HANDOFF_SIGNOFF_$(level))/ir/*.log \
+    $(HANDOFF_SIGNOFF_$(level))/ir/*.tcl),))
+HANDOFF_ABSTRACT_STAMP := $(call signature,$(HANDOFF_STAMPS)/cluster_abstract,flow/handoff/abstract.tcl $(HANDOFF_STAMPS)/cluster_odb,$(HANDOFF_SUPPLY_LAYERS_cluster))
+HANDOFF_MANIFEST_STAMP := $(call signature,$(HANDOFF_STAMPS)/manifest,flow/handoff/manifest.py,$(shell git rev-parse HEAD) $(shell git status --porcelain --untracked-files=no | sha256sum))
+endif
+
+.PHONY: handoff handoff-test release
+
+# Liberty for the hand-off timing, the kit's sequential views with the clock gate repair
+$(addprefix $(HANDOFF_LIBERTY)/,$(HANDOFF_SEQ_LIBS)): $(HANDOFF_LIBERTY)/%: $(HANDOFF_STAMPS)/liberty
+	mkdir -p $(@D)
+	awk -f flow/handoff/clock_gates.awk $(KIT_NLDM)/$* > $@
+	test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $@) -lt $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $(KIT_NLDM)/$*)
+
+HANDOFF_LIBERTY_FILES := $(addprefix $(HANDOFF_LIBERTY)/,$(HANDOFF_SEQ_LIBS))
+HANDOFF_LOAD_ENV = LIBERTY_DIR=$(HANDOFF_LIBERTY) PARTITION_VIEWS=$(HANDOFF_PARTITION_VIEWS)
+
+# $(call handoff_level,LEVEL) gives the rules of one level's folder
+define handoff_level
+HANDOFF_FILES_$(1) := $(addprefix $(HANDOFF_DIR)/$(1)/cpfc_$(1).,gds odb def spef v lef) \
+  $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/cpfc_$(1)_$(corner).lib) \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/cpfc_$(1)_$(mode)_$(corner).sdc)) \
+  $(HANDOFF_DIR)/$(1)/reports/lef_check.log $(HANDOFF_DIR)/$(1)/reports/sdc_check.txt \
+  $(HANDOFF_DIR)/$(1)/cells/check_database.log $(HANDOFF_DIR)/$(1)/reports/timing_summary.txt
+
+# Layout, database and parasitics, copied
+$(addprefix $(HANDOFF_DIR)/$(1)/cpfc_$(1).,gds odb def spef): $(HANDOFF_DIR)/$(1)/cpfc_$(1).%: $(HANDOFF_STAMPS)/$(1)_%
+	mkdir -p $$(@D) $(HANDOFF_ORIGINS)
+	cp $(HANDOFF_FINAL_$(1)).$$* $$@
+	printf '%s\tcopy of %s\n' $$@ $(HANDOFF_FINAL_$(1)).$$* > $(HANDOFF_ORIGINS)/$(1)_$$*.tsv
+
+# Netlist
+$(HANDOFF_DIR)/$(1)/cpfc_$(1).v: $(HANDOFF_STAMPS)/$(1)_netlist
+	mkdir -p $$(@D) $(HANDOFF_ORIGINS) $(HANDOFF_LOGS)
+	DATABASE=$(HANDOFF_FINAL_$(1)).odb NETLIST=$$@ $(HANDOFF_OPENROAD) flow/handoff/netlist.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_netlist.log
+	printf '%s\twritten by flow/handoff/netlist.tcl from %s\n' $$@ $(HANDOFF_FINAL_$(1)).odb > $(HANDOFF_ORIGINS)/$(1)_netlist.tsv
+
+# Constraints of each mode and corner, written by the timer, and their slacks in a fresh run
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/cpfc_$(1)_$(mode)_$(corner).sdc)): \
+  $(HANDOFF_DIR)/$(1)/cpfc_$(1)_%.sdc: $(HANDOFF_STAMPS)/$(1)_sdc $(HANDOFF_LIBERTY_FILES)
+	mkdir -p $$(@D) $(HANDOFF_ORIGINS) $(HANDOFF_LOGS) $(HANDOFF_WORK)/slacks
+	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(HANDOFF_LOAD_ENV) \
+	  DATABASE=$(HANDOFF_FINAL_$(1)).odb SPEF_FILE=$(HANDOFF_FINAL_$(1)).spef \
+	  SDC_FILES=constraints/$(1)_$$(word 1,$$(subst _, ,$$*)).sdc OUTPUT=$$@ SLACKS=$(HANDOFF_WORK)/slacks/$(1)_$$*_committed.txt \
+	  $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_sdc_$$*.log
+	grep -q "^sdc: .* written to" $(HANDOFF_LOGS)/$(1)_sdc_$$*.log
+	printf '%s\twritten by write_sdc in flow/handoff/sdc.tcl after constraints/%s.sdc, read on %s with %s\n' \
+	  $$@ $(1)_$$(word 1,$$(subst _, ,$$*)) $(HANDOFF_FINAL_$(1)).odb $(HANDOFF_FINAL_$(1)).spef > $(HANDOFF_ORIGINS)/$(1)_sdc_$$*.tsv
+
+$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slacks/$(1)_$(mode)_$(corner)_written.txt)): \
+  $(HANDOFF_WORK)/slacks/$(1)_%_written.txt: $(HANDOFF_DIR)/$(1)/cpfc_$(1)_%.sdc $(HANDOFF_STAMPS)/$(1)_slacks
+	LEVEL=$(1) MODE=$$(word 1,$$(subst _, ,$$*)) CORNER=$$(word 2,$$(subst _, ,$$*)) $(HANDOFF_LOAD_ENV) \
+	  DATABASE=$(HANDOFF_FINAL_$(1)).odb SPEF_FILE=$(HANDOFF_FINAL_$(1)).spef SDC_FILE=$$< SLACKS=$$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/slacks.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_slacks_$$*.log
+	test -s $$@
+
+$(HANDOFF_DIR)/$(1)/reports/sdc_check.txt: $(HANDOFF_STAMPS)/compare \
+  $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/slacks/$(1)_$(mode)_$(corner)_written.txt))
+	mkdir -p $$(@D)
+	tclsh flow/handoff/compare_slacks.tcl $(1) $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	  $(mode) $(corner) $(HANDOFF_WORK)/slacks/$(1)_$(mode)_$(corner)_committed.txt $(HANDOFF_WORK)/slacks/$(1)_$(mode)_$(corner)_written.txt)) \
+	  | tee $(HANDOFF_LOGS)/$(1)_sdc_check.log
+	cp $(HANDOFF_LOGS)/$(1)_sdc_check.log $$@
+	printf '%s\tmade by flow/handoff/compare_slacks.tcl from flow/handoff/slacks.tcl runs on %s\n' $$@ $(HANDOFF_FINAL_$(1)).odb \
+	  > $(HANDOFF_ORIGINS)/$(1)_sdc_check.tsv
+
+# Abstract against the database
+$(HANDOFF_DIR)/$(1)/reports/lef_check.log: $(HANDOFF_DIR)/$(1)/cpfc_$(1).lef $(HANDOFF_STAMPS)/$(1)_lef_check
+	mkdir -p $$(@D) $(HANDOFF_LOGS)
+	LEF=$$< DATABASE=$(HANDOFF_FINAL_$(1)).odb SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_$(1))" \
+	  $(HANDOFF_OPENROAD) flow/handoff/check_lef.tcl 2>&1 | tee $(HANDOFF_LOGS)/$(1)_lef_check.log
+	grep -v '^\[\(INFO\|WARNING\)' $(HANDOFF_LOGS)/$(1)_lef_check.log > $$@
+	printf '%s\tmade by flow/handoff/check_lef.tcl from %s and %s\n' $$@ $$< $(HANDOFF_FINAL_$(1)).odb > $(HANDOFF_ORIGINS)/$(1)_lef_check.tsv
+
+# Approved list and its check on the database and the netlist
+$(HANDOFF_DIR)/$(1)/cells/check_database.log: $(HANDOFF_STAMPS)/$(1)_cells $(HANDOFF_DIR)/$(1)/cpfc_$(1).v \
+  $(HANDOFF_DIR)/partition/cpfc_partition.lef
+	mkdir -p $$(@D) $(HANDOFF_ORIGINS) $(HANDOFF_LOGS)
+	cp $(HANDOFF_CELL_FILES) $$(@D)
+	CHECK_DESIGN=$(HANDOFF_FINAL_$(1)).odb taskset -c $(HANDOFF_CPUS) env $(CELL_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/$(1)_cells_database.log
+	CHECK_DESIGN=$(HANDOFF_DIR)/$(1)/cpfc_$(1).v CHECK_TOP=cpfc_$(1) $(if $(filter cluster,$(1)),CHECK_LEFS=$(HANDOFF_DIR)/partition/cpfc_partition.lef) \
+	  taskset -c $(HANDOFF_CPUS) env $(CELL_CHECK) 2>&1 | tee $(HANDOFF_LOGS)/$(1)_cells_netlist.log
+	grep -v '^\[\(INFO\|WARNING\)' $(HANDOFF_LOGS)/$(1)_cells_netlist.log > $$(@D)/check_netlist.log
+	grep -v '^\[\(INFO\|WARNING\)' $(HANDOFF_LOGS)/$(1)_cells_database.log > $$@
+	{ for file in $(HANDOFF_CELL_FILES); do printf '%s\tcopy of %s\n' $$(@D)/$$$$(basename $$$$file) $$$$file; done; \
+	  printf '%s\tmade by flow/cells/check_cells.tcl from %s\n' $$@ $(HANDOFF_FINAL_$(1)).odb; \
+	  printf '%s\tmade by flow/cells/check_cells.tcl from %s\n' $$(@D)/check_netlist.log $(HANDOFF_DIR)/$(1)/cpfc_$(1).v; \
+	} > $(HANDOFF_ORIGINS)/$(1)_cells.tsv
+
+# Timing and drop reports of the sign-off run
+$(HANDOFF_DIR)/$(1)/reports/timing_summary.txt: $(HANDOFF_STAMPS)/$(1)_signoff
+	mkdir -p $$(@D) $(HANDOFF_ORIGINS)
+	python3 flow/handoff/signoff_reports.py $(1) $(HANDOFF_SIGNOFF_$(1)) $$(@D) $(HANDOFF_ORIGINS)/$(1)_signoff.tsv
+endef
+
+$(eval $(call handoff_level,partition))
+$(eval $(call handoff_level,cluster))
+
+# Partition views, as the flow wrote them for the top
+$(addprefix $(HANDOFF_DIR)/partition/,$(HANDOFF_PARTITION_VIEW_FILES)): $(HANDOFF_DIR)/partition/%: $(HANDOFF_STAMPS)/partition_views
+	mkdir -p $(@D) $(HANDOFF_ORIGINS)
+	cp $(HANDOFF_PARTITION_VIEWS)/$* $@
+	printf '%s\tcopy of %s, written by flow/partition/views.tcl\n' $@ $(HANDOFF_PARTITION_VIEWS)/$* > $(HANDOFF_ORIGINS)/partition_$*.tsv
+
+# Top abstract with the L outline
+$(HANDOFF_DIR)/cluster/cpfc_cluster.lef: $(HANDOFF_STAMPS)/cluster_abstract
+	mkdir -p $(@D) $(HANDOFF_ORIGINS) $(HANDOFF_LOGS)
+	DATABASE=$(HANDOFF_CLUSTER_FINAL).odb SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_cluster)" OUTPUT=$@ \
+	  $(HANDOFF_OPENROAD) flow/handoff/abstract.tcl 2>&1 | tee $(HANDOFF_LOGS)/cluster_abstract.log
+	printf '%s\twritten by flow/handoff/abstract.tcl from %s\n' $@ $(HANDOFF_CLUSTER_FINAL).odb > $(HANDOFF_ORIGINS)/cluster_lef.tsv
+
+# Top timing views, one corner a run, from the flow constraints without clock drivers
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/cluster_flow_$(corner).sdc): \
+  $(HANDOFF_WORK)/views/cluster_flow_%.sdc: $(HANDOFF_STAMPS)/cluster_sdc $(HANDOFF_LIBERTY_FILES)
+	mkdir -p $(@D) $(HANDOFF_LOGS)
+	LEVEL=cluster MODE=flow CORNER=$* $(HANDOFF_LOAD_ENV) DATABASE=$(HANDOFF_CLUSTER_FINAL).odb SPEF_FILE=$(HANDOFF_CLUSTER_FINAL).spef \
+	  SDC_FILES=constraints/cluster.sdc OUTPUT=$@ $(HANDOFF_OPENROAD) flow/handoff/sdc.tcl 2>&1 | tee $(HANDOFF_LOGS)/cluster_sdc_flow_$*.log
+	grep -q "^sdc: .* written to" $(HANDOFF_LOGS)/cluster_sdc_flow_$*.log
+
+$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/cluster/cpfc_cluster_$(corner).lib): \
+  $(HANDOFF_DIR)/cluster/cpfc_cluster_%.lib: $(HANDOFF_WORK)/views/cluster_flow_%.sdc $(HANDOFF_STAMPS)/cluster_views
+	mkdir -p $(@D) $(HANDOFF_ORIGINS)
+	CORNER=$* $(HANDOFF_LOAD_ENV) DATABASE=$(HANDOFF_CLUSTER_FINAL).odb SPEF_FILE=$(HANDOFF_CLUSTER_FINAL).spef \
+	  SDC_FILE=$< OUTPUT=$(HANDOFF_WORK)/views/cpfc_cluster_$*.lib $(HANDOFF_OPENROAD) flow/handoff/views.tcl 2>&1 \
+	  | tee $(HANDOFF_LOGS)/cluster_views_$*.log
+	grep -q 'cell ("cpfc_cluster")' $(HANDOFF_WORK)/views/cpfc_cluster_$*.lib
+	cp $(HANDOFF_WORK)/views/cpfc_cluster_$*.lib $@
+	printf '%s\twritten by write_timing_model in flow/handoff/views.tcl at %s from %s with %s and constraints/cluster.sdc\n' \
+	  $@ $* $(HANDOFF_CLUSTER_FINAL).odb $(HANDOFF_CLUSTER_FINAL).spef > $(HANDOFF_ORIGINS)/cluster_lib_$*.tsv
+
+# List of the files
+$(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_FILES_partition) $(HANDOFF_FILES_cluster) $(HANDOFF_STAMPS)/manifest
+	python3 flow/handoff/manifest.py $(HANDOFF_DIR) $(HANDOFF_ORIGINS) $(HANDOFF_PARTITION_SIGNOFF) $(HANDOFF_CLUSTER_SIGNOFF)
+
+handoff: $(HANDOFF_DIR)/MANIFEST.txt
+	for level in $(LEVELS); do \
+	  echo "$$level: $$(tail -1 $(HANDOFF_DIR)/$$level/reports/lef_check.log), $$(tail -1 $(HANDOFF_DIR)/$$level/reports/sdc_check.txt), \
+	$$(tail -1 $(HANDOFF_DIR)/$$level/cells/check_database.log)"; \
+	done
+
+# Each fault planted in a copy of the top's abstract must fail the LEF check
+# with its own message, and one changed input delay in a copy of a partition
+# SDC must fail the SDC check.
+HANDOFF_TEST := $(HANDOFF_WORK)/test
+
+handoff-test: $(HANDOFF_DIR)/cluster/cpfc_cluster.lef $(HANDOFF_WORK)/slacks/partition_func_SS_written.txt
+	mkdir -p $(HANDOFF_TEST)
+	for fault in layer notch supply; do \
+	  tclsh tests/handoff/break_lef.tcl $$fault $< $(HANDOFF_TEST)/broken_$$fault.lef || exit 1; \
+	  if LEF=$(HANDOFF_TEST)/broken_$$fault.lef DATABASE=$(HANDOFF_CLUSTER_FINAL).odb SUPPLY_LAYERS="$(HANDOFF_SUPPLY_LAYERS_cluster)" \
+	    $(HANDOFF_OPENROAD) flow/handoff/check_lef.tcl > $(HANDOFF_TEST)/broken_$$fault.log 2>&1; then \
+	    echo "handoff-test: the LEF check passed the $$fault fault"; exit 1; fi; \
+	done
+	grep -q "^FAIL  pin hdr_tdata\[0\]: LEF layer M5, database M4" $(HANDOFF_TEST)/broken_layer.log
+	grep -q "^FAIL  outline: LEF OVERLAP polygon" $(HANDOFF_TEST)/broken_notch.log
+	grep -q "^FAIL  supply VDD: LEF layers M9, required M8 M9" $(HANDOFF_TEST)/broken_supply.log
+	sed 's/^\(set_input_delay\) 745.000000 \(.* -max .*\[get_ports {abort_slot\[0\]}\]\)$$/\1 645.000000 \2/' \
+	  $(HANDOFF_DIR)/partition/cpfc_partition_func_SS.sdc > $(HANDOFF_TEST)/changed_delay.sdc
+	grep -q "^set_input_delay 645.000000 .*abort_slot\[0\]" $(HANDOFF_TEST)/changed_delay.sdc
+	LEVEL=partition MODE=func CORNER=SS $(HANDOFF_LOAD_ENV) DATABASE=$(HANDOFF_PARTITION_FINAL).odb SPEF_FILE=$(HANDOFF_PARTITION_FINAL).spef \
+	  SDC_FILE=$(HANDOFF_TEST)/changed_delay.sdc SLACKS=$(HANDOFF_TEST)/changed_delay.txt \
+	  $(HANDOFF_OPENROAD) flow/handoff/slacks.tcl > $(HANDOFF_TEST)/changed_delay_slacks.log 2>&1
+	if tclsh flow/handoff/compare_slacks.tcl partition func SS $(HANDOFF_WORK)/slacks/partition_func_SS_committed.txt \
+	  $(HANDOFF_TEST)/changed_delay.txt > $(HANDOFF_TEST)/changed_delay_check.log; then \
+	  echo "handoff-test: the SDC check passed a changed input delay"; exit 1; fi
+	grep -q "^FAIL  func SS: port abort_slot\[0\] setup slack" $(HANDOFF_TEST)/changed_delay_check.log
+	echo "handoff-test: the LEF check failed on each of its three faults and the SDC check on the changed delay, as they must"
+
+# Release: sign-off at every level, the release bars on both, then the hand-off
+release:
+	$(MAKE) signoff
+	mkdir -p $(CHECKS_DIR)
+	signoff run signoff/partition.toml --release -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition 2>&1 \
+	  | tee $(CHECKS_DIR)/release_partition.log
+	tail -1 $(CHECKS_DIR)/release_partition.log | grep -q "SIGNOFF PASS"
+	signoff run signoff/cluster.toml --release $(CLUSTER_SIGNOFF_VARS) -j 8 --out build/signoff/cluster 2>&1 \
+	  | tee $(CHECKS_DIR)/release_cluster.log
+	tail -1 $(CHECKS_DIR)/release_cluster.log | grep -q "SIGNOFF PASS"
+	$(MAKE) handoff
