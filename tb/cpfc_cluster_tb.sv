@@ -1435,11 +1435,88 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // R9 at every distance and operand path, on every core and right behind
+    // the previous job's load into R9
+    task automatic run_register_paths();
+      start_test("register_paths");
+      load_rule_set(register_path_rules());
+      for (int i = 0; i < 48; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(128);
+        item.bytes[6] = random.chance(25) ? random.range(0, REGISTER_RULES - 1) : random.range(REGISTER_RULES, 31);
+        item.bytes[8] = item.packet_length[7:0];
+        item.bytes[9] = item.packet_length[15:8];
+        item.bytes[10] = item.hlen();
+        item.expected_cause = 0;
+        item.expected_rule = item.bytes[6] < REGISTER_RULES ? item.bytes[6] : 255;
+        offer(item);
+      end
+      drain();
+    endtask
+
+    // Loop counts are kept clear of the limit, since the bound on the rest of
+    // the deciding rule is not exact
+    task automatic offer_setting_headers(int cycle_limit, int count);
+      for (int i = 0; i < count; i++) begin
+        header_item item;
+        int turns;
+        bit cut;
+        item = random_header(i, random, 0);
+        item.set_length(128);
+        cut = random.chance(50);
+        if (cut) begin
+          turns = random.range((cycle_limit + SETTING_FIXED_CYCLES) / SETTING_LOOP_CYCLES + 1, 1023);
+        end else begin
+          turns = random.range(0, (cycle_limit - 2 * SETTING_FIXED_CYCLES) / SETTING_LOOP_CYCLES);
+        end
+        item.bytes[6] = {4'(random.next64()), 4'(random.range(0, SETTING_RULES - 1))};
+        item.bytes[12] = turns[7:0];
+        item.bytes[13] = {6'(random.next64()), turns[9:8]};
+        item.expected_rule = item.bytes[6][3:0];
+        item.expected_cause = cut ? CAUSE_CYCLE_LIMIT : 0;
+        offer(item);
+      end
+    endtask
+
+    // CYCLE_LIMIT written while quiesced, then CONTROL.ENABLE with the next
+    // headers already waiting, the first of them for slot 0. The last round
+    // takes the setting that follows a clk reset, at the reset value 1,024.
+    task automatic run_setting_then_header();
+      int limits[2] = '{300, 90};
+      rule_set rules;
+      start_test("setting_then_header");
+      foreach (limits[round]) begin
+        rules = setting_rules(limits[round]);
+        load_rule_set(rules);
+        offer_setting_headers(limits[round], (4 - headers_completed % 4) % 4);
+        drain();
+        disable_and_quiesce();
+        write_register(ADDR_CYCLE_LIMIT, limits[round]);
+        offer_setting_headers(limits[round], 16);
+        write_register(ADDR_CONTROL, 1);
+        drain();
+      end
+
+      disable_and_quiesce();
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      foreach (rules.rule_pc[rule]) begin
+        write_register(ADDR_RULE_PC + 4 * rule, rules.rule_pc[rule]);
+      end
+      write_register(ADDR_RULE_COUNT, rules.rule_count());
+      offer_setting_headers(1024, 12);
+      write_register(ADDR_CONTROL, 1);
+      drain();
+    endtask
+
     task automatic run_pipeline();
       run_compare_boundaries();
       run_deep_queues();
       run_abort_release();
       run_cycle_limit_setting();
+      run_register_paths();
+      run_setting_then_header();
       expect_counters();
     endtask
 
@@ -1699,6 +1776,8 @@ module cpfc_cluster_tb;
       "deep_queues": bench.run_deep_queues();
       "abort_release": bench.run_abort_release();
       "cycle_limit_setting": bench.run_cycle_limit_setting();
+      "register_paths": bench.run_register_paths();
+      "setting_then_header": bench.run_setting_then_header();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
       "live_config_write": bench.run_live_config_write();

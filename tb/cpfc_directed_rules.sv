@@ -5,8 +5,12 @@ package cpfc_directed_rules;
   import cpfc_stimulus::*;
 
   // Traps: header byte 0 picks the cause and byte 1 the variant
-  localparam int TRAP_VARIANTS[10] = '{0, 16, 2, 6, 2, 9, 5, 3, 1, 3};
+  localparam int TRAP_VARIANTS[10] = '{0, 22, 2, 6, 2, 9, 5, 3, 1, 3};
   localparam int TRAP_CYCLE_LIMIT = 200;
+  localparam logic [7:0] SOURCE_BIT_JUMPS[6] = '{CLASS_JMP | SOURCE_REG | JMP_EXIT, CLASS_JMP | SOURCE_REG | JMP_JA,
+                                                 CLASS_JMP | SOURCE_REG | JMP_CALL, CLASS_JMP32 | SOURCE_REG | JMP_JA,
+                                                 CLASS_JMP32 | SOURCE_REG | JMP_CALL,
+                                                 CLASS_JMP32 | SOURCE_REG | JMP_EXIT};
 
   function automatic rule_set trap_rules();
     rule_set rules;
@@ -63,6 +67,13 @@ package cpfc_directed_rules;
     code.emit(jmp_reg(JMP_JEQ, 4, 13, 1));
     code.label("cause_1_15");
     code.emit(alu64_imm(ALU_MOD, 4, 3, 5));
+
+    // JA, CALL and EXIT with the register source bit, right behind a load of R0
+    foreach (SOURCE_BIT_JUMPS[i]) begin
+      code.label($sformatf("cause_1_%0d", 16 + i));
+      code.emit(load(8, 0, 1, 8));
+      code.emit(encode(SOURCE_BIT_JUMPS[i], 0, 0, 1, 0));
+    end
 
     // Cause 2, helper and local calls
     code.label("cause_2_0");
@@ -1021,6 +1032,258 @@ package cpfc_directed_rules;
     code.emit(exit_insn());
     rules.add_rule(code);
     rules.default_action = 2'd1;
+    return rules;
+  endfunction
+
+  // Register paths. Each rule enters through a stub that reads R9 at its first
+  // instruction, right behind the previous job, and then gives R9 the rule
+  // index. The shared body checks every start value, writes R9 by loads and
+  // ALU operations and reads it at distances 1 to 3 through each operand path,
+  // and ends with a load into R9 that is still in the memory stage when the
+  // exit leaves decode. A wrong value ends to host with the check's mark, and
+  // the rule named by header byte 6 passes with the sum of the values read.
+  localparam int REGISTER_RULES = 12;
+
+  function automatic rule_set register_path_rules();
+    rule_set rules;
+    program_builder code;
+    int check;
+    rules = new("register_paths");
+    code = new();
+    for (int rule = 0; rule < REGISTER_RULES; rule++) begin
+      code.label($sformatf("rule_%0d", rule));
+      code.jump(jmp_imm(JMP_JNE, 9, 0, 0), "bad_start");
+      code.emit(mov64_imm(9, rule));
+      code.jump_to("body");
+    end
+
+    // Start values
+    code.label("body");
+    code.emit(store_reg(8, 10, 9, -8));
+    for (int register_index = 4; register_index <= 8; register_index++) begin
+      code.jump(jmp_imm(JMP_JNE, register_index, 0, 0), "bad_start");
+    end
+    code.jump(jmp_imm(JMP_JNE, 0, 0, 0), "bad_start");
+    code.jump(jmp_imm(JMP_JNE, 1, 32'h1000, 0), "bad_start");
+    code.jump(jmp_imm(JMP_JNE, 10, 32'h2000, 0), "bad_start");
+    code.emit(load(2, 4, 1, 8));
+    code.jump(jmp_reg(JMP_JNE, 2, 4, 0), "bad_start");
+    code.emit(load(1, 5, 1, 10));
+    code.jump(jmp_reg(JMP_JNE, 3, 5, 0), "bad_start");
+    check = 0;
+
+    // Load, then R9 as the ALU destination operand at distance 1
+    code.emit(load(8, 9, 1, 16));
+    code.emit(alu64_imm(ALU_ADD, 9, 5));
+    code.emit(load(8, 5, 1, 16));
+    code.emit(alu64_imm(ALU_ADD, 5, 5));
+    code.jump(jmp_reg(JMP_JNE, 9, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 9));
+
+    // Load, then R9 as the source operand at distances 1, 2 and 3
+    for (int distance = 1; distance <= 3; distance++) begin
+      code.emit(load(8, 9, 1, 16 + 8 * distance));
+      for (int i = 1; i < distance; i++) begin
+        code.emit(mov64_imm(6, i));
+      end
+      code.emit(mov64_reg(4, 9));
+      code.emit(load(8, 5, 1, 16 + 8 * distance));
+      code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+      code.emit(alu64_reg(ALU_ADD, 7, 4));
+    end
+
+    // ALU result read at distances 1, 2 and 3
+    code.emit(mov64_reg(9, 2));
+    code.emit(alu64_imm(ALU_XOR, 9, 32'h5A5A));
+    code.emit(mov64_reg(4, 9));
+    code.emit(alu64_reg(ALU_ADD, 4, 9));
+    code.emit(alu64_reg(ALU_ADD, 4, 9));
+    code.emit(mov64_reg(5, 2));
+    code.emit(alu64_imm(ALU_XOR, 5, 32'h5A5A));
+    code.emit(mov64_reg(6, 5));
+    code.emit(alu64_reg(ALU_ADD, 5, 6));
+    code.emit(alu64_reg(ALU_ADD, 5, 6));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+
+    // Store data and store base at distance 1
+    code.emit(load(8, 9, 1, 48));
+    code.emit(store_reg(8, 10, 9, -16));
+    code.emit(load(8, 4, 10, -16));
+    code.emit(load(8, 5, 1, 48));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+    code.emit(mov64_reg(9, 10));
+    code.emit(store_reg(8, 9, 3, -24));
+    code.emit(load(8, 4, 10, -24));
+    code.jump(jmp_reg(JMP_JNE, 4, 3, 0), $sformatf("bad_%0d", check++));
+
+    // Jump operands at distance 1 after a load, 64 and 32 bits
+    code.emit(load(8, 5, 1, 56));
+    code.emit(load(8, 9, 1, 56));
+    code.jump(jmp_reg(JMP_JNE, 9, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 9));
+    code.emit(load(8, 5, 1, 64));
+    code.emit(load(8, 9, 1, 64));
+    code.jump(jmp_reg(JMP_JNE, 5, 9, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 9));
+    code.emit(load(8, 5, 1, 72));
+    code.emit(load(8, 9, 1, 72));
+    code.jump(jmp32_reg(JMP_JEQ, 9, 5, 0), $sformatf("equal_%0d", check));
+    code.jump_to($sformatf("bad_%0d", check));
+    code.label($sformatf("equal_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 9));
+
+    // LD_IND index from an ALU result on a load
+    code.emit(load(1, 9, 1, 80));
+    code.emit(alu64_imm(ALU_AND, 9, 63));
+    code.emit(load_ind(1, 9, 0));
+    code.emit(load(1, 5, 1, 80));
+    code.emit(alu64_imm(ALU_AND, 5, 63));
+    code.emit(mov64_reg(6, 1));
+    code.emit(alu64_reg(ALU_ADD, 6, 5));
+    code.emit(load(1, 4, 6, 0));
+    code.jump(jmp_reg(JMP_JNE, 0, 4, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 0));
+    code.emit(mov64_imm(0, 0));
+
+    // Load base from a stack load that waits for its store
+    code.emit(store_reg(8, 10, 1, -32));
+    code.emit(load(8, 9, 10, -32));
+    code.emit(load(8, 4, 9, 8));
+    code.emit(load(8, 5, 1, 8));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+
+    // Header load across two words, then stack load behind its store
+    code.emit(load(8, 9, 1, 4));
+    code.emit(mov64_reg(4, 9));
+    code.emit(load(8, 5, 1, 4));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+    code.emit(store_reg(8, 10, 2, -40));
+    code.emit(load(8, 9, 10, -40));
+    code.emit(mov64_reg(4, 9));
+    code.jump(jmp_reg(JMP_JNE, 4, 2, 0), $sformatf("bad_%0d", check++));
+
+    // Multiply held in E with both operands forwarded
+    code.emit(mov64_reg(9, 2));
+    code.emit(alu64_imm(ALU_ADD, 9, 1));
+    code.emit(alu64_reg(ALU_MUL, 9, 9));
+    code.emit(mov64_reg(4, 9));
+    code.emit(mov64_reg(5, 2));
+    code.emit(alu64_imm(ALU_ADD, 5, 1));
+    code.emit(mov64_reg(6, 5));
+    code.emit(alu64_reg(ALU_MUL, 5, 6));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+
+    // ALU32, NEG and byte swap on a loaded R9
+    code.emit(load(8, 9, 1, 88));
+    code.emit(alu32_imm(ALU_ADD, 9, 1));
+    code.emit(mov64_reg(4, 9));
+    code.emit(load(8, 5, 1, 88));
+    code.emit(alu32_imm(ALU_ADD, 5, 1));
+    code.jump(jmp_reg(JMP_JNE, 4, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 4));
+    code.emit(load(8, 9, 1, 96));
+    code.emit(alu64_imm(ALU_NEG, 9, 0));
+    code.emit(byte_swap(9, 64));
+    code.emit(load(8, 5, 1, 96));
+    code.emit(alu64_imm(ALU_NEG, 5, 0));
+    code.emit(byte_swap(5, 64));
+    code.jump(jmp_reg(JMP_JNE, 9, 5, 0), $sformatf("bad_%0d", check++));
+    code.emit(alu64_reg(ALU_ADD, 7, 9));
+
+    // Decision by header byte 6, with a load into R9 in M at the exit
+    code.emit(load(8, 8, 10, -8));
+    code.emit(load(1, 5, 1, 6));
+    code.emit(alu64_imm(ALU_AND, 5, 31));
+    code.jump(jmp_reg(JMP_JNE, 5, 8, 0), "no_match");
+    code.emit(mov64_reg(4, 7));
+    code.emit(alu64_imm(ALU_RSH, 4, 32));
+    code.emit(alu64_reg(ALU_XOR, 7, 4));
+    code.emit(alu64_imm(ALU_LSH, 7, 16));
+    code.emit(alu64_imm(ALU_OR, 7, 1));
+    code.emit(load(8, 9, 1, 0));
+    code.emit(alu32_reg(ALU_MOV, 0, 7));
+    code.emit(exit_insn());
+    code.label("no_match");
+    code.emit(load(8, 9, 1, 0));
+    code.emit(mov64_imm(0, 0));
+    code.emit(exit_insn());
+
+    code.label("bad_start");
+    code.emit(mov64_imm(0, 32'h00C0_0003));
+    code.emit(exit_insn());
+    for (int i = 0; i < check; i++) begin
+      code.label($sformatf("bad_%0d", i));
+      code.emit(mov64_imm(0, ((32'hC1 + i) << 16) | 3));
+      code.emit(exit_insn());
+    end
+
+    void'(rules.place(code, 0));
+    for (int rule = 0; rule < REGISTER_RULES; rule++) begin
+      rules.rule_pc.push_back(code.labels[$sformatf("rule_%0d", rule)]);
+    end
+    rules.default_action = 2'd2;
+    return rules;
+  endfunction
+
+  // Cycle limit setting and header words. Every rule first loads the last
+  // header word and word 0. The rule named by header byte 6 then counts down
+  // header bytes 12 and 13 (10 bits) and passes with both words folded into
+  // its mark, unless the cycle limit ends it first, and every other rule
+  // matches nothing. A turn of the loop takes 3 cycles, and the rest of the
+  // deciding rule at most 40.
+  localparam int SETTING_RULES = 16;
+  localparam int SETTING_LOOP_CYCLES = 3;
+  localparam int SETTING_FIXED_CYCLES = 40;
+
+  function automatic rule_set setting_rules(int cycle_limit);
+    rule_set rules;
+    program_builder code;
+    rules = new($sformatf("setting_%0d", cycle_limit));
+    code = new();
+    for (int rule = 0; rule < SETTING_RULES; rule++) begin
+      code.label($sformatf("rule_%0d", rule));
+      code.emit(load(8, 4, 1, 120));
+      code.emit(load(8, 5, 1, 0));
+      code.emit(mov64_imm(8, rule));
+      code.jump_to("body");
+    end
+
+    code.label("body");
+    code.emit(load(1, 6, 1, 6));
+    code.emit(alu64_imm(ALU_AND, 6, 15));
+    code.jump(jmp_reg(JMP_JNE, 6, 8, 0), "no_match");
+    code.emit(load(2, 6, 1, 12));
+    code.emit(alu64_imm(ALU_AND, 6, 1023));
+    code.jump(jmp_imm(JMP_JEQ, 6, 0, 0), "counted");
+    code.label("loop");
+    code.emit(alu64_imm(ALU_SUB, 6, 1));
+    code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+    code.label("counted");
+    code.emit(alu64_reg(ALU_XOR, 4, 5));
+    code.emit(mov64_reg(0, 4));
+    code.emit(alu64_imm(ALU_RSH, 4, 32));
+    code.emit(alu64_reg(ALU_XOR, 0, 4));
+    code.emit(mov64_reg(4, 0));
+    code.emit(alu64_imm(ALU_RSH, 4, 16));
+    code.emit(alu64_reg(ALU_XOR, 0, 4));
+    code.emit(alu64_imm(ALU_LSH, 0, 16));
+    code.emit(alu32_imm(ALU_OR, 0, 1));
+    code.emit(exit_insn());
+    code.label("no_match");
+    code.emit(mov64_imm(0, 0));
+    code.emit(exit_insn());
+
+    void'(rules.place(code, 0));
+    for (int rule = 0; rule < SETTING_RULES; rule++) begin
+      rules.rule_pc.push_back(code.labels[$sformatf("rule_%0d", rule)]);
+    end
+    rules.cycle_limit = cycle_limit;
+    rules.default_action = 2'd3;
     return rules;
   endfunction
 

@@ -415,6 +415,12 @@ package cpfc_model;
             if (narrow && (operation == 8'h80 || operation == 8'h90)) begin
               return trap(result, CAUSE_UNDEFINED);
             end
+
+            // RFC 9669 defines JA, CALL and EXIT with the immediate source only
+            if (source_is_reg && (operation == 8'h00 || operation == 8'h80 || operation == 8'h90)) begin
+              return trap(result, CAUSE_UNDEFINED);
+            end
+
             if (operation == 8'h80) begin
               return trap(result, CAUSE_CALL);
             end
