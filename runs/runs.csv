@@ -91,3 +91,6 @@ cluster_timing_eco_incremental_2,cluster,8_timing_eco,8.3,0,13.6,,0,,,,8126271,"
 cluster_eco_incremental_chain,cluster,10_slew_eco,10.7,0,14.1,,0,,,,8126271,"both ECO rounds from the main build's 6_final routed around their touched nets (copies of eco.tcl and timing_eco.tcl), 14 threads, then the flow's threshold and slew stages: round 1 route 5971 540 340 14 1 1 0 (3 h 06 min CPU), +5.0/+0.5, 64 slews; round 2 2648 182 151 3 1 1 0 (2 h 47 min CPU), +10.9/+14.1, 2 slews; 0 swaps; slew ECO 158 55 55 6 6 0; final +10.7/+14.1, 0 slews; flow's extraction; not signed off, not in the flow"
 cluster_eco_incremental_signoff,cluster,trial_incremental,1.5,,6.6,,0,3170.5,,,23e76cf,"whole sign-off run on the final database of cluster_eco_incremental_chain (streamed by gds.py, given as -D final=trial_incremental): SIGNOFF PASS, 30 passed; setup between registers +15.8 ps, to output ports +1.5 ps (core[7]/scan_out[0] to scan_out[14]); hold FF +6.6 ps; worst slew 313.7 ps; IR 0.63% VDD 0.70% VSS; 161.22 mW; wire length 442025 um; not the flow's database"
 ci_14868a5,both,ci,,,,,,,,,14868a5,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 5 min 13 s; no ../shared lock beside the clone, so the lock check was not applicable"
+partition_lock_record,partition,7_eco,3.5,,4.4,,0,2549.3,21851,0.9,5feb6dc,"whole sign-off run with --record on the corrected lock (planned cells 20,000, outline goal 7,709 um2) on the unchanged partition database: SIGNOFF PASS, 28 passed; goals applicable and passed (die 7,708.5 um2); record not compared (figures rewritten, all equal); -j 7 on CPUs 8 to 14"
+cluster_eco_touched,cluster,10_slew_eco,4.7,0,14.6,,0,,,,223fd4f,"top ECO chain rebuilt by make from 6_final with the SDC read after the parasitics and both rounds routed around their touched nets: round 1 670 cells changed, 1,203 nets, 0 route violations, then +6.1 setup, +0.4 hold, 64 slews; round 2 274 changed, 520 nets, 0 violations, +5.1, +15.0, 2 slews; threshold stage 0 cells; slew stage 2 buffers, 0 violations; final +4.7 setup, +14.6 hold, 0 slews (flow extraction, SDC after parasitics); detailed route CPU 3:15, 2:46 and 2:33 h:min with 14 threads on CPUs 1 to 11"
+cluster_eco_touched_signoff,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,bb1c55e,"whole sign-off run with --record on the rebuilt ECO chain (clean worktree of bb1c55e): SIGNOFF PASS, 29 passed; goals applicable and passed (die 117,071.0 um2); setup +8.3 ps at SS on core[7]/scan_out[0] to scan_out[14], hold +14.0 ps at FF (+7.3 before), +14.4 at SS; deck clean in 238 of 1190 windows; LVS traced clean; IR 0.70% on VSS; 161.22 mW; wire length 442,086 um; mutants survivors 15 and 104 as before"

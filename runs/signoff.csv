@@ -1,19 +1,19 @@
 name,figure,value
 cluster,bench_core_cycles,46.74
 cluster,bench_header_cycles,12.85
-cluster,cell_area_um2,3170.07
+cluster,cell_area_um2,3174.94
 cluster,core_area_um2,115598
 cluster,die_area_um2,117071
 cluster,excepted_endpoints,16
 cluster,exceptions,14
-cluster,hold_slack_ns,0.007343
+cluster,hold_slack_ns,0.013952
 cluster,max_delays_ns,13.7236
 cluster,period_ns,1.2412
-cluster,power_mw,161.219
-cluster,setup_slack_ns,0.009663
+cluster,power_mw,161.22
+cluster,setup_slack_ns,0.008272
 cluster,synth_cells,18131
 cluster,timed_endpoints,12971
-cluster,wire_length_um,440963
+cluster,wire_length_um,442086
 partition,bench_core_cycles,46.74
 partition,bench_header_cycles,12.85
 partition,cell_area_um2,2549.31
