@@ -574,17 +574,31 @@ channel on the south edge, which has 250 M5 tracks.
 Cell count
 ~~~~~~~~~~
 
-The estimate is 20,000 cells a partition and 14,000 in the top, so 8 x 20,000 +
-14,000 = 174,000 placed cells at eight cores. Placed counts run above
-synthesized ones. The SRAM inputs need about 50 ps of hold at every corner,
-which takes about five buffers on each of some 270 SRAM input pins a partition,
-scan shift adds hold buffers of its own, and the swap to scan flops grows the
-area. A partition of 21,000 synthesized cells may place near 23,000, in which
-case eight cores would place near 8 x 23,000 + 14,000 = 198,000 and seven near
-175,000. ``NUM_CORES`` is therefore chosen within 6 to 8 from the placed count
-of the trial placement, with scan flops and hold repair in, so that the
-projected total comes nearest 174,000. The partition area follows the placed
-cell area, and the floorplan above is redrawn for the chosen count.
+The planned placed count is about 198,000 cells at eight cores, about 21,900
+in each partition and about 23,500 of the top's own. Taps, fill and the macros
+are not counted. The first estimate, 20,000 a partition and 14,000 in the top
+(174,000 at eight cores), is the size that synthesis was planned to and that
+sign-off's ``cells`` setting keeps. Placement and repair add three shares that
+it left out, each measured on the signed-off databases (run record "Placed
+cell count by class at both levels").
+
+* Hold repair adds about 2,200 buffers a partition and 1,800 at the top. The
+  approved list removes the kit's hold cells, which are below unit drive, so
+  every hold buffer is a ``BUFx2``. In a partition they sit about equally on
+  the scan paths between neighbouring flops, on the port registers, whose
+  inputs have no minimum delay outside, and on the SRAM write pins, which need
+  50 ps of hold at every corner. At the top most of them are on the header
+  input registers, for the same zero minimum delay, and the rest on scan paths.
+* The top's long nets across the L take about 2,600 repeaters and slew
+  buffers, and its ports about 550 buffers.
+* The top's own synthesized logic is about 18,100 cells, with the 256-bit
+  header path and the eight result lanes, against the 14,000 planned.
+
+The core count was planned at eight and could have been six to eight after
+trial synthesis. The trial placement kept eight (run record "Core count from
+the trial placement"), and the requirements' eight partitions and 24 SRAMs
+stand. The partition area follows the placed cell area, and the floorplan
+above is drawn for eight cores.
 
 Port budgets
 ~~~~~~~~~~~~
