@@ -141,16 +141,30 @@ $(CHECKS_DIR)/cluster/final.v: $(CHECKS_CLUSTER_ODB)
 	DATABASE=$< NETLIST=$@ SPEF=$(CHECKS_DIR)/cluster/final.spef $(CHECKS_OPENROAD) flow/checks/export_parasitics.tcl 2>&1 | tee $(CHECKS_DIR)/cluster/export.log
 
 # Flat timing, one session for each mode and corner
-FLAT_ENV = TOP_NETLIST=$(call level_netlist,cluster) PARTITION_NETLIST=$(call level_netlist,partition)
+FLAT_ENV = TOP_NETLIST=$(call level_netlist,cluster) PARTITION_NETLIST=$(call level_netlist,partition) SEQUENTIAL_LIBERTY=$(CHECKS_LIBERTY) PARTITION_VIEWS=$(PARTITION_DIR)
 
-flat-timing: $(call level_netlist,partition) $(call level_netlist,cluster)
+# The kit's sequential views, with the clock gates' falling clock arc unconditional
+CHECKS_LIBERTY := $(CHECKS_DIR)/liberty
+CHECKS_SEQ_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach corner,SS FF,asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+define sequential_liberty
+	mkdir -p $(CHECKS_LIBERTY)
+	for lib in $(CHECKS_SEQ_LIBS); do \
+	  awk -f flow/handoff/clock_gates.awk $(KIT_NLDM)/$$lib > $(CHECKS_LIBERTY)/$$lib || exit 1; \
+	  test $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $(CHECKS_LIBERTY)/$$lib) -lt \
+	    $$(grep -c 'when : "(ENA) + (!ENA \* SE)";' $(KIT_NLDM)/$$lib) || exit 1; \
+	done
+endef
+
+flat-timing: $(call level_netlist,partition) $(call level_netlist,cluster) $(CHECKS_CLUSTER_ODB)
 	mkdir -p $(CHECKS_DIR)/flat_timing
+	$(sequential_liberty)
 	status=0; \
 	for mode in func shift; do \
 	  for corner in SS FF; do \
-	    CORNER=$$corner MODE=$$mode $(FLAT_ENV) \
+	    CORNER=$$corner MODE=$$mode $(FLAT_ENV) BUDGETS=$(CHECKS_DIR)/flat_timing/budgets_$${mode}_$$corner.sdc \
 	      TOP_SPEF=$(call level_spef,cluster,$$corner) PARTITION_SPEF=$(call level_spef,partition,$$corner) \
-	      $(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
+	      DATABASE=$(CHECKS_CLUSTER_ODB) sh -c '$(CHECKS_OPENROAD) flow/checks/port_budgets.tcl && $(CHECKS_STA) flow/checks/flat_timing.tcl' \
+	      > $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log 2>&1 || status=1; \
 	    grep -E "^(flat timing|clock )" $(CHECKS_DIR)/flat_timing/$${mode}_$$corner.log; \
 	  done; \
 	done; \
@@ -159,7 +173,8 @@ flat-timing: $(call level_netlist,partition) $(call level_netlist,cluster)
 # A missing partition SPEF must fail the check and be named.
 flat-timing-test:
 	mkdir -p $(CHECKS_DIR)/test
-	if CORNER=SS MODE=func TOP_NETLIST=$(call level_netlist,cluster) PARTITION_NETLIST=$(call level_netlist,partition) \
+	$(sequential_liberty)
+	if CORNER=SS MODE=func SEQUENTIAL_LIBERTY=$(CHECKS_LIBERTY) BUDGETS=$(CHECKS_DIR)/flat_timing/budgets_func_SS.sdc TOP_NETLIST=$(call level_netlist,cluster) PARTITION_NETLIST=$(call level_netlist,partition) \
 	  TOP_SPEF=$(call level_spef,cluster,SS) PARTITION_SPEF=$(CHECKS_DIR)/test/absent.spef \
 	  $(CHECKS_STA) flow/checks/flat_timing.tcl > $(CHECKS_DIR)/test/flat_missing.log 2>&1; then \
 	  echo "flat-timing-test: the check passed without the partition SPEF"; exit 1; fi

@@ -9,7 +9,12 @@ puts "flat timing: mode $mode, corner $corner"
 
 # Inputs
 set missing {}
-foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef constraints/cluster_$mode.sdc] {
+set sequential {}
+foreach vt {RVT LVT SLVT} {
+  lappend sequential $::env(SEQUENTIAL_LIBERTY)/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+}
+set budgets $::env(BUDGETS)
+foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef $budgets {*}$sequential] {
   if {![file readable $file]} {
     lappend missing $file
   }
@@ -23,12 +28,19 @@ foreach file [list $top_netlist $top_spef $partition_netlist $partition_spef] {
 }
 
 # Kit Liberty of this corner, SRAM views typical only
+# The sequential views are copies made by flow/handoff/clock_gates.awk. The kit
+# conditions the clock gates' falling clock arc on "(ENA) + (!ENA * SE)", so with
+# scan_en held at 1 in the shift mode no clock passed a gate and the gated
+# registers were left untimed.
 set lib $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 suppress_msg 1212
 foreach vt {RVT LVT SLVT} {
-  foreach group {INVBUF_*_220122.lib.gz SIMPLE_*_211120.lib.gz AO_*_211120.lib.gz OA_*_211120.lib.gz SEQ_*_220123.lib} {
+  foreach group {INVBUF_*_220122.lib.gz SIMPLE_*_211120.lib.gz AO_*_211120.lib.gz OA_*_211120.lib.gz} {
     read_liberty $lib/asap7sc7p5t_[string map [list * ${vt}_${corner}_nldm] $group]
   }
+}
+foreach file $sequential {
+  read_liberty $file
 }
 read_liberty $lib/fakeram_256x64.lib
 read_liberty $lib/fakeregfile_64x64.lib
@@ -54,9 +66,10 @@ foreach instance $instances {
   read_spef -path $instance $partition_spef
 }
 
-# Constraints of the mode
+# Constraints of the mode, with the port budgets that port_budgets.tcl fixed
 set ::clock_tree_built 1
-read_sdc constraints/cluster_$mode.sdc
+source /opt/signoff/sdc.tcl
+read_sdc $budgets
 set_propagated_clock [all_clocks]
 
 # The cluster SDC has no SRAM cells of its own. The partition SDCs give the
