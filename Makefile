@@ -97,7 +97,7 @@ include flow/checks/correlation.mk
 # make gives every verdict. Only SIGNOFF PASS counts as passed.
 signoff:
 	$(MAKE) partition
-	$(MAKE) $(CLUSTER_FINAL).gds cluster-power-sources
+	$(MAKE) $(CLUSTER_FINAL).gds $(CLUSTER_FINAL).spef cluster-power-sources
 	mkdir -p $(CHECKS_DIR)
 	status=0; \
 	signoff run signoff/partition.toml -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition 2>&1 \

@@ -119,6 +119,10 @@ $(CLUSTER_DIR)/6_final.odb: $(CLUSTER_ROUTE_SIGNATURE) $(CLUSTER_DIR)/5_1_global
 	CHECK_DESIGN=$(CLUSTER_DIR)/6_final.v CHECK_TOP=cpfc_cluster CHECK_LEFS=$(CLUSTER_PARTITION_VIEWS)/cpfc_partition.lef $(CLUSTER_CELL_CHECK) \
 	  | tee $(CLUSTER_DIR)/logs/6_final_netlist_cells.log
 
+# The route stage writes its extraction beside the database.
+$(CLUSTER_DIR)/6_final.spef: $(CLUSTER_DIR)/6_final.odb
+	test -s $@
+
 # ECO on the routed database
 $(CLUSTER_DIR)/7_eco.odb: $(CLUSTER_ECO_SIGNATURE) $(CLUSTER_DIR)/6_final.odb
 	$(CLUSTER_ROUTE_ENV) $(CLUSTER_ROUTE_OPENROAD) flow/cluster/eco.tcl 2>&1 | tee $(CLUSTER_DIR)/logs/7_eco.log
