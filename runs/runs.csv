@@ -95,5 +95,5 @@ partition_lock_record,partition,7_eco,3.5,,4.4,,0,2549.3,21851,0.9,5feb6dc,"whol
 cluster_eco_touched,cluster,10_slew_eco,4.7,0,14.6,,0,,,,223fd4f,"top ECO chain rebuilt by make from 6_final with the SDC read after the parasitics and both rounds routed around their touched nets: round 1 670 cells changed, 1,203 nets, 0 route violations, then +6.1 setup, +0.4 hold, 64 slews; round 2 274 changed, 520 nets, 0 violations, +5.1, +15.0, 2 slews; threshold stage 0 cells; slew stage 2 buffers, 0 violations; final +4.7 setup, +14.6 hold, 0 slews (flow extraction, SDC after parasitics); detailed route CPU 3:15, 2:46 and 2:33 h:min with 14 threads on CPUs 1 to 11"
 cluster_eco_touched_signoff,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,bb1c55e,"whole sign-off run with --record on the rebuilt ECO chain (clean worktree of bb1c55e): SIGNOFF PASS, 29 passed; goals applicable and passed (die 117,071.0 um2); setup +8.3 ps at SS on core[7]/scan_out[0] to scan_out[14], hold +14.0 ps at FF (+7.3 before), +14.4 at SS; deck clean in 238 of 1190 windows; LVS traced clean; IR 0.70% on VSS; 161.22 mW; wire length 442,086 um; mutants survivors 15 and 104 as before"
 ci_1cbec78,both,ci,,,,,,,,,1cbec78,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 6 min 20 s beside the release build; no lock beside the clone, so the lock check was not applicable"
-release_preview_partition,partition,7_eco,3.5,,4.4,,0,2549.3,21851,,baacbf6,"signoff run --release on the main build's partition database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 29 passed (record within its 2%); -j 4 on CPUs 8 to 11, 12.5 min"
+release_preview_partition,partition,7_eco,3.5,,4.4,,0,2549.3,21851,,baacbf6,"signoff run --release on the main build's partition database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 29 passed (record within its 2%); -j 4 on CPUs 8 to 11, about 12 min"
 release_preview_cluster,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,baacbf6,"signoff run --release on the main build's top database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 30 passed (levels and record included); -j 4 on CPUs 8 to 11, DRC 37 min"
