@@ -97,3 +97,4 @@ cluster_eco_touched_signoff,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,bb1c5
 ci_1cbec78,both,ci,,,,,,,,,1cbec78,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 6 min 20 s beside the release build; no lock beside the clone, so the lock check was not applicable"
 release_preview_partition,partition,7_eco,3.5,,4.4,,0,2549.3,21851,,baacbf6,"signoff run --release on the main build's partition database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 29 passed (record within its 2%); -j 4 on CPUs 8 to 11, about 12 min"
 release_preview_cluster,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,baacbf6,"signoff run --release on the main build's top database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 30 passed (levels and record included); -j 4 on CPUs 8 to 11, DRC 37 min"
+ci_ca77e6c,both,ci,,,,,,,,,ca77e6c,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 5 min 55 s beside the second release run; no lock beside the clone, so the lock check was not applicable"
