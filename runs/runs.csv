@@ -98,3 +98,4 @@ ci_1cbec78,both,ci,,,,,,,,,1cbec78,".ci/run on a clean clone with an empty HOME:
 release_preview_partition,partition,7_eco,3.5,,4.4,,0,2549.3,21851,,baacbf6,"signoff run --release on the main build's partition database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 29 passed (record within its 2%); -j 4 on CPUs 8 to 11, about 12 min"
 release_preview_cluster,cluster,10_slew_eco,8.3,,14.0,,0,3174.9,23502,,baacbf6,"signoff run --release on the main build's top database from a clean worktree of baacbf6, before the release build: SIGNOFF PASS, 30 passed (levels and record included); -j 4 on CPUs 8 to 11, DRC 37 min"
 ci_ca77e6c,both,ci,,,,,,,,,ca77e6c,".ci/run on a clean clone with an empty HOME: passed (exit 0) in 5 min 55 s beside the second release run; no lock beside the clone, so the lock check was not applicable"
+release_1_0,both,release,,,,,,,,,12b6033,"make release on a clean clone with build/ linked to an empty folder and the lock beside it: first run at baacbf6 from 03:35:20 passed make signoff (29 and 30 checks, five own checks) and both --release runs (29 and 30), then stopped in make handoff at 06:45:49 (top 10_slew_eco.spef not built); after the fix, run again at 12b6033 from 06:54:15 on the same build, ended 08:01:00 with exit 0: both SIGNOFF PASS with --release, five own checks, hand-off checks passed; databases, DEF, netlists and GDS geometry equal to the main build's"

@@ -18,8 +18,11 @@ specification's limits, the outline goals included: the partition in run
 `partition_lock_record` (commit 5feb6dc, database of c6323ea, 28 checks) and
 the top in run `cluster_eco_touched_signoff` (commit bb1c55e, 29 checks, DRC
 and LVS included). The project's own checks pass on the same databases
-(`make checks` at baacbf6). The pending list is empty. Release 1.0 has not
-been made yet.
+(`make checks` at baacbf6). The pending list is empty.
+
+Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
+PASS with `--release` at both levels (29 and 30 checks), passed the five own
+checks and built the hand-off (run `release_1_0`, `runs/release_1_0.rst`).
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -49,7 +52,7 @@ route only the nets they touch and read the constraints after the parasitics
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
 the planned cell count, corrected from a breakdown of both levels
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone of 1cbec78 with an empty HOME (6 min 20 s, run `ci_1cbec78`).
+clean clone of ca77e6c with an empty HOME (5 min 55 s, run `ci_ca77e6c`).
 
 Open:
 
