@@ -49,6 +49,12 @@ global_route \
   -verbose
 report_congestion $build/reports/5_1_congestion.rpt "global route"
 estimate_parasitics -global_routing
+
+# Port budgets on wire delays
+# at_mean_arrival picks its reference register when the SDC is read. Read again
+# with the wires in, it picks the register that sign-off picks, and the output
+# budgets no longer read about 9 ps looser than sign-off's.
+read_sdc constraints/cluster.sdc
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

@@ -56,6 +56,8 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/6_final.spef
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
+# Port budgets from the extracted clock arrivals, as in the ECO stages
+read_sdc constraints/cluster.sdc
 report_cluster_clocks "routed, extracted"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -digits 1
