@@ -146,5 +146,7 @@ What was not checked
 
 * The comparison covers the 20 worst endpoints of each mode and check, not
   every endpoint, and the typical corner was not compared.
-* The stages before the top's ECO rounds still read the SDC ahead of any
-  parasitics. Their port budgets were not compared with sign-off's.
+* The stages before the top's ECO rounds read the SDC ahead of any
+  parasitics in the builds above. From commit 8eb344d the global-route
+  stage and the route stage's report read it again once wire parasitics are
+  in (``runs/cluster_global_route_budgets.rst``).

@@ -101,3 +101,4 @@ ci_ca77e6c,both,ci,,,,,,,,,ca77e6c,".ci/run on a clean clone with an empty HOME:
 release_1_0,both,release,,,,,,,,,12b6033,"make release on a clean clone with build/ linked to an empty folder and the lock beside it: first run at baacbf6 from 03:35:20 passed make signoff (29 and 30 checks, five own checks) and both --release runs (29 and 30), then stopped in make handoff at 06:45:49 (top 10_slew_eco.spef not built); after the fix, run again at 12b6033 from 06:54:15 on the same build, ended 08:01:00 with exit 0: both SIGNOFF PASS with --release, five own checks, hand-off checks passed; databases, DEF, netlists and GDS geometry equal to the main build's"
 ci_8eb344d,both,ci,,,,,,,,,8eb344d,".ci/run on a clean clone with an empty HOME on CPUs 8 to 14 beside the top's flow: passed (exit 0) in 7 min 57 s; partition bench BENCH PASS; survivors 11 and 103 (partition), 15 and 104 (cluster) as before; no lock beside the clone, so the lock check was not applicable"
 main_8eb344d,both,signoff,4.6,,13.7,0,0,3176.2,23523,,8eb344d,"make signoff from an empty build/ with the top's global route and route report reading the SDC again after parasitics: started 10:25, partition views 11:02 (7_eco flow +12.6/+7.8 ps, as before), top global route after repair +3.3/+3.7 ps, route 0 violations in 58 min, 6_final -80.5/+4.7, round 1 677 cells and 1,214 nets then -17.0/-10.5 and 48 slews, round 2 349 cells (152 hold buffers) and 674 nets then +6.1/+13.7 and no slews, threshold and slew stages changed nothing, flow 10_slew_eco +4.2/+13.7; ended 13:43: both SIGNOFF PASS (29 and 30 checks), the five own checks pass, flat timing func SS +0.5 setup +19.0 hold, func FF hold +6.6"
+cluster_global_route_budgets_signoff,cluster,10_slew_eco,4.6,,13.7,,0,3176.2,23523,,8eb344d,"whole sign-off run with --record on the database of main_8eb344d (clean worktree of 8eb344d), 14:26 to 14:40: SIGNOFF PASS, 29 passed; setup +4.6 ps at SS on core[7]/scan_out[0] to scan_out[14], register paths from +16.5 ps; hold +13.7 ps at FF; die 117,071.0 um2; wire length 442,168 um; IR 0.70%; 161.22 mW"

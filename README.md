@@ -9,35 +9,39 @@ hardened partitions (`cpfc_partition`, one core and three SRAMs each) in an
 L-shaped top (`cpfc_cluster`). The specification, the interface and the
 integration notes are in `doc/`.
 
-<img src="runs/cluster_final.png" width="300" alt="The final top, commit bb1c55e">
+<img src="runs/cluster_final.png" width="300" alt="The final top, commit 8eb344d">
 
 ## Status
 
 Both levels give SIGNOFF PASS in whole sign-off runs with `--record` on the
 specification's limits, the outline goals included: the partition in run
 `partition_lock_record` (commit 5feb6dc, database of c6323ea, 28 checks) and
-the top in run `cluster_eco_touched_signoff` (commit bb1c55e, 29 checks, DRC
-and LVS included). The project's own checks pass on the same databases
-(`make checks` at baacbf6). The pending list is empty.
+the top in run `cluster_global_route_budgets_signoff` (commit 8eb344d, 29
+checks, DRC and LVS included), on a build that `make signoff` made from an
+empty `build/` (run `main_8eb344d`). The project's own checks pass on the
+same databases. The pending list is empty.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
 checks and built the hand-off (run `release_1_0`, `runs/release_1_0.rst`).
+Since then the top's global route reads its port budgets after the wire
+parasitics (`runs/cluster_global_route_budgets.rst`). That flow is signed off
+but has not had a release run.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 805.66 MHz (1241.2 ps) | Partition +3.5 ps setup at SS, +4.4 ps hold at FF | `partition_lock_record`, 5feb6dc |
-| | | Top +8.3 ps setup at SS, +14.0 ps hold at FF | `cluster_eco_touched_signoff`, bb1c55e |
-| | | Flat across the hierarchy +4.2 ps setup at SS, +6.6 ps hold at FF | `make checks`, baacbf6 |
+| | | Top +4.6 ps setup at SS, +13.7 ps hold at FF | `cluster_global_route_budgets_signoff`, 8eb344d |
+| | | Flat across the hierarchy +0.5 ps setup at SS, +6.6 ps hold at FF | `main_8eb344d`, 8eb344d |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 198,310 (8 x 21,851 and 23,502) | `cluster_eco_touched_signoff`, bb1c55e |
-| Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | both runs above |
+| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 198,331 (8 x 21,851 and 23,523) | `cluster_global_route_budgets_signoff`, 8eb344d |
+| Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | both sign-off runs above |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
-| SLVT share | 28% at most | partition 0.9%, top 3.5% | `make checks`, baacbf6 |
-| Static IR drop | 1% partition, 2% top | 0.76% and 0.70% | both runs above |
-| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%, top 96.7% and 95%, by the cluster bench | `cluster_eco_touched_signoff`, bb1c55e |
+| SLVT share | 28% at most | partition 0.9%, top 3.8% | `make checks` in `main_8eb344d`, 8eb344d |
+| Static IR drop | 1% partition, 2% top | 0.76% and 0.70% | both sign-off runs above |
+| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%, top 96.7% and 95%, by the cluster bench | `cluster_global_route_budgets_signoff`, 8eb344d |
 | Coverage | 90% of lines and branches | partition 99.7% and 98.1%, top 98.9% and 98.2% | both runs above |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
@@ -52,7 +56,7 @@ route only the nets they touch and read the constraints after the parasitics
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
 the planned cell count, corrected from a breakdown of both levels
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone of ca77e6c with an empty HOME (5 min 55 s, run `ci_ca77e6c`).
+clean clone of 8eb344d with an empty HOME (7 min 57 s, run `ci_8eb344d`).
 
 Open:
 
@@ -62,8 +66,9 @@ Open:
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
   registers that take them stay in the frozen RTL. The slew stage buffers two
   of their nets.
-* The output path from `core[7]` to `scan_out[14]` keeps 8.3 ps at sign-off
-  and 4.2 ps flat, under the ECO round's 15 ps margin.
+* The output path from `core[7]` to `scan_out[14]` keeps 4.6 ps at sign-off
+  and 0.5 ps flat, under the ECO round's 15 ps margin. No ECO round finds a
+  repair on it.
 * The partition's flow times with the clock port undriven, 9.1 ps more
   optimistic than sign-off, and its ECO margin of 10 ps covers that.
 * The top's Liberty view at FF gives a clock-tree path figure without the
