@@ -73,6 +73,8 @@ Open:
   optimistic than sign-off, and its ECO margin of 10 ps covers that.
 * The top's Liberty view at FF gives a clock-tree path figure without the
   partitions' own latency (noted in the hand-off list).
+* The flow since 8eb344d has had no release run, no `make handoff` and no
+  build on a clean clone, and `make correlation` was not run on its build.
 
 ## Building and testing
 
