@@ -355,7 +355,12 @@ Scan is full mux-D scan. Synthesis maps plain flops only to cells that have a
 scan twin, and they are swapped to SDFH scan flops after floorplan. The chains
 are stitched in placement order after global placement, one clock domain per
 chain. Each partition has two chains and the top has one for ``clk`` and one
-for ``clk_axil``. The SDFH cells have only an inverting QN output, so a bit
+for ``clk_axil``. Once a partition's clock tree is built, its chains are
+stitched again along the tree. The flops of one leaf buffer are chained
+together, and a chain passes from leaf to leaf in falling order of clock
+arrival at FF, so that a QN to SI hop launches no earlier than it captures
+wherever the tree allows. Both chains keep their ports and half of the flops
+each. The SDFH cells have only an inverting QN output, so a bit
 shifted through a chain of an odd number of flops comes out inverted. In
 ``scan_mode`` the reset synchronizers hold their outputs inactive, so shifting
 never resets the chains. In ``shift`` the scan ports are given half of the

@@ -36,7 +36,7 @@ plusargs = ["+seed=1", "+seed=2"]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and the chains are stitched after global placement"
+reason = "scan flops are swapped in after the floorplan, the chains are stitched after global placement and stitched again along the clock tree"
 
 # Port budgets of the partition. Every port is registered at the partition
 # edge, and the top's side of each port path takes 60% of the core period in

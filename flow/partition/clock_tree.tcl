@@ -60,3 +60,29 @@ proc report_clock_tree {clock label} {
   puts [format "  clock pin slew at SS: worst %.1f ps at %s, %d of %d pins over 60 ps" \
     $worst $worst_pin $over [llength $pins]]
 }
+
+# SRAM clock offset: the mean register arrival less each SRAM clock pin's
+# arrival, at each corner
+proc report_sram_clock_offset {} {
+  foreach corner {SS FF} {
+    set mean [mean_clock_arrival clk $corner]
+    set offsets {}
+    foreach pin [get_pins -of_objects [get_cells -hierarchical *] -filter "is_clock==1"] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match fake* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+      }
+      set vertex [lindex [$pin vertices] 0]
+      dict for {clock corners} [::clock_arrival::at_vertex $vertex rise 1] {
+        if {[dict exists $corners $corner]} {
+          lappend offsets [expr {$mean - [sta::time_sta_ui [dict get $corners $corner]]}]
+        }
+      }
+    }
+    if {[llength $offsets] == 0} {
+      error "report_sram_clock_offset: no SRAM clock pin found"
+    }
+    puts [format "  SRAM clock offset ahead of the mean register %s: %.1f to %.1f ps over %d pins" \
+      $corner [tcl::mathfunc::min {*}$offsets] [tcl::mathfunc::max {*}$offsets] [llength $offsets]]
+  }
+}

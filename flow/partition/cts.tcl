@@ -42,8 +42,13 @@ clock_tree_synthesis \
 # SRAM clock buffers
 # Each SRAM clock pin loads 25 fF, too much for a register leaf, so every
 # SRAM gets a buffer of its own beside its clock pins. The buffer hangs on the
-# net that drives the nearest ungated leaf buffer, which puts it at the same
-# depth as the leaf buffers and clocks the SRAM with the registers.
+# tree three stages above the nearest ungated leaf buffer's input net, which
+# clocks the SRAMs ahead of the registers by about 38 to 54 ps at SS and 16 to
+# 26 ps at FF. The SRAM inputs' 55 ps of derated hold gains the FF figure and
+# the jump loop's D half the SS one, while the E half into the program SRAM's
+# address pays the SS figure out of its 89 ps. Two stages gave 25 to 41 ps and
+# 10 to 20 ps, and 40 more hold buffers.
+set sram_stages_ahead 3
 set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set leaves [ungated_leaf_nets clk]
 set sram_pins {}
@@ -69,6 +74,13 @@ dict for {sram iterms} $sram_pins {
   }
   set leaf_buffer [$best getInst]
   set parent_net [[$leaf_buffer findITerm A] getNet]
+  for {set stage 0} {$stage < $sram_stages_ahead} {incr stage} {
+    set driver [$parent_net getFirstOutput]
+    if {$driver eq "NULL"} {
+      break
+    }
+    set parent_net [[[$driver getInst] findITerm A] getNet]
+  }
 
   # The buffer starts 3 um off the macro's pin edge, and detailed placement
   # moves it onto the nearest free site.
@@ -89,8 +101,8 @@ dict for {sram iterms} $sram_pins {
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "SRAM clock %s: buffer on %s, beside leaf buffer %s" \
-    $sram [$parent_net getName] [$leaf_buffer getName]]
+  puts [format "SRAM clock %s: buffer on %s, %d stages above leaf buffer %s" \
+    $sram [$parent_net getName] $stage [$leaf_buffer getName]]
 }
 estimate_parasitics -placement
 detailed_placement
@@ -102,6 +114,10 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 report_clock_tree clk "before repair"
+report_sram_clock_offset
+
+# Scan chains along the tree
+source [file dirname [info script]]/scan_restitch.tcl
 
 # Setup and hold repair
 # The hold margin covers the 4 to 6 ps that a partition loses when it is
@@ -121,6 +137,8 @@ stop_on_faults cts
 # Reports
 estimate_parasitics -placement
 report_clock_tree clk "after repair"
+report_sram_clock_offset
+report_scan_hold "after repair"
 report_checks -corner SS -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -corner SS -path_delay max -fields {fanout cap slew} -digits 1
 report_checks -corner FF -path_delay min -group_path_count 5 -format end

@@ -24,12 +24,9 @@ report_worst_slack -max -digits 1
 # SLVT recovery
 source [file dirname [info script]]/vt_recovery.tcl
 
-# Hold estimate
-# Hold repair at this stage only estimates the buffers that the SRAM inputs
-# and the shift paths will need, so that the placed cell count includes them.
-# The margin covers the hold lost when the partition is timed flat at the top.
-estimate_parasitics -placement
-repair_timing -hold -hold_margin 10
+# Hold is repaired only once the tree is built. Buffers added here against the
+# ideal clock sat on the SRAM inputs, which the tree clocks ahead of the
+# registers, and no later stage takes a buffer out.
 detailed_placement
 optimize_mirroring
 
