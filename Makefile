@@ -183,7 +183,8 @@ flat-timing-test:
 
 # Scan shift: chains traced from the netlist, then shifted in Verilator
 SCAN_DIR := $(CHECKS_DIR)/scan
-SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v
+SCAN_MODELS := $(SCAN_DIR)/cells.v tb/cells/ICGx1_ASAP7_75t_R.sv $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv \
+  rtl/models/fakeram_256x64.v rtl/models/fakeregfile_64x64.v
 VERILATE = taskset -c $(CHECKS_CPUS) verilator --binary --timing -j 3 -Wno-fatal -Wno-lint -Wno-style
 
 # Cell models from the kit's Liberty. Yosys leaves the clock gate out, so the
@@ -192,6 +193,13 @@ $(SCAN_DIR)/cells.v:
 	mkdir -p $(SCAN_DIR)
 	taskset -c $(CHECKS_CPUS) yosys -q -l $(SCAN_DIR)/cells.log \
 	  -p "$(foreach lib,$(wildcard $(KIT_NLDM)/asap7sc7p5t_*_*VT_TT_nldm_2[12]*.lib*),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@"
+
+# Timing repair may swap a clock gate to its LVT twin, which behaves as the
+# RVT gate that the bench models.
+$(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv: tb/cells/ICGx1_ASAP7_75t_R.sv
+	mkdir -p $(@D)
+	sed 's/ICGx1_ASAP7_75t_R/ICGx1_ASAP7_75t_L/g' $< > $@
+	grep -q "module ICGx1_ASAP7_75t_L" $@
 
 # $(call scan_shift,LEVEL,NETLIST,OUTPUT) traces and shifts one level
 define scan_shift
@@ -206,7 +214,7 @@ define scan_shift
 	grep -q "^scan shift passed" $(3)/$(1)_run.log
 endef
 
-scan-shift: $(SCAN_DIR)/cells.v $(call level_netlist,partition) $(call level_netlist,cluster)
+scan-shift: $(SCAN_DIR)/cells.v $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv $(call level_netlist,partition) $(call level_netlist,cluster)
 	status=0; \
 	$(MAKE) scan-shift-level LEVEL=partition || status=1; \
 	$(MAKE) scan-shift-level LEVEL=cluster || status=1; \
@@ -221,9 +229,9 @@ scan-shift-level:
 # the simulation must.
 SCAN_TEST_NETLIST ?= $(call level_netlist,partition)
 
-scan-shift-test: $(SCAN_DIR)/cells.v $(SCAN_TEST_NETLIST)
+scan-shift-test: $(SCAN_DIR)/cells.v $(SCAN_DIR)/ICGx1_ASAP7_75t_L.sv $(SCAN_TEST_NETLIST)
 	mkdir -p $(CHECKS_DIR)/test/scan
-	awk '/^ *ICGx1_ASAP7_75t_R /{gate=4} gate>0{sub(/\.SE\([^)]*\)/,".SE(1'"'"'b0)"); gate--} {print}' \
+	awk '/^ *ICGx1_ASAP7_75t_[RL] /{gate=4} gate>0{sub(/\.SE\([^)]*\)/,".SE(1'"'"'b0)"); gate--} {print}' \
 	  $(SCAN_TEST_NETLIST) > $(CHECKS_DIR)/test/scan/planted.v
 	grep -q "SE(1'b0)" $(CHECKS_DIR)/test/scan/planted.v
 	if $(MAKE) scan-shift-planted; then \

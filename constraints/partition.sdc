@@ -19,10 +19,16 @@ set_timing_derate -early -cell_delay 0.90 [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late -cell_delay 1.10 [get_lib_cells {*/fakeram_256x64 */fakeregfile_64x64}]
 
 # Port environment
-# The clock port has no driving cell, because the abstract timing views are
-# written from this file and would otherwise count the driver into every arc.
+# The clock port is driven as at sign-off, so that the flow times the tree
+# behind the same driver. The views stage sets partition_views before it reads
+# this file and leaves the clock port undriven, because write_timing_model
+# would otherwise count the driving cell into every arc.
 set inputs [delete_from_list [all_inputs] [get_ports clk]]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+if {[info exists ::partition_views] && $::partition_views} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $inputs
+} else {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # Port budgets

@@ -8,9 +8,10 @@ read_db $::env(DATABASE)
 read_libraries $corner
 source $platform/setRC.tcl
 
-# The SDC leaves the clock port undriven. write_timing_model would otherwise
-# count the driving cell into every arc, which makes hold at the top read
-# about 25 ps better than flat timing.
+# The SDC leaves the clock port undriven here. write_timing_model would
+# otherwise count the driving cell into every arc, which makes hold at the top
+# read about 25 ps better than flat timing.
+set ::partition_views 1
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 
