@@ -68,6 +68,27 @@ if {[llength $floating]} {
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
+# Synthesized buffers
+# Synthesis buffers long nets by its own wire estimate, and placement kept those
+# buffers beside the repeaters that repair later put on the same nets. They are
+# removed before placement, so that repair buffers by the wires that exist. The
+# names are given one by one, because remove_buffers with no name strips every
+# buffer it finds.
+set synthesized_buffers {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] && [string match BUF* [$master getName]]} {
+    lappend synthesized_buffers [$inst getName]
+  }
+}
+if {[llength $synthesized_buffers] == 0} {
+  error "place: the synthesized netlist holds no buffer to remove"
+}
+set cells_before [llength [$block getInsts]]
+remove_buffers {*}$synthesized_buffers
+set removed [expr {$cells_before - [llength [$block getInsts]]}]
+puts "Synthesized buffers: [llength $synthesized_buffers] found, $removed removed"
+
 # Global placement inside the top-logic boxes
 # Global placement counts the notch into every fence's fixed area (GPL-0302, then GPL-0304) and
 # legalization fails on groups (DPL-0017). Instead, every row outside the three boxes is blocked
