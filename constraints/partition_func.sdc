@@ -32,6 +32,6 @@ set inputs [delete_from_list [all_inputs] [get_ports clk]]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 745 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+source constraints/partition_hold_budgets.sdc
 set_output_delay {*}$outside -max 745 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -31,6 +31,8 @@ set inputs [delete_from_list [all_inputs] [get_ports clk]]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set_input_delay {*}$outside -max 5000 $inputs
-set_input_delay {*}$outside -min 0 $inputs
+# The minimum delays are the functional mode's, because the top reaches the
+# partition pins over the same wires and clock tree at the shift clock.
+source constraints/partition_hold_budgets.sdc
 set_output_delay {*}$outside -max 5000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

@@ -644,6 +644,65 @@ inside the partition for the pin-to-register and register-to-pin paths. The
 partition's constraints therefore carry 745 ps of input and output delay,
 counted from the mean clock arrival at its registers.
 
+The partition's minimum input delays follow the top's earliest arrivals at its
+pins, one figure for each interface group. They were measured on a trial top
+whose synthesized buffers had been removed, built through its clock tree on
+the partition views of release 1.0 (flow of commit 542c30d, script
+``flow/cluster/partition_arrivals.tcl``, one corner a session).
+For every input pin of the eight instances, the earliest data arrival is
+taken against the clock at the partition's mean register, which is the late
+clock arrival at the instance's clock pin plus the partition's own mean
+register latency (198.2 ps at SS, 121.3 ps at FF). The smaller of the two
+corners is used, because hold is signed off at both and the partition's
+latency does not scale with the top's paths. The budget keeps 15 ps, one
+``BUFx2`` at FF, below that figure, because hold inside a block reads 4 to 6 ps
+worse when timed flat and the top is built again on the new views.
+
+.. list-table:: Earliest arrival at the partition pins against the mean register, ps
+   :header-rows: 1
+
+   * - Group
+     - Inputs
+     - SS
+     - FF
+     - Minimum input delay
+   * - Bus
+     - ``bus_valid``, ``bus_prog``, ``bus_addr``, ``bus_data``
+     - 75.6
+     - 34.5
+     - 19
+   * - Job lanes
+     - ``job_a_*``, ``job_b_*``
+     - 96.3
+     - 47.0
+     - 32
+   * - Abort and control
+     - ``job_take_a``, ``job_take_b``, ``abort_valid``, ``abort_slot``,
+       ``scan_en``, ``scan_mode``
+     - 97.8
+     - 39.4
+     - 24
+   * - Reset
+     - ``rst_n``
+     - 119.4
+     - 57.8
+     - 42
+   * - Scan data
+     - ``scan_in``
+     - 119.2
+     - 58.2
+     - 43
+
+Every group's earliest pin belongs to one of the two instances nearest the
+strip, ``core[0]`` and ``core[1]``, except the scan data of ``core[3]``. The
+same figures hold in the shift mode, where the top reaches the pins over the
+same wires and tree. The outputs were measured the same way from the top's
+capture side. The result outputs leave -24.0 ps at SS and 4.2 ps at FF beyond
+a minimum output delay of zero, so no positive minimum is justified there,
+and ``scan_out`` needs none, since its path inside the partition starts at a
+register's clock-to-output. Both keep 0 ps. Hold buffers that the top puts
+before a partition pin are counted with the partition's own.
+
 Timing margins
 ~~~~~~~~~~~~~~
 

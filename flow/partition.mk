@@ -23,6 +23,7 @@ ifeq ($(PARTITION_FILES),)
 PARTITION_FILES := rtl/cpfc_pkg.sv $(sort $(wildcard rtl/cpfc_partition*.sv rtl/cpfc_core*.sv rtl/cpfc_sram_*.sv)) rtl/cpfc_clock_gate.sv
 endif
 PARTITION_SDC := constraints/partition.sdc
+PARTITION_SDC_FILES := $(PARTITION_SDC) constraints/partition_hold_budgets.sdc
 PARTITION_PERIOD_PS := 1241.2
 
 CELLS_SIGNATURE := $(call signature,$(CELLS_DIR)/stamps/cells,flow/cells/approved_cells.tcl $(KIT)/lef/asap7sc7p5t_28_R_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef,)
@@ -30,14 +31,14 @@ SYNTH_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/synth,flow/synth.tcl
 FLOORPLAN_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/floorplan,flow/partition/floorplan.tcl,)
 PDN_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/pdn,flow/partition/pdn.tcl flow/partition/common.tcl,)
 SCAN_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/scan,flow/partition/scan.tcl,)
-GLOBAL_PLACE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/global_place,flow/partition/global_place.tcl flow/partition/common.tcl flow/partition/scan_chains.tcl $(PARTITION_SDC),$(NUM_THREADS))
-PLACE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/place,flow/partition/place.tcl flow/partition/vt_recovery.tcl flow/partition/common.tcl $(PARTITION_SDC),$(NUM_THREADS))
-CTS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/cts,flow/partition/cts.tcl flow/partition/clock_tree.tcl flow/partition/scan_restitch.tcl flow/partition/common.tcl $(PARTITION_SDC),$(NUM_THREADS))
-GLOBAL_ROUTE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/global_route,flow/partition/global_route.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC),$(ROUTE_THREADS))
-ROUTE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/route,flow/partition/route.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC),$(ROUTE_THREADS))
-ECO_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/eco,flow/partition/eco.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC),$(ROUTE_THREADS))
+GLOBAL_PLACE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/global_place,flow/partition/global_place.tcl flow/partition/common.tcl flow/partition/scan_chains.tcl $(PARTITION_SDC_FILES),$(NUM_THREADS))
+PLACE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/place,flow/partition/place.tcl flow/partition/vt_recovery.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),$(NUM_THREADS))
+CTS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/cts,flow/partition/cts.tcl flow/partition/clock_tree.tcl flow/partition/scan_restitch.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),$(NUM_THREADS))
+GLOBAL_ROUTE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/global_route,flow/partition/global_route.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),$(ROUTE_THREADS))
+ROUTE_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/route,flow/partition/route.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),$(ROUTE_THREADS))
+ECO_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/eco,flow/partition/eco.tcl flow/partition/clock_tree.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),$(ROUTE_THREADS))
 GDS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/gds,flow/partition/gds.py,)
-VIEWS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/views,flow/partition/views.tcl flow/partition/common.tcl $(PARTITION_SDC),)
+VIEWS_SIGNATURE := $(call signature,$(PARTITION_DIR)/stamps/views,flow/partition/views.tcl flow/partition/common.tcl $(PARTITION_SDC_FILES),)
 
 # The database that the GDS, the views and sign-off are made from: the ECO
 # stage's, or the routed one when PARTITION_ECO is 0. The ECO repairs the slew

@@ -40,11 +40,47 @@ reason = "scan flops are swapped in after the floorplan, the chains are stitched
 
 # Port budgets of the partition. Every port is registered at the partition
 # edge, and the top's side of each port path takes 60% of the core period in
-# the functional mode and half of the shift period in the shift mode.
+# the functional mode and half of the shift period in the shift mode. The
+# minimum input delays of constraints/partition_hold_budgets.sdc come from the
+# top's earliest arrivals, by interface group. The first entry of each mode
+# admits the largest of them (scan data), and the entries after it hold the
+# other groups to their own.
 [[timing.port]]
 name = "*"
 modes = ["func"]
-input_ns = [0.0, 0.745]
+input_ns = [0.043, 0.745]
+output_ns = [0.0, 0.745]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["func"]
+input_ns = [0.042, 0.745]
+output_ns = [0.0, 0.745]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["job_a_*", "job_b_*"]
+modes = ["func"]
+input_ns = [0.032, 0.745]
+output_ns = [0.0, 0.745]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["job_take_a", "job_take_b", "abort_valid", "abort_slot*", "scan_en", "scan_mode"]
+modes = ["func"]
+input_ns = [0.024, 0.745]
+output_ns = [0.0, 0.745]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["bus_valid", "bus_prog", "bus_addr*", "bus_data*"]
+modes = ["func"]
+input_ns = [0.019, 0.745]
 output_ns = [0.0, 0.745]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
@@ -52,7 +88,39 @@ load_ff = 5
 [[timing.port]]
 name = "*"
 modes = ["shift"]
-input_ns = [0.0, 5.0]
+input_ns = [0.043, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["rst_n"]
+modes = ["shift"]
+input_ns = [0.042, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["job_a_*", "job_b_*"]
+modes = ["shift"]
+input_ns = [0.032, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["job_take_a", "job_take_b", "abort_valid", "abort_slot*", "scan_en", "scan_mode"]
+modes = ["shift"]
+input_ns = [0.024, 5.0]
+output_ns = [0.0, 5.0]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = ["bus_valid", "bus_prog", "bus_addr*", "bus_data*"]
+modes = ["shift"]
+input_ns = [0.019, 5.0]
 output_ns = [0.0, 5.0]
 driver = "BUFx2_ASAP7_75t_R"
 load_ff = 5
