@@ -98,6 +98,54 @@ foreach clock {clk clk_axil} {
   }
 }
 
+# Earliest and latest register clock arrival
+# Every register of both levels counts, the SRAMs too, with this run's
+# derates. The figures compare with the clock-tree figures of the top's view.
+set arrivals {}
+set reached {}
+foreach pin [all_registers -clock_pins] {
+  set vertex [lindex [$pin vertices] 0]
+  set clocks {}
+  foreach transition {rise fall} {
+    foreach side {min max} {
+      set paths [$vertex path_iterator $transition $side]
+      while {[$paths has_next]} {
+        set path [$paths next]
+        if {![regexp {^\S+ \S+ \S+ (\S+) ([v^]) \(clock prop\)} [$path tag] -> clock mark]} {
+          continue
+        }
+        if {$mark ne [expr {$transition eq "rise" ? "^" : "v"}]} {
+          continue
+        }
+        set time [sta::time_sta_ui [expr {[$path arrival] - [[sta::find_clock $clock] time $transition]}]]
+        set key [list $clock $transition $side]
+        if {[dict exists $arrivals $key]} {
+          set time [tcl::mathfunc::$side $time [dict get $arrivals $key]]
+        }
+        dict set arrivals $key $time
+        dict set clocks $clock 1
+      }
+      $paths finish
+    }
+  }
+  foreach clock [dict keys $clocks] {
+    dict incr reached $clock
+  }
+}
+foreach clock {clk clk_axil} {
+  set figures {}
+  foreach transition {rise fall} {
+    if {[dict exists $arrivals [list $clock $transition min]] && [dict exists $arrivals [list $clock $transition max]]} {
+      lappend figures [format "%s %.1f to %.1f ps" $transition \
+        [dict get $arrivals [list $clock $transition min]] [dict get $arrivals [list $clock $transition max]]]
+    } else {
+      lappend figures "$transition none"
+    }
+  }
+  set registers [expr {[dict exists $reached $clock] ? [dict get $reached $clock] : 0}]
+  puts [format "clock %s %s %s: register clock pins %s, over %d registers" $clock $mode $corner [join $figures {, }] $registers]
+}
+
 # Paths
 report_checks -path_delay max -group_path_count 5 -endpoint_path_count 1 -format end
 report_checks -path_delay max -fields {slew cap} -digits 1
