@@ -10,6 +10,11 @@ set ::clock_tree_built 1
 read_timing_setup
 read_spef -corner SS $output/6_final.spef
 read_spef -corner FF $output/6_final.spef
+
+# The SDC is read again after the parasitics, so that at_mean_arrival takes as
+# reference the register that sign-off takes. Read ahead of them, the input
+# ports' hold read 8.1 ps better than at sign-off.
+read_sdc $::env(SDC_FILE)
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 1
@@ -56,8 +61,12 @@ global_route -start_incremental
 # stack-flag lookup under the 320 ps slew limit that extraction puts at up to 364 ps. A 20% margin
 # makes it buffer such nets.
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10 -setup_margin 5
+# With the clock port driven and the SDC read after the parasitics, the flow
+# reads every endpoint within 0.1 ps of sign-off (make correlation), so the
+# margins no longer cover a gap. Setup keeps 5 ps for the touched nets' new
+# wires, and hold keeps the 6 ps that a partition loses when timed flat.
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 6 -setup_margin 3
 lock_placed $block $before
 detailed_placement
 unlock_placed $block $before
@@ -124,6 +133,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $output/7_eco.spef
 read_spef -corner SS $output/7_eco.spef
 read_spef -corner FF $output/7_eco.spef
+read_sdc $::env(SDC_FILE)
 
 report_clock_tree clk "after the ECO, extracted"
 report_checks -corner SS -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
