@@ -215,3 +215,85 @@ and the test that shows the result now.
        denser bump lattice.
      - The top's sign-off ``power`` and ``ir`` checks.
      - See the README for the top's sign-off state
+
+Review of the hold and buffer recovery
+--------------------------------------
+
+The plan for release 1.1 was reviewed against the requirements and the rest
+of the plan, with cases taken where its four changes meet the two corners,
+the two modes and the hierarchy. The status column gives what the
+integration build of the four changes (run ``main_cae5dec``) showed. Release
+1.1 has not been built yet, so no row is closed by a release run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 26 22 8
+
+   * - Finding
+     - Failing case
+     - Severity
+     - Fix
+     - Cover
+     - Status
+   * - DR-12
+     - The top's arrival at ``core[1]``'s bus pins, written as the
+       partition's minimum input delay against the clock pin at FF, lets the
+       port registers' buffers go at FF. At SS the partition's own insertion
+       delay grows by more than 40 ps while the number stays, and every port
+       register fails hold there.
+     - Serious
+     - The budget keeps the mean-port-register reference, takes each arrival
+       against the clock at that register at SS and at FF, and uses the
+       smaller.
+     - Sign-off hold of the partition at both corners with the new budgets,
+       and flat hold at the partition pins at both corners.
+     - Partition sign-off hold +4.6 ps at FF with the budgets (all checks but
+       ``record`` passed, run ``partition_dev_cae5dec``). Flat hold +10.9 ps
+       at SS and +3.0 ps at FF, both on top scan hops, not at a partition pin
+       (``main_cae5dec``).
+   * - DR-13
+     - Arrivals measured on the 1.0 top go stale once its synthesized
+       buffers are removed. An earliest path into ``job_take_*``, the reset
+       or scan data loses a stage, and only top buffers before a partition
+       pin can repair it.
+     - Moderate
+     - The top's synthesized buffers are removed first, the arrivals are
+       measured on a trial top built through its tree on the 1.0 views, 15 ps
+       of margin is kept, and the top's buffers before partition pins are
+       counted with the partition's.
+     - The hold-buffer count per level and per cause, and flat timing.
+     - Measured on the trial top of 542c30d: the bus's earliest arrival at
+       FF fell from 62.5 ps on the 1.0 top to 34.5 ps. The rebuilt top puts 6
+       hold buffers before partition pins, counted with the 7,335 of both
+       levels (``main_cae5dec``).
+   * - DR-14
+     - Removing RVT hold buffers raises the SLVT share with no SLVT cell
+       added.
+     - Moderate
+     - The SLVT share of each level is judged on the 1.1 cell count.
+     - The approved-list check on the final netlists.
+     - 0.9% in the partition (193 of 20,326) and 7.1% at the top (1,595 of
+       22,399) on the final netlists of ``main_cae5dec``.
+   * - DR-15
+     - An SRAM clock offset built from tree stages is larger at SS than at
+       FF, while the SRAM hold (55 ps derated) is the same at both.
+     - Moderate
+     - The specification gives the offset at SS and at FF, and each side is
+       sized on its own corner.
+     - SRAM input hold at FF and the E half's setup at SS in the partition's
+       sign-off.
+     - Offset 36 to 52 ps at SS and 15 to 25 ps at FF. Partition sign-off
+       setup +18.0 ps at SS, with no SRAM pin among the failing checks (run
+       ``partition_dev_cae5dec``).
+   * - DR-16
+     - Two flops on leaves that split near the root differ in arrival by less
+       than the hop's delay at typical, but with 8 ps of hold uncertainty and
+       the 5% early derate the SI hold still fails at FF.
+     - Moderate
+     - The stitching order is judged by each hop's hold slack at FF with the
+       uncertainty and the derate.
+     - The count of SI hold buffers per level, and the scan shift through
+       every chain.
+     - SI pins below zero before repair 219 to 14 of 1,709, SI hold buffers
+       941 to 94 in the partition. The scan shift passed on all 18 chains
+       (``main_cae5dec``).

@@ -448,6 +448,19 @@ the west edge and clocks only the slave at the strip's south end, close to
 the ``clk`` registers it exchanges the handshake with. The skew between the
 two trees counts against those single-cycle crossing paths.
 
+Inside each partition the three SRAMs are clocked ahead of the registers. Each
+SRAM's clock buffer hangs on the register tree three stages above the input
+net of the leaf buffer nearest its clock pins, which clocks the SRAMs 36 to
+52 ps ahead of the mean register arrival at SS and 15 to 25 ps ahead at FF
+(tree stage of run ``main_cae5dec``, five SRAM clock pins). The offset is made
+of tree stages, so it is about twice as large at SS as at FF, while the SRAM
+inputs' hold of 50 ps, 55 ps with the 10% derate, is the same at both. Each
+side is therefore sized on its own corner. The SRAM inputs' hold gains the FF
+figure. The D half of the jump loop, which starts at the program SRAM's
+output, gains the SS figure, and the E half into the program SRAM's address,
+which had 89.2 ps in release 1.0, pays it. The SRAM outputs' hold pays the FF
+figure out of the SRAMs' clock-to-output.
+
 Sizes and margins
 -----------------
 

@@ -42,7 +42,7 @@ views of the 8eb344d build (run ``top_trial_542c30d``).
    * - Clock tree
      - Hold buffers inserted
      - 1,642
-     - 32
+     - 1,463
    * - Clock tree
      - Setup, hold after repair (ps)
      - +19.6, +7.0
@@ -57,11 +57,14 @@ views of the 8eb344d build (run ``top_trial_542c30d``).
      - -51.0, +3.1
 
 Placement lost 1,328 cells and kept its slack within 2.5 ps. The hold repair
-at the tree stage is where the top's hold buffers used to come from, and it
-stopped after 32 buffers with ``RSZ-0064`` (unable to repair within the
-margin), because the setup repair before it had left -3.3 ps. Global route,
-which reads the constraints again once the wires are estimated, found only 12
-endpoints short of hold and repaired them with 15 buffers. Its worst setup
+at the tree stage is where the top's hold buffers come from. It placed 1,463
+buffers (counted in the database; its own message, RSZ-0032, reported 32) and
+stopped with ``RSZ-0064`` (unable to repair within the margin) at -43.6 ps,
+because the setup repair before it had left -3.3 ps. Global route, which reads
+the constraints again once the wires are estimated, found 12 endpoints short
+of hold and repaired them with 15 buffers. Hold buffers are counted here in
+the databases by their ``hold`` names, because at the top the repair's message
+counted fewer buffers than it placed. Its worst setup
 path is ``core[7].partition/scan_out[1]`` to the port ``scan_out[15]``, where
 a 165 ps repeater stage drives the channel wire to the west edge. The same
 path family was the top's worst at sign-off in 1.0 (+4.6 ps).
@@ -231,3 +234,91 @@ The partition was built from global placement to its views at cae5dec (run
 The port registers still take 2.5 buffers a D pin, because each group's
 budget is set by its earliest pin, on ``core[0]`` or ``core[1]`` beside the
 strip, while the median pin of each group arrives 50 to 100 ps later at FF.
+
+Integration build
+-----------------
+
+The top was built from synthesis on the views of the partition above, to GDS
+and through both sign-off runs and ``make checks`` (run ``main_cae5dec``,
+01:54 to 04:40, the top's stages on 7 and then 14 CPUs). Its layout is in
+``runs/cluster_integration_1_1.png``: ``core[7]`` and ``core[4]`` sit at the
+east end of the south rows, and their scan outputs cross the row channel to
+the west edge. The top's hold
+buffers are counted in its databases by their ``hold`` names.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.0 flow (8eb344d)
+     - ``main_cae5dec``
+   * - Top hold buffers: tree, global route, final
+     - 1,642, 1,642, 1,794
+     - 1,594, 1,598, 1,743
+   * - Top hold buffers reaching a partition input pin
+     -
+     - 1 alone and 5 with other pins
+   * - Top placed cells
+     - 23,523
+     - 22,399 (4,112 repair buffers, 0 synthesized buffers)
+   * - Hold buffers, 8 partitions and top
+     - 19,586
+     - 7,335
+   * - Placed cells, 8 partitions and top
+     - 198,331
+     - 185,007
+   * - Partition sign-off setup at SS, hold at FF
+     - +3.5 ps, +4.4 ps
+     - +18.0 ps, +4.6 ps
+   * - Top sign-off setup at SS, hold at FF
+     - +4.6 ps, +13.7 ps
+     - -8.5 ps, +3.0 ps
+   * - Flat timing setup at SS, hold at FF
+     - +0.5 ps, +6.6 ps
+     - -12.8 ps, +3.0 ps
+   * - ``power_mw``, partition and top
+     - 19.48, 161.22
+     - 19.435, 160.996
+   * - SLVT share, partition and top
+     - 0.9%, 3.8%
+     - 0.9% (193 of 20,326), 7.1% (1,595 of 22,399)
+   * - Static IR drop, top
+     - 0.70%
+     - 0.70%
+
+The partition's sign-off passed every check but ``record``, which compares
+the figures with those last recorded and failed on the cell area (2,438.4
+against 2,549.3 um2). The top's failed four:
+
+* ``slack``: -8.5 ps at SS on the outputs ``scan_out[14]`` and ``scan_out[8]``,
+  from ``core[7]`` and ``core[4]``. These channel wires to the west edge were
+  the top's worst paths in 1.0 too (+4.6 ps). Without the synthesized buffers
+  the long-wire repair drives them with ``BUFx16f`` repeaters, one stage of
+  which takes 167 ps at SS, and no ECO round repaired them.
+* ``clocks``: one register clock pin, ``axil_regs.write_address[9]``, at
+  60.04 ps of slew at TT against 60. Its leaf lost load to the first ECO
+  round's clock-pin buffers (``runs/cluster_eco_first_round.rst``).
+* ``routing``: one M2 spacing marker left by the ECO rounds' route, at
+  (4.0, 183.2) um beside the west edge.
+* ``levels``: the partition's run did not pass, because of ``record``.
+
+Hold at the top fell to +3.0 ps at FF, on a scan hop into
+``scheduler.record[2].write_index[0]``. The threshold stage swapped hold
+buffers to LVT to recover the setup that the second ECO round had lost
+(-59.6 ps on the header inputs), which shortened hold paths that the second
+round had repaired to 15 ps. The SLVT share at the top rose from 3.8% to
+7.1% with the fewer cells and the repair repeaters, within the 28% cap.
+
+Of the own checks, the four-state run, the approved list and the floorplan
+targets passed. Flat timing failed at func SS on the same two output ports
+(-12.8 ps). The scan shift check first failed at the top: its trace followed
+at most 8 buffers between two stages, and the top's hold repair had put nine
+between ``scan_in[17]`` and its chain. With the limit at 32
+(``flow/checks/scan_shift.tcl``), the shift passed on all 18 chains (16,254
+flops, 33,084 bits compared).
+
+Since this build, the partition's ECO reads its constraints again after the
+parasitics and its margins are 5 ps for setup and 6 ps for hold (be36754, run
+``partition_eco_after_spef``: +17.4 ps and +6.7 ps in the flow's extracted
+timing, which now equals sign-off's). The release build will carry it. The
+four top failures above are open for release 1.1.

@@ -102,3 +102,8 @@ release_1_0,both,release,,,,,,,,,12b6033,"make release on a clean clone with bui
 ci_8eb344d,both,ci,,,,,,,,,8eb344d,".ci/run on a clean clone with an empty HOME on CPUs 8 to 14 beside the top's flow: passed (exit 0) in 7 min 57 s; partition bench BENCH PASS; survivors 11 and 103 (partition), 15 and 104 (cluster) as before; no lock beside the clone, so the lock check was not applicable"
 main_8eb344d,both,signoff,4.6,,13.7,0,0,3176.2,23523,,8eb344d,"make signoff from an empty build/ with the top's global route and route report reading the SDC again after parasitics: started 10:25, partition views 11:02 (7_eco flow +12.6/+7.8 ps, as before), top global route after repair +3.3/+3.7 ps, route 0 violations in 58 min, 6_final -80.5/+4.7, round 1 677 cells and 1,214 nets then -17.0/-10.5 and 48 slews, round 2 349 cells (152 hold buffers) and 674 nets then +6.1/+13.7 and no slews, threshold and slew stages changed nothing, flow 10_slew_eco +4.2/+13.7; ended 13:43: both SIGNOFF PASS (29 and 30 checks), the five own checks pass, flat timing func SS +0.5 setup +19.0 hold, func FF hold +6.6"
 cluster_global_route_budgets_signoff,cluster,10_slew_eco,4.6,,13.7,,0,3176.2,23523,,8eb344d,"whole sign-off run with --record on the database of main_8eb344d (clean worktree of 8eb344d), 14:26 to 14:40: SIGNOFF PASS, 29 passed; setup +4.6 ps at SS on core[7]/scan_out[0] to scan_out[14], register paths from +16.5 ps; hold +13.7 ps at FF; die 117,071.0 um2; wire length 442,168 um; IR 0.70%; 161.22 mW"
+base_8eb344d,both,signoff,,,,,,,,,e4f52a4,"make signoff in a clean clone at e4f52a4 (flow of 8eb344d) from an empty build/, 23:52 to 02:40: partition equal to main_8eb344d (21,851 cells, 2,224 hold buffers, 7_eco +12.6/+7.8 ps); top routed with 0 violations and 1,642 hold buffers, then stopped by hand in its first ECO round to give its cores to the changes' builds; no sign-off run"
+top_trial_542c30d,cluster,5_1_global_route,-51.0,-133.6,3.1,,,,,,542c30d,"top with its synthesized buffers removed, on the partition views of base_8eb344d, built to global route on CPUs 8 to 14: placement 2,033 buffers removed, 3,302 repair buffers (was 2,028 + 2,603), +8.0/+13.3 ps; tree 1,463 hold buffers in the database (RSZ-0032 reported 32; RSZ-0064), -3.3/-43.6 ps; global route 15 hold buffers, -51.0/+3.1 ps on core[7]/scan_out[1] to scan_out[15]; partition pin arrivals measured on its 4_cts at SS and FF"
+main_cae5dec,both,signoff,,,,,,,,,cae5dec,"make signoff with the four changes: partition from global placement at cae5dec (7_eco +18.0/+6.9 ps flow, 699 hold buffers, 20,326 cells); top from synthesis on the new views from 01:54 (1,594 hold buffers at the tree, 1,598 at global route, 1,743 final), make ended at 02:41 while the route ran on, and was started again once the route had written its database; route 0 violations, -111.3/+2.8 ps; round 1 710 cells, 1,223 nets, -17.3/-16.6 ps; round 2 399 cells (139 hold buffers), -59.6/+3.1 ps; threshold stage -9.3/+3.1 ps on scan_out[14] and scan_out[8]; sign-off 04:00 to 04:33: partition SIGNOFF FAIL only on record (cell area), top SIGNOFF FAIL with 26 passed, failed slack (-8.5 ps, scan_out[14] and [8]), clocks (60.04 ps at TT on axil_regs.write_address[9]), routing (1 M2 spacing marker) and levels; top hold +3.0 ps, 160.996 mW, IR 0.70%, 22,399 cells; own checks: four-state, cells, floorplan pass, flat timing fails (func SS -12.8 ps, FF hold +3.0), scan shift failed on the trace depth limit and passed on all 18 chains with the limit at 32"
+partition_dev_cae5dec,partition,7_eco,18.0,,4.6,,0,2438.4,20326,,cae5dec,"whole sign-off run without --record on the partition of main_cae5dec: every check passed but record (cell area 2,438.4 against 2,549.3 recorded); setup +18.0 ps, hold +4.6 ps at an input port, 19.435 mW; flow-to-sign-off gap with the clock port driven 0.0 ps setup, -0.1 ps hold with the SDC after the SPEF, +8.1 ps hold with it ahead"
+partition_eco_after_spef,partition,7_eco,17.4,,6.7,,0,,,,be36754,"ECO stage of be36754 (SDC read again after the SPEF, margins 5 and 6 ps) on the routed partition of main_cae5dec with 8 threads: 20 hold buffers, 0 route violations, extracted flow timing +17.4/+6.7 ps"

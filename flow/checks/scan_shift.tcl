@@ -39,11 +39,13 @@ if {[info exists ::env(PARTITION_CHAINS)]} {
 # From a net, the chain goes on at the first SI pin, partition scan input or
 # scan output port reached through buffers and inverters only. Functional
 # loads of the same net lead elsewhere and are dropped. A net with two drivers
-# ends the trace, because a simulator resolves it in its own way.
+# ends the trace, because a simulator resolves it in its own way. Up to 32
+# buffers are followed between two stages: the top's hold repair put nine
+# between scan_in[17] and its first flop, which a limit of 8 cut short.
 proc next_stage {net port} {
   set frontier [list [list $net 0]]
   set found {}
-  for {set depth 0} {$depth < 8 && [llength $frontier] > 0} {incr depth} {
+  for {set depth 0} {$depth < 32 && [llength $frontier] > 0} {incr depth} {
     set next_frontier {}
     foreach entry $frontier {
       lassign $entry current inversions

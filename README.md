@@ -24,9 +24,27 @@ same databases. The pending list is empty.
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
 checks and built the hand-off (run `release_1_0`, `runs/release_1_0.rst`).
-Since then the top's global route reads its port budgets after the wire
-parasitics (`runs/cluster_global_route_budgets.rst`). That flow is signed off
-but has not had a release run.
+It stays buildable from its own commit. The table below gives the signed-off
+figures of the 8eb344d flow, which are also the baseline of release 1.1
+(`runs/release_1_1_baseline.rst`).
+
+Release 1.1, the hold and buffer recovery, is in progress and has not been
+built. Its four changes are in the flow: the top's synthesized buffers are
+removed before placement, the partition's minimum input delays follow the
+top's earliest arrivals by interface group, the SRAM clocks run three tree
+stages ahead of the registers, and the partition's scan chains are stitched
+again along the clock tree (`runs/hold_recovery.rst`). In an integration
+build of them (run `main_cae5dec`), the partition passed every sign-off
+check except `record`, whose figures had moved, and the top failed three.
+
+| Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Target of 1.1 |
+|---|---|---|---|
+| Hold buffers, 8 partitions and top | 19,586 (8 x 2,224 + 1,794) | 7,335 (8 x 699 + 1,743) | 10,000 at most |
+| Placed cells | 198,331 | 185,007 (8 x 20,326 + 22,399) | 190,000 at most |
+| `power_mw`, partition and top | 19.48 and 161.22 | 19.435 and 161.00 | lower at both |
+| Sign-off setup and hold, partition | +3.5 and +4.4 ps | +18.0 and +4.6 ps | no lower |
+| Sign-off setup and hold, top | +4.6 and +13.7 ps | -8.5 and +3.0 ps | no lower |
+| Flat setup and hold | +0.5 and +6.6 ps | -12.8 and +3.0 ps | no lower |
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -51,30 +69,40 @@ sign-off's figures in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: both levels signed off on the corrected limits; the top's ECO rounds
-route only the nets they touch and read the constraints after the parasitics
-(`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
-the planned cell count, corrected from a breakdown of both levels
+Closed: both levels of the 8eb344d flow signed off on the corrected limits;
+the top's ECO rounds route only the nets they touch and read the constraints
+after the parasitics (`runs/cluster_eco_touched_nets.rst`,
+`runs/flow_signoff_correlation.rst`); the planned cell count
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone of 8eb344d with an empty HOME (7 min 57 s, run `ci_8eb344d`).
+clean clone of 8eb344d. For release 1.1: the baseline record, the four
+changes (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock
+offset in the specification, and the review rows DR-12 to DR-16 in
+`doc/design_review.rst`. The partition's flow now drives its clock port as
+sign-off does and reads its constraints after the parasitics in its ECO, and
+then reads every endpoint within 0.1 ps of sign-off. The top's timing views
+carry the partitions' insertion delay in their clock-tree figures, tested on
+the routed top of the 8eb344d flow, and flat timing prints the register clock
+arrivals they compare with.
 
 Open:
 
+* Release 1.1 has not been built. Its integration build (`main_cae5dec`)
+  failed four checks at the top: -8.5 ps setup at SS on `scan_out[14]` and
+  `scan_out[8]` (channel wires from `core[7]` and `core[4]` to the west edge,
+  -12.8 ps flat), one register clock pin at 60.04 ps of slew at TT, one M2
+  spacing marker from the ECO route, and `levels`, because the partition's run
+  failed `record` on its new cell area. Top hold fell to +3.0 ps at FF after
+  the threshold stage. The partition ECO change of be36754 has not been in a
+  whole build.
+* The top's first ECO round repairs hold on parasitics that no longer describe
+  the nets its slew repair splits, and its clock-pin buffers clock their
+  registers 29 to 40 ps later (`runs/cluster_eco_first_round.rst`). Not fixed.
+* The top's hand-off has not been made with the new timing views.
 * Five mutants survive the cluster bench (partition 2, 11 and 103, cluster 15
   and 104). Directed cases were written beside each, and `tb/README.rst` gives
   the reachable states that hide them. None was proved equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
-  registers that take them stay in the frozen RTL. The slew stage buffers two
-  of their nets.
-* The output path from `core[7]` to `scan_out[14]` keeps 4.6 ps at sign-off
-  and 0.5 ps flat, under the ECO round's 15 ps margin. No ECO round finds a
-  repair on it.
-* The partition's flow times with the clock port undriven, 9.1 ps more
-  optimistic than sign-off, and its ECO margin of 10 ps covers that.
-* The top's Liberty view at FF gives a clock-tree path figure without the
-  partitions' own latency (noted in the hand-off list).
-* The flow since 8eb344d has had no release run, no `make handoff` and no
-  build on a clean clone, and `make correlation` was not run on its build.
+  registers that take them stay in the frozen RTL.
 
 ## Building and testing
 
