@@ -107,3 +107,4 @@ top_trial_542c30d,cluster,5_1_global_route,-51.0,-133.6,3.1,,,,,,542c30d,"top wi
 main_cae5dec,both,signoff,,,,,,,,,cae5dec,"make signoff with the four changes: partition from global placement at cae5dec (7_eco +18.0/+6.9 ps flow, 699 hold buffers, 20,326 cells); top from synthesis on the new views from 01:54 (1,594 hold buffers at the tree, 1,598 at global route, 1,743 final), make ended at 02:41 while the route ran on, and was started again once the route had written its database; route 0 violations, -111.3/+2.8 ps; round 1 710 cells, 1,223 nets, -17.3/-16.6 ps; round 2 399 cells (139 hold buffers), -59.6/+3.1 ps; threshold stage -9.3/+3.1 ps on scan_out[14] and scan_out[8]; sign-off 04:00 to 04:33: partition SIGNOFF FAIL only on record (cell area), top SIGNOFF FAIL with 26 passed, failed slack (-8.5 ps, scan_out[14] and [8]), clocks (60.04 ps at TT on axil_regs.write_address[9]), routing (1 M2 spacing marker) and levels; top hold +3.0 ps, 160.996 mW, IR 0.70%, 22,399 cells; own checks: four-state, cells, floorplan pass, flat timing fails (func SS -12.8 ps, FF hold +3.0), scan shift failed on the trace depth limit and passed on all 18 chains with the limit at 32"
 partition_dev_cae5dec,partition,7_eco,18.0,,4.6,,0,2438.4,20326,,cae5dec,"whole sign-off run without --record on the partition of main_cae5dec: every check passed but record (cell area 2,438.4 against 2,549.3 recorded); setup +18.0 ps, hold +4.6 ps at an input port, 19.435 mW; flow-to-sign-off gap with the clock port driven 0.0 ps setup, -0.1 ps hold with the SDC after the SPEF, +8.1 ps hold with it ahead"
 partition_eco_after_spef,partition,7_eco,17.4,,6.7,,0,,,,be36754,"ECO stage of be36754 (SDC read again after the SPEF, margins 5 and 6 ps) on the routed partition of main_cae5dec with 8 threads: 20 hold buffers, 0 route violations, extracted flow timing +17.4/+6.7 ps"
+ci_a9f04ef,both,ci,,,,,,,,,a9f04ef,".ci/run on a clean clone with an empty HOME, 04:43:37 to 04:49:38 (6 min): passed (exit 0); partition and top early sign-off PARTIAL as expected, failure tests of the own checks passed; no lock beside the clone, so the lock check was not applicable"
