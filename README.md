@@ -19,7 +19,7 @@ specification's limits, the outline goals included: the partition in run
 the top in run `cluster_global_route_budgets_signoff` (commit 8eb344d, 29
 checks, DRC and LVS included), on a build that `make signoff` made from an
 empty `build/` (run `main_8eb344d`). The project's own checks pass on the
-same databases. The pending list is empty.
+same databases.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -35,7 +35,11 @@ top's earliest arrivals by interface group, the SRAM clocks run three tree
 stages ahead of the registers, and the partition's scan chains are stitched
 again along the clock tree (`runs/hold_recovery.rst`). In an integration
 build of them (run `main_cae5dec`), the partition passed every sign-off
-check except `record`, whose figures had moved, and the top failed three.
+check except `record`, whose figures had moved, and the top failed four.
+Every miss of that build stands in `tb/pending` with its figure. The
+integration figures below come from run `main_cae5dec`: the partition built
+at cae5dec, and the top built on its views with the same flow. Its layouts are
+`runs/partition_integration_1_1.png` and `runs/cluster_integration_1_1.png`.
 
 | Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Target of 1.1 |
 |---|---|---|---|
