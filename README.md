@@ -78,7 +78,7 @@ the top's ECO rounds route only the nets they touch and read the constraints
 after the parasitics (`runs/cluster_eco_touched_nets.rst`,
 `runs/flow_signoff_correlation.rst`); the planned cell count
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone with an empty HOME, last at a9f04ef (run `ci_a9f04ef`). For release 1.1: the baseline record, the four
+clean clone with an empty HOME, last at f9f4d50 (run `ci_f9f4d50`, 6 min). For release 1.1: the baseline record, the four
 changes (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock
 offset in the specification, and the review rows DR-12 to DR-16 in
 `doc/design_review.rst`. The partition's flow now drives its clock port as
