@@ -514,9 +514,11 @@ handoff-test: $(HANDOFF_DIR)/cluster/cpfc_cluster.lef $(HANDOFF_WORK)/slacks/par
 	grep -q "^FAIL  func SS: port abort_slot\[0\] setup slack" $(HANDOFF_TEST)/changed_delay_check.log
 	echo "handoff-test: the LEF check failed on each of its three faults and the SDC check on the changed delay, as they must"
 
-# Release: sign-off at every level, the release bars on both, then the hand-off
+# Release: every level rebuilt to GDS, sign-off with the release bars on both, the own checks
+# and the hand-off. The release run makes every check of a plain run, so none is run twice.
 release:
-	$(MAKE) signoff
+	$(MAKE) partition
+	$(MAKE) $(CLUSTER_FINAL).gds $(CLUSTER_FINAL).spef cluster-power-sources
 	mkdir -p $(CHECKS_DIR)
 	signoff run signoff/partition.toml --release -D final=$(notdir $(PARTITION_FINAL)) -j 8 --out build/signoff/partition 2>&1 \
 	  | tee $(CHECKS_DIR)/release_partition.log
@@ -524,4 +526,5 @@ release:
 	signoff run signoff/cluster.toml --release $(CLUSTER_SIGNOFF_VARS) -j 8 --out build/signoff/cluster 2>&1 \
 	  | tee $(CHECKS_DIR)/release_cluster.log
 	tail -1 $(CHECKS_DIR)/release_cluster.log | grep -q "SIGNOFF PASS"
+	$(MAKE) checks
 	$(MAKE) handoff

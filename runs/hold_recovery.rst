@@ -296,17 +296,21 @@ against 2,549.3 um2). The top's failed four:
   the long-wire repair drives them with ``BUFx16f`` repeaters, one stage of
   which takes 167 ps at SS, and no ECO round repaired them.
 * ``clocks``: one register clock pin, ``axil_regs.write_address[9]``, at
-  60.04 ps of slew at TT against 60. Its leaf lost load to the first ECO
-  round's clock-pin buffers (``runs/cluster_eco_first_round.rst``).
+  60.04 ps of slew at TT against 60. Its leaf ``clknet_3_0_0_clk_axil`` also
+  drives two of the first ECO round's clock-pin buffers, placed beside
+  ``axil_arready`` and ``axil_awready`` 97 and 115 um away by the west edge
+  (``runs/cluster_eco_first_round.rst``). That wire gives the leaf 31.8 fF
+  and its 12 registers 68.9 to 70.8 ps at SS.
 * ``routing``: one M2 spacing marker left by the ECO rounds' route, at
   (4.0, 183.2) um beside the west edge.
 * ``levels``: the partition's run did not pass, because of ``record``.
 
 Hold at the top fell to +3.0 ps at FF, on a scan hop into
-``scheduler.record[2].write_index[0]``. The threshold stage swapped hold
-buffers to LVT to recover the setup that the second ECO round had lost
-(-59.6 ps on the header inputs), which shortened hold paths that the second
-round had repaired to 15 ps. The SLVT share at the top rose from 3.8% to
+``scheduler.record[2].write_index[0]``. The second ECO round repaired 155
+endpoints to 15 ps on estimated wires, and the extraction of its routed
+wires read +3.1 ps. The threshold stage then swapped 189 cells to a faster
+flavour for setup, 38 of them hold buffers, and left the worst hold at
++3.1 ps in the flow's timing. The SLVT share at the top rose from 3.8% to
 7.1% with the fewer cells and the repair repeaters, within the 28% cap.
 
 Of the own checks, the four-state run, the approved list and the floorplan

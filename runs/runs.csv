@@ -109,3 +109,4 @@ partition_dev_cae5dec,partition,7_eco,18.0,,4.6,,0,2438.4,20326,,cae5dec,"whole 
 partition_eco_after_spef,partition,7_eco,17.4,,6.7,,0,,,,be36754,"ECO stage of be36754 (SDC read again after the SPEF, margins 5 and 6 ps) on the routed partition of main_cae5dec with 8 threads: 20 hold buffers, 0 route violations, extracted flow timing +17.4/+6.7 ps"
 ci_a9f04ef,both,ci,,,,,,,,,a9f04ef,".ci/run on a clean clone with an empty HOME, 04:43:37 to 04:49:38 (6 min): passed (exit 0); partition and top early sign-off PARTIAL as expected, failure tests of the own checks passed; no lock beside the clone, so the lock check was not applicable"
 ci_f9f4d50,both,ci,,,,,,,,,f9f4d50,".ci/run on a clean clone with an empty HOME, with the pending rows of main_cae5dec in tb/pending: 05:08:32 to 05:14:31 (6 min), passed (exit 0)"
+partition_record_90a6c9f,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,90a6c9f,"make partition on a clean clone of 90a6c9f with an empty build/ (05:25 to 06:14, partition ECO of be36754), then signoff run --record: 27 passed, failed only record because the pending row partition:record had nothing left under it; 14 figures written to runs/signoff.csv; 19.438 mW, IR drop 0.76%"

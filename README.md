@@ -96,7 +96,7 @@ Open:
   -12.8 ps flat), one register clock pin at 60.04 ps of slew at TT, one M2
   spacing marker from the ECO route, and `levels`, because the partition's run
   failed `record` on its new cell area. Top hold fell to +3.0 ps at FF after
-  the threshold stage. The partition ECO change of be36754 has not been in a
+  the second ECO round's routed wires. The partition ECO change of be36754 has not been in a
   whole build.
 * The top's first ECO round repairs hold on parasitics that no longer describe
   the nets its slew repair splits, and its clock-pin buffers clock their
@@ -123,7 +123,7 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make signoff` | Both levels to GDS, a whole `signoff run` of each, then `make checks` |
 | `make checks` | Flat timing across the hierarchy, a scan shift through every chain, a four-state run, the approved list and SLVT share, and the floorplan targets |
 | `make handoff` | The views and reports for chip integration, in `build/handoff` |
-| `make release` | `make signoff`, `signoff run --release` of each level, then `make handoff` |
+| `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL is
