@@ -110,3 +110,5 @@ partition_eco_after_spef,partition,7_eco,17.4,,6.7,,0,,,,be36754,"ECO stage of b
 ci_a9f04ef,both,ci,,,,,,,,,a9f04ef,".ci/run on a clean clone with an empty HOME, 04:43:37 to 04:49:38 (6 min): passed (exit 0); partition and top early sign-off PARTIAL as expected, failure tests of the own checks passed; no lock beside the clone, so the lock check was not applicable"
 ci_f9f4d50,both,ci,,,,,,,,,f9f4d50,".ci/run on a clean clone with an empty HOME, with the pending rows of main_cae5dec in tb/pending: 05:08:32 to 05:14:31 (6 min), passed (exit 0)"
 partition_record_90a6c9f,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,90a6c9f,"make partition on a clean clone of 90a6c9f with an empty build/ (05:25 to 06:14, partition ECO of be36754), then signoff run --record: 27 passed, failed only record because the pending row partition:record had nothing left under it; 14 figures written to runs/signoff.csv; 19.438 mW, IR drop 0.76%"
+closing_eco_trial_1,cluster,10_slew_eco,1.7,,3.0,,0,,,,7d213eb,"first trial of the extended last stage on the 9_vt_eco of main_cae5dec (8 threads): long-wire buffers at the straight midpoint, hold repair inserted nothing; 0 route violations; flow extraction +1.7/+3.0 ps, worst clock-pin slew 55.1 ps at SS; not signed off"
+closing_eco_trial_2,cluster,10_slew_eco,1.7,,12.6,,0,,,,7d213eb,"flow/cluster/slew_eco.tcl of the next commit on the 9_vt_eco of main_cae5dec: 13 cells (8 hold, 2 long-wire, 2 clock, 1 slew), 0 route violations, flow +1.7/+12.6 ps; signoff --only slack,clocks,routing passed every item: setup +1.65, output setup +30.2, hold +11.5 ps, clock-pin slew 50.1 ps at TT"

@@ -1,9 +1,10 @@
 # Cancale-PFC cluster slew ECO on the routed top
 
-# A partition output without a timing arc, such as the constant res_cause[5:4], gives
-# repair_design no driver to work from, so its long nets keep their slew after both ECO
-# rounds. Each such net over the limit gets one buffer halfway between its driver and its
-# farthest load. Only the new buffers' nets are routed again; every other wire is kept.
+# This stage mends what the earlier rounds leave on the routed top with a few new buffers,
+# and routes only their nets and the nets of the last route's markers again. A partition
+# output without a timing arc, such as the constant res_cause[5:4], gives repair_design no
+# driver to work from, so its long nets keep their slew after both ECO rounds. Each such
+# net over the limit gets one buffer halfway between its driver and its farthest load.
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
 set build $::env(CLUSTER_BUILD)
@@ -20,6 +21,125 @@ read_sdc constraints/cluster.sdc
 set block [ord::get_db_block]
 
 report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Markers of the last route
+# A marker against an obstruction came back at each reroute of its net a few microns
+# along the same edge, where a via's landing next to a partition's edge is too close. The
+# layer gets a temporary blockage 0.2 um deep along 10 um of that edge while its nets are
+# routed again.
+set marker_nets {}
+set edge_strips {}
+set drc_file $build/reports/8_timing_eco_route_drc.rpt
+if {[file exists $drc_file]} {
+  set report [open $drc_file]
+  set sources ""
+  foreach line [split [read $report] "\n"] {
+    if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    if {![regexp {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\) on Layer (\S+)} $line -> x1 y1 x2 y2 layer]} {
+      continue
+    }
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+      dict set marker_nets $name 1
+    }
+    if {[string first obstruction $sources] < 0} {
+      continue
+    }
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "cpfc_partition"} {
+        continue
+      }
+      set box [$inst getBBox]
+      lassign [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box yMin]] \
+        [ord::dbu_to_microns [$box xMax]] [ord::dbu_to_microns [$box yMax]]] left bottom right top
+      set centre_x [expr {($x1 + $x2) / 2}]
+      set centre_y [expr {($y1 + $y2) / 2}]
+      if {(abs($x2 - $left) < 0.05 || abs($x1 - $right) < 0.05) && $centre_y > $bottom && $centre_y < $top} {
+        set edge [expr {abs($x2 - $left) < 0.05 ? $left : $right}]
+        set side [expr {abs($x2 - $left) < 0.05 ? -0.2 : 0.2}]
+        lappend edge_strips [list $layer [expr {min($edge, $edge + $side)}] [expr {$centre_y - 5}] \
+          [expr {max($edge, $edge + $side)}] [expr {$centre_y + 5}]]
+      } elseif {(abs($y2 - $bottom) < 0.05 || abs($y1 - $top) < 0.05) && $centre_x > $left && $centre_x < $right} {
+        set edge [expr {abs($y2 - $bottom) < 0.05 ? $bottom : $top}]
+        set side [expr {abs($y2 - $bottom) < 0.05 ? -0.2 : 0.2}]
+        lappend edge_strips [list $layer [expr {$centre_x - 5}] [expr {min($edge, $edge + $side)}] \
+          [expr {$centre_x + 5}] [expr {max($edge, $edge + $side)}]]
+      }
+    }
+  }
+  close $report
+}
+puts "slew eco: [dict size $marker_nets] nets on the last route's markers, [llength $edge_strips] edge blockages"
+
+# Register clock pins near the limit
+# Sign-off holds register clock pins to 60 ps at TT, which is about 85% of their slew at
+# SS. A leaf with a pin over 62 ps at SS has its loads more than 40 um from the driver
+# moved behind a new buffer beside the driver, so that the leaf's own wire stays short.
+set far_loads {}
+foreach pin [all_registers -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $pin slew_max] <= 62 || [get_property $cell ref_name] eq "cpfc_partition"} {
+    continue
+  }
+  set net [get_nets -of_objects $pin]
+  set net_name [get_full_name $net]
+  if {[dict exists $far_loads $net_name]} {
+    continue
+  }
+  set driver [get_pins -of_objects $net -filter "direction == output"]
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  set loads {}
+  foreach load [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $load] getAvgXY] found x y
+    if {[ord::dbu_to_microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > 40.0} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] == 0} {
+    puts [format "WARNING: slew eco: clock pin %s at %.1f ps has no far load on its leaf, left as it is" \
+      [get_full_name $pin] [get_property $pin slew_max]]
+    continue
+  }
+  puts [format "slew eco: clock pin %s at %.1f ps, %d far loads on %s" [get_full_name $pin] \
+    [get_property $pin slew_max] [llength $loads] $net_name]
+  dict set far_loads $net_name [list $driver $loads]
+}
+
+# Starting placement
+set before {}
+set placed {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    dict set placed [$inst getName] 1
+  }
+}
+
+remove_fillers
+source flow/cluster/routing_layers.tcl
+set_global_routing_layers
+global_route -start_incremental
+
+set clock_index 0
+foreach {name objects} $far_loads {
+  lassign $objects driver loads
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects $driver]] getLocation] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_L -load_pins $loads \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name clock_far_buffer_$clock_index -net_name clock_far_net_$clock_index
+  puts "slew eco: [llength $loads] far loads of $name behind clock_far_buffer_$clock_index"
+  incr clock_index
+}
+
+# Hold
+# The timing round repairs hold to 15 ps on estimated wires, and its routed wires left the
+# top at 3 ps. The endpoints under 12 ps at FF get their buffers here, after the clock
+# buffers above and before any arrival is read, since reading arrivals by pin property
+# left the timer with a false worst slack in one session.
+report_worst_slack -min -digits 1
+repair_timing -hold -hold_margin 12 -setup_margin 5
 report_worst_slack -min -digits 1
 
 # Slew misses driven by a partition pin
@@ -40,21 +160,6 @@ foreach line [split $report "\n"] {
   dict set nets [get_full_name $net] [list $net $driver]
 }
 puts "slew eco: [dict size $nets] nets from partition pins over the slew limit"
-
-# Starting placement
-set before {}
-set placed {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    dict set placed [$inst getName] 1
-  }
-}
-
-remove_fillers
-source flow/cluster/routing_layers.tcl
-set_global_routing_layers
-global_route -start_incremental
 
 # Buffers
 set index 0
@@ -82,6 +187,107 @@ foreach {name objects} $nets {
   puts [format "slew eco: %s gets slew_eco_buffer_%d at (%.2f, %.2f), %.1f um from driver to its farthest load" \
     $name $index $x $y [ord::dbu_to_microns $far]]
   incr index
+}
+
+# Long wires on setup misses
+# The threshold stage can't mend a wire, and a repair repeater's routed wire can run far
+# longer than placement estimated. A path under 3 ps of slack at SS whose slowest wire
+# takes over 50 ps gets a buffer halfway along that wire.
+proc pin_arrival {pin} {
+  set arrival 0.0
+  foreach property {arrival_max_rise arrival_max_fall} {
+    set value [lindex [get_property $pin $property] 0]
+    if {[string is double -strict $value] && $value > $arrival} {
+      set arrival $value
+    }
+  }
+  return $arrival
+}
+
+# The paths' pins are taken before any arrival is read, since reading one can free the paths.
+set paths {}
+foreach end [find_timing_paths -path_delay max -corner slow -group_path_count 100 -endpoint_path_count 1 -slack_max 0.003] {
+  set pins {}
+  foreach pin [[$end path] pins] {
+    lappend pins [get_full_name $pin]
+  }
+  lappend paths [lreverse $pins]
+}
+set long_wires {}
+foreach pins $paths {
+  set slowest 0.0
+  set previous ""
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+      set previous ""
+      continue
+    }
+    if {$previous ne "" && [get_property $previous direction] eq "output" && [get_property $pin direction] eq "input"
+        && [get_full_name [get_nets -of_objects $previous]] eq [get_full_name [get_nets -of_objects $pin]]} {
+      set delay [expr {[pin_arrival $pin] - [pin_arrival $previous]}]
+      if {$delay > $slowest} {
+        set slowest $delay
+        set wire [list $previous $pin]
+      }
+    }
+    set previous $pin
+  }
+  if {$slowest > 50.0} {
+    dict set long_wires [get_full_name [lindex $wire 1]] [concat $wire $slowest]
+  }
+}
+puts "slew eco: [dict size $long_wires] long wires on paths under 3 ps of setup slack"
+
+# Halfway along a routed net
+# The point is taken on the net's global-route guides where the distances to driver and load
+# are most nearly equal, so that a channel wire's buffer stays in its channel.
+proc halfway_point {net driver_x driver_y load_x load_y} {
+  set best ""
+  set step [ord::microns_to_dbu 1.0]
+  foreach guide [$net getGuides] {
+    if {[[$guide getLayer] getName] eq "M1"} {
+      continue
+    }
+    set box [$guide getBox]
+    set x_centre [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y_centre [expr {([$box yMin] + [$box yMax]) / 2}]
+    set points {}
+    if {[$box dx] >= [$box dy]} {
+      for {set x [$box xMin]} {$x <= [$box xMax]} {incr x $step} {
+        lappend points [list $x $y_centre]
+      }
+    } else {
+      for {set y [$box yMin]} {$y <= [$box yMax]} {incr y $step} {
+        lappend points [list $x_centre $y]
+      }
+    }
+    foreach point $points {
+      lassign $point x y
+      set score [expr {abs((abs($x - $driver_x) + abs($y - $driver_y)) - (abs($x - $load_x) + abs($y - $load_y)))}]
+      if {$best eq "" || $score < $best} {
+        set best $score
+        set found [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+      }
+    }
+  }
+  if {$best eq ""} {
+    error "slew eco: net [$net getName] has no routing guides"
+  }
+  return $found
+}
+
+set long_index 0
+foreach {name wire} $long_wires {
+  lassign $wire driver load delay
+  lassign [[sta::sta_to_db_pin $driver] getAvgXY] found driver_x driver_y
+  lassign [[sta::sta_to_db_pin $load] getAvgXY] found load_x load_y
+  lassign [halfway_point [[sta::sta_to_db_pin $driver] getNet] $driver_x $driver_y $load_x $load_y] x y
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [list $load] -location [list $x $y] \
+    -buffer_name long_wire_buffer_$long_index -net_name long_wire_net_$long_index
+  puts [format "slew eco: %s takes %.1f ps from %s, long_wire_buffer_%d at (%.2f, %.2f)" \
+    $name $delay [get_full_name $driver] $long_index $x $y]
+  incr long_index
 }
 
 # Legalization of the new cells
@@ -120,6 +326,19 @@ foreach inst [$block getInsts] {
     }
   }
 }
+foreach name [dict keys $marker_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL"} {
+    dict set touched $name $net
+  }
+}
+set strips {}
+foreach strip $edge_strips {
+  lassign $strip layer x1 y1 x2 y2
+  lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+  puts [format "slew eco: %s blocked at (%.2f, %.2f) - (%.2f, %.2f) while its nets are routed" $layer $x1 $y1 $x2 $y2]
+}
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -135,6 +354,10 @@ detailed_route \
   -output_drc $build/reports/10_slew_eco_route_drc.rpt \
   -droute_end_iter 20 \
   -verbose 1
+
+foreach strip $strips {
+  odb::dbObstruction_destroy $strip
+}
 
 set markers 0
 if {[file exists $build/reports/10_slew_eco_route_drc.rpt]} {
@@ -160,3 +383,4 @@ check_placement -verbose
 write_db $build/10_slew_eco.odb
 write_def $build/10_slew_eco.def
 write_verilog $build/10_slew_eco.v
+puts "slew eco: database written"
