@@ -107,16 +107,20 @@ global_route -end_incremental -congestion_report_file $build/reports/7_eco_conge
 # wires. An untouched pin beside a new cell can be left without an access point
 # (DRT-1231): that cell's other nets then lose their wires too and the route is run again.
 set_detailed_routing_layers
+# The error itself carries only its code, so the router's output is kept to find the pin.
 for {set attempt 1} {1} {incr attempt} {
-  if {![catch {
+  utl::teeStringBegin
+  set failed [catch {
     detailed_route \
       -output_drc $build/reports/7_eco_route_drc.rpt \
       -droute_end_iter 20 \
       -verbose 1
-  } message]} {
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
     break
   }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
     error $message
   }
   set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]

@@ -349,11 +349,40 @@ puts "slew eco: $changed cells added, [dict size $touched] nets touched"
 global_route -end_incremental -congestion_report_file $build/reports/10_slew_eco_congestion.rpt
 
 # Detailed route of the touched nets
+# A pin beside a new cell can be left without an access point (DRT-1231), as in the
+# ECO rounds: that cell's other nets then lose their wires too and the route is run again.
 set_detailed_routing_layers
-detailed_route \
-  -output_drc $build/reports/10_slew_eco_route_drc.rpt \
-  -droute_end_iter 20 \
-  -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route \
+      -output_drc $build/reports/10_slew_eco_route_drc.rpt \
+      -droute_end_iter 20 \
+      -verbose 1
+  } message]
+  set output [utl::teeStringEnd]
+  if {!$failed} {
+    break
+  }
+  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+    error $message
+  }
+  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    set inst [$block findInst [string map {\\ {}} $inst_name]]
+  }
+  if {$inst eq "NULL"} {
+    error "slew eco: no instance $inst_name for $pin_name"
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      puts "slew eco: wire of [$net getName] taken off for $inst_name"
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
