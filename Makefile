@@ -352,7 +352,7 @@ HANDOFF_ABSTRACT_STAMP := $(call signature,$(HANDOFF_STAMPS)/cluster_abstract,fl
 HANDOFF_MANIFEST_STAMP := $(call signature,$(HANDOFF_STAMPS)/manifest,flow/handoff/manifest.py,$(shell git rev-parse HEAD) $(shell git status --porcelain --untracked-files=no | sha256sum))
 endif
 
-.PHONY: handoff handoff-test release
+.PHONY: handoff handoff-test handoff-figures release
 
 # Liberty for the hand-off timing, the kit's sequential views with the clock gate repair
 $(addprefix $(HANDOFF_LIBERTY)/,$(HANDOFF_SEQ_LIBS)): $(HANDOFF_LIBERTY)/%: $(HANDOFF_STAMPS)/liberty
@@ -485,6 +485,21 @@ handoff: $(HANDOFF_DIR)/MANIFEST.txt
 	  echo "$$level: $$(tail -1 $(HANDOFF_DIR)/$$level/reports/lef_check.log), $$(tail -1 $(HANDOFF_DIR)/$$level/reports/sdc_check.txt), \
 	$$(tail -1 $(HANDOFF_DIR)/$$level/cells/check_database.log)"; \
 	done
+
+# Figures of the integration notes, functional mode, on the final databases
+HANDOFF_FIGURES := $(HANDOFF_WORK)/figures
+
+handoff-figures: $(addprefix $(HANDOFF_LIBERTY)/,$(HANDOFF_SEQ_LIBS))
+	mkdir -p $(HANDOFF_FIGURES)
+	for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=cluster CORNER=$$corner DATABASE=$(HANDOFF_CLUSTER_FINAL).odb SPEF_FILE=$(HANDOFF_CLUSTER_FINAL).spef \
+	    SDC_FILES=constraints/cluster_func.sdc $(HANDOFF_LOAD_ENV) $(HANDOFF_OPENROAD) flow/handoff/integration_figures.tcl \
+	    > $(HANDOFF_FIGURES)/cluster_$$corner.log 2>&1 || exit 1; \
+	  LEVEL=partition CORNER=$$corner DATABASE=$(HANDOFF_PARTITION_FINAL).odb SPEF_FILE=$(HANDOFF_PARTITION_FINAL).spef \
+	    SDC_FILES=constraints/partition_func.sdc $(HANDOFF_LOAD_ENV) $(HANDOFF_OPENROAD) flow/handoff/integration_figures.tcl \
+	    > $(HANDOFF_FIGURES)/partition_$$corner.log 2>&1 || exit 1; \
+	done
+	grep -H "^figure" $(HANDOFF_FIGURES)/*.log | sed 's|^.*/||; s|\.log:figure | |'
 
 # Each fault planted in a copy of the top's abstract must fail the LEF check
 # with its own message, and one changed input delay in a copy of a partition

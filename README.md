@@ -123,6 +123,7 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make signoff` | Both levels to GDS, a whole `signoff run` of each, then `make checks` |
 | `make checks` | Flat timing across the hierarchy, a scan shift through every chain, a four-state run, the approved list and SLVT share, and the floorplan targets |
 | `make handoff` | The views and reports for chip integration, in `build/handoff` |
+| `make handoff-figures` | The clock means, port budget slacks, crossing and risk paths that the integration notes give, from the final databases |
 | `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
 
