@@ -222,8 +222,9 @@ Review of the hold and buffer recovery
 The plan for release 1.1 was reviewed against the requirements and the rest
 of the plan, with cases taken where its four changes meet the two corners,
 the two modes and the hierarchy. The status column gives what the
-integration build of the four changes (run ``main_cae5dec``) showed. Release
-1.1 has not been built yet, so no row is closed by a release run.
+integration build of the four changes (run ``main_cae5dec``) and the first
+release build (run ``release_b2f2120``) showed. The top failed that release
+build's sign-off, so no row is closed by a release run.
 
 .. list-table::
    :header-rows: 1
@@ -250,7 +251,9 @@ integration build of the four changes (run ``main_cae5dec``) showed. Release
      - Partition sign-off hold +4.6 ps at FF with the budgets (all checks but
        ``record`` passed, run ``partition_dev_cae5dec``). Flat hold +10.9 ps
        at SS and +3.0 ps at FF, both on top scan hops, not at a partition pin
-       (``main_cae5dec``).
+       (``main_cae5dec``). In ``release_b2f2120`` the partition passed
+       sign-off with ``--release`` at +6.7 ps hold at FF, and flat hold was
+       +23.3 ps at SS and +6.7 ps at FF.
    * - DR-13
      - Arrivals measured on the 1.0 top go stale once its synthesized
        buffers are removed. An earliest path into ``job_take_*``, the reset
@@ -265,7 +268,8 @@ integration build of the four changes (run ``main_cae5dec``) showed. Release
      - Measured on the trial top of 542c30d: the bus's earliest arrival at
        FF fell from 62.5 ps on the 1.0 top to 34.5 ps. The rebuilt top puts 6
        hold buffers before partition pins, counted with the 7,335 of both
-       levels (``main_cae5dec``).
+       levels (``main_cae5dec``), and again 6 of the 7,355 in
+       ``release_b2f2120``.
    * - DR-14
      - Removing RVT hold buffers raises the SLVT share with no SLVT cell
        added.
@@ -273,7 +277,8 @@ integration build of the four changes (run ``main_cae5dec``) showed. Release
      - The SLVT share of each level is judged on the 1.1 cell count.
      - The approved-list check on the final netlists.
      - 0.9% in the partition (193 of 20,326) and 7.1% at the top (1,595 of
-       22,399) on the final netlists of ``main_cae5dec``.
+       22,399) on the final netlists of ``main_cae5dec``, and 0.9% and 6.7%
+       (1,504 of 22,406) in ``release_b2f2120``.
    * - DR-15
      - An SRAM clock offset built from tree stages is larger at SS than at
        FF, while the SRAM hold (55 ps derated) is the same at both.
@@ -284,7 +289,9 @@ integration build of the four changes (run ``main_cae5dec``) showed. Release
        sign-off.
      - Offset 36 to 52 ps at SS and 15 to 25 ps at FF. Partition sign-off
        setup +18.0 ps at SS, with no SRAM pin among the failing checks (run
-       ``partition_dev_cae5dec``).
+       ``partition_dev_cae5dec``). In ``release_b2f2120`` the partition passed
+       with ``--release`` at +17.4 ps setup, and the D half of the jump loop
+       read +42.1 ps on the build of ``main_cae5dec`` against +3.5 in 1.0.
    * - DR-16
      - Two flops on leaves that split near the root differ in arrival by less
        than the hop's delay at typical, but with 8 ps of hold uncertainty and
@@ -296,4 +303,4 @@ integration build of the four changes (run ``main_cae5dec``) showed. Release
        every chain.
      - SI pins below zero before repair 219 to 14 of 1,709, SI hold buffers
        941 to 94 in the partition. The scan shift passed on all 18 chains
-       (``main_cae5dec``).
+       (``main_cae5dec``, and ``release_b2f2120`` with 33,084 bits).

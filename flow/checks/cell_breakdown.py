@@ -379,8 +379,10 @@ BUFFER_RULES = [
     ("repair buffers", r"(input|output)\d+", "buffer_ports at placement"),
     ("repair buffers", r"place\d+", "repair_design inside timing-driven global placement"),
     ("repair buffers", r"(wire|load_slew|max_length|max_cap|fanout)\d+", "repair_design"),
-    ("repair buffers", r"(rebuffer|split)\d+", "repair_timing -setup"),
+    # repair_timing names its first load-splitting buffer "split", without a number.
+    ("repair buffers", r"(rebuffer|split)\d*", "repair_timing -setup"),
     ("repair buffers", r"slew_eco_buffer_\d+", "slew ECO (flow/cluster/slew_eco.tcl)"),
+    ("repair buffers", r"long_wire_buffer_\d+", "slew ECO's long-wire buffers (flow/cluster/slew_eco.tcl)"),
     ("clock tree", r"clkbuf_.*", "clock_tree_synthesis"),
     ("clock tree", r"clkload\d+", "clock_tree_synthesis dummy loads"),
     ("clock tree", r"delaybuf_.*", "clock_tree_synthesis latency buffers"),
@@ -388,6 +390,7 @@ BUFFER_RULES = [
     ("clock tree", r"partition_clock_root|.*_partition_clock_buffer", "partition clock branch (flow/cluster/cts.tcl)"),
     ("clock tree", r".*_clock_delay\d*", "clock balance buffers (flow/cluster/clock_report.tcl)"),
     ("clock tree", r"clock_slew_buffer_\d+", "clock pin slew buffers (flow/cluster/eco.tcl)"),
+    ("clock tree", r"clock_far_buffer_\d+", "far clock-leaf loads (flow/cluster/slew_eco.tcl)"),
 ]
 SYNTHESIS_NAME = r"_\d+_"
 CLONE_NAME = r"clone\d+"

@@ -28,27 +28,36 @@ It stays buildable from its own commit. The table below gives the signed-off
 figures of the 8eb344d flow, which are also the baseline of release 1.1
 (`runs/release_1_1_baseline.rst`).
 
-Release 1.1, the hold and buffer recovery, is in progress and has not been
-built. Its four changes are in the flow: the top's synthesized buffers are
-removed before placement, the partition's minimum input delays follow the
-top's earliest arrivals by interface group, the SRAM clocks run three tree
-stages ahead of the registers, and the partition's scan chains are stitched
-again along the clock tree (`runs/hold_recovery.rst`). In an integration
-build of them (run `main_cae5dec`), the partition passed every sign-off
-check except `record`, whose figures had moved, and the top failed four.
-Every miss of that build stands in `tb/pending` with its figure. The
-integration figures below come from run `main_cae5dec`: the partition built
-at cae5dec, and the top built on its views with the same flow. Its layouts are
-`runs/partition_integration_1_1.png` and `runs/cluster_integration_1_1.png`.
+Release 1.1, the hold and buffer recovery, has not been signed off. Its four
+changes are in the flow: the top's synthesized buffers are removed before
+placement, the partition's minimum input delays follow the top's earliest
+arrivals by interface group, the SRAM clocks run three tree stages ahead of
+the registers, and the partition's scan chains are stitched again along the
+clock tree (`runs/hold_recovery.rst`). The top's last stage now also mends
+long channel wires, far clock-leaf loads, hold under 12 ps and route markers
+at partition edges (`runs/cluster_closing_eco.rst`).
 
-| Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Target of 1.1 |
-|---|---|---|---|
-| Hold buffers, 8 partitions and top | 19,586 (8 x 2,224 + 1,794) | 7,335 (8 x 699 + 1,743) | 10,000 at most |
-| Placed cells | 198,331 | 185,007 (8 x 20,326 + 22,399) | 190,000 at most |
-| `power_mw`, partition and top | 19.48 and 161.22 | 19.435 and 161.00 | lower at both |
-| Sign-off setup and hold, partition | +3.5 and +4.4 ps | +18.0 and +4.6 ps | no lower |
-| Sign-off setup and hold, top | +4.6 and +13.7 ps | -8.5 and +3.0 ps | no lower |
-| Flat setup and hold | +0.5 and +6.6 ps | -12.8 and +3.0 ps | no lower |
+The first release build, of commit b2f2120 in a clean clone (run
+`release_b2f2120`, `runs/release_1_1.rst`), gave SIGNOFF PASS with
+`--release` at the partition (28 checks). The top gave SIGNOFF FAIL on three
+checks: setup at SS, -26.0 ps from `hdr_tvalid` into the slicer's beat
+registers, the slew limit on ten pins, and `record`, which follows from the
+setup. Its clocks, routing, DRC, LVS, IR drop, power and function checks
+passed. Every miss stands in `tb/pending` with its figure. The earlier
+integration build (run `main_cae5dec`) is kept in the table for comparison.
+Its layouts are `runs/partition_integration_1_1.png` and
+`runs/cluster_integration_1_1.png`, and the release build's top is
+`runs/cluster_release_b2f2120.png`.
+
+| Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Release build (`release_b2f2120`) | Target of 1.1 |
+|---|---|---|---|---|
+| Hold buffers, 8 partitions and top | 19,586 (8 x 2,224 + 1,794) | 7,335 (8 x 699 + 1,743) | 7,355 (8 x 699 + 1,763) | 10,000 at most |
+| Placed cells | 198,331 | 185,007 (8 x 20,326 + 22,399) | 185,014 (8 x 20,326 + 22,406) | 190,000 at most |
+| `power_mw`, partition and top | 19.48 and 161.22 | 19.435 and 161.00 | 19.438 and 161.01 | lower at both |
+| Sign-off setup and hold, partition | +3.5 and +4.4 ps | +18.0 and +4.6 ps | +17.4 and +6.7 ps | no lower |
+| Sign-off setup and hold, top | +4.6 and +13.7 ps | -8.5 and +3.0 ps | -26.0 and +11.0 ps | no lower |
+| Flat setup and hold | +0.5 and +6.6 ps | -12.8 and +3.0 ps | -26.0 and +6.7 ps | no lower |
+| Static IR drop, partition and top | 0.76% and 0.70% | 0.76% and 0.70% | 0.76% and 0.70% | 1% and 2% at most |
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
@@ -79,7 +88,9 @@ after the parasitics (`runs/cluster_eco_touched_nets.rst`,
 `runs/flow_signoff_correlation.rst`); the planned cell count
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
 clean clone with an empty HOME, last at f9f4d50 (run `ci_f9f4d50`, 6 min). For release 1.1: the baseline record, the four
-changes (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock
+changes (`runs/hold_recovery.rst`), the partition signed off with
+`--release` in the release build (`release_b2f2120`), the top's last stage
+(`runs/cluster_closing_eco.rst`), the budgets' derivation and the SRAM clock
 offset in the specification, and the review rows DR-12 to DR-16 in
 `doc/design_review.rst`. The partition's flow now drives its clock port as
 sign-off does and reads its constraints after the parasitics in its ECO, and
@@ -90,14 +101,21 @@ arrivals they compare with.
 
 Open:
 
-* Release 1.1 has not been built. Its integration build (`main_cae5dec`)
-  failed four checks at the top: -8.5 ps setup at SS on `scan_out[14]` and
-  `scan_out[8]` (channel wires from `core[7]` and `core[4]` to the west edge,
-  -12.8 ps flat), one register clock pin at 60.04 ps of slew at TT, one M2
-  spacing marker from the ECO route, and `levels`, because the partition's run
-  failed `record` on its new cell area. Top hold fell to +3.0 ps at FF after
-  the second ECO round's routed wires. The partition ECO change of be36754 has not been in a
-  whole build.
+* Release 1.1 is not signed off. In its release build (`release_b2f2120`)
+  the top misses setup by 26.0 ps at SS on the `hdr_tvalid` fanout into the
+  slicer, after the second ECO round's routed wires took its flow timing from
+  -17.3 to -54.3 ps, and ten pins that top cells drive are over the 320 ps
+  slew limit. `make release` stopped before its own checks. Run afterwards on
+  the same databases, flat timing failed at func SS (-26.0 ps) and the scan
+  shift, four-state, approved-list (SLVT 0.9% and 6.7%) and floorplan checks
+  passed. The hand-off and `make correlation` were not run on a release build. The integration notes still give the figures of the
+  1.0 runs they name.
+* The first ECO round's retry after a DRT-1231 stop routes again in the same
+  session, and in the release build it ended with 304 markers, which the
+  second round's route cleared.
+* Targets of release 1.1 missed so far, with their best figures in
+  `tb/pending`: top setup (two attempts), top hold (+11.0 ps against
+  +13.7, two attempts) and flat timing.
 * The top's first ECO round repairs hold on parasitics that no longer describe
   the nets its slew repair splits, and its clock-pin buffers clock their
   registers 29 to 40 ps later (`runs/cluster_eco_first_round.rst`). Not fixed.
