@@ -11,8 +11,7 @@ each level gave and what failed.
 The build
 ---------
 
-The build was made in a clean clone of the repository, at
-``/var/cache/cpfc/rel12``, whose ``build/`` was an empty folder, and nothing
+The build was made in a clean clone of the repository, whose ``build/`` was an empty folder, and nothing
 else wrote to it. It was made in steps across four commits, since the top's
 last stages were changed while the partition and the top's first stages
 were being built. Each step was a ``make`` of the same folder, and make

@@ -112,6 +112,6 @@ ci_f9f4d50,both,ci,,,,,,,,,f9f4d50,".ci/run on a clean clone with an empty HOME,
 partition_record_90a6c9f,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,90a6c9f,"make partition on a clean clone of 90a6c9f with an empty build/ (05:25 to 06:14, partition ECO of be36754), then signoff run --record: 27 passed, failed only record because the pending row partition:record had nothing left under it; 14 figures written to runs/signoff.csv; 19.438 mW, IR drop 0.76%"
 closing_eco_trial_1,cluster,10_slew_eco,1.7,,3.0,,0,,,,7d213eb,"first trial of the extended last stage on the 9_vt_eco of main_cae5dec (8 threads): long-wire buffers at the straight midpoint, hold repair inserted nothing; 0 route violations; flow extraction +1.7/+3.0 ps, worst clock-pin slew 55.1 ps at SS; not signed off"
 closing_eco_trial_2,cluster,10_slew_eco,1.7,,12.6,,0,,,,7d213eb,"flow/cluster/slew_eco.tcl of the next commit on the 9_vt_eco of main_cae5dec: 13 cells (8 hold, 2 long-wire, 2 clock, 1 slew), 0 route violations, flow +1.7/+12.6 ps; signoff --only slack,clocks,routing passed every item: setup +1.65, output setup +30.2, hold +11.5 ps, clock-pin slew 50.1 ps at TT"
-release_b2f2120,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b2f2120,"make release in a clean clone at /var/cache/cpfc/rel12 (partition stages made at 90a6c9f and kept, inputs unchanged): signoff run --release SIGNOFF PASS, 28 passed, lock not applicable (no lock beside the clone); 19.438 mW, IR 0.76%, 699 hold buffers"
+release_b2f2120,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b2f2120,"make release in a clean clone (partition stages made at 90a6c9f and kept, inputs unchanged): signoff run --release SIGNOFF PASS, 28 passed, lock not applicable (no lock beside the clone); 19.438 mW, IR 0.76%, 699 hold buffers"
 release_b2f2120,cluster,10_slew_eco,-26.0,-222.5,11.0,,0,3230.2,22406,,b2f2120,"same make release, 08:26 to 10:08: signoff run --release SIGNOFF FAIL, 26 passed, failed slack (hdr_tvalid to slicer.beat_data, 20 endpoints), electrical (10 pins over 320 ps at SS, worst 350.5) and record (setup); 161.01 mW, IR 0.70%, 1,763 hold buffers; make checks and make handoff not reached"
 release_b2f2120_checks,both,checks,-26.0,,6.7,,,,,,b2f2120,"make checks in the clone after the release run stopped, 10:12 to 10:23: flat-timing FAIL (func SS setup -26.0, hold +23.3; func FF hold +6.7), scan-shift PASS (18 chains, 33,084 bits), four-state PASS, final-cells PASS (SLVT 0.9% and 6.7%), final-floorplan PASS"
