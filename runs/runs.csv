@@ -115,3 +115,4 @@ closing_eco_trial_2,cluster,10_slew_eco,1.7,,12.6,,0,,,,7d213eb,"flow/cluster/sl
 release_b2f2120,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b2f2120,"make release in a clean clone (partition stages made at 90a6c9f and kept, inputs unchanged): signoff run --release SIGNOFF PASS, 28 passed, lock not applicable (no lock beside the clone); 19.438 mW, IR 0.76%, 699 hold buffers"
 release_b2f2120,cluster,10_slew_eco,-26.0,-222.5,11.0,,0,3230.2,22406,,b2f2120,"same make release, 08:26 to 10:08: signoff run --release SIGNOFF FAIL, 26 passed, failed slack (hdr_tvalid to slicer.beat_data, 20 endpoints), electrical (10 pins over 320 ps at SS, worst 350.5) and record (setup); 161.01 mW, IR 0.70%, 1,763 hold buffers; make checks and make handoff not reached"
 release_b2f2120_checks,both,checks,-26.0,,6.7,,,,,,b2f2120,"make checks in the clone after the release run stopped, 10:12 to 10:23: flat-timing FAIL (func SS setup -26.0, hold +23.3; func FF hold +6.7), scan-shift PASS (18 chains, 33,084 bits), four-state PASS, final-cells PASS (SLVT 0.9% and 6.7%), final-floorplan PASS"
+ci_8e7cb4b,both,ci,,,,,,,,,8e7cb4b,".ci/run on a clean clone with an empty HOME: 326 s, passed (exit 0); early sign-off PARTIAL as expected; lock not applicable beside the clone"

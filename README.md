@@ -87,7 +87,7 @@ the top's ECO rounds route only the nets they touch and read the constraints
 after the parasitics (`runs/cluster_eco_touched_nets.rst`,
 `runs/flow_signoff_correlation.rst`); the planned cell count
 (`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone with an empty HOME, last at f9f4d50 (run `ci_f9f4d50`, 6 min). For release 1.1: the baseline record, the four
+clean clone with an empty HOME, last at 8e7cb4b (run `ci_8e7cb4b`, 5.4 min). For release 1.1: the baseline record, the four
 changes (`runs/hold_recovery.rst`), the partition signed off with
 `--release` in the release build (`release_b2f2120`), the top's last stage
 (`runs/cluster_closing_eco.rst`), the budgets' derivation and the SRAM clock
