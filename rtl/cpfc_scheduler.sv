@@ -2,9 +2,10 @@
 // first beat and become ready once the header is complete and its last word is
 // stored in every partition. Each cycle the next two rules of the oldest ready
 // slot go out on job lanes a and b to the least loaded cores that hold fewer
-// than three jobs. A record per core keeps the slot and rule of every job it
-// holds, popped in order by its results, and a slot is released only when its
-// descriptor has left and none of its jobs is outstanding.
+// than three jobs, and among equally loaded cores to the one whose running job
+// started longest ago. A record per core keeps the slot and rule of every job
+// it holds, popped in order by its results, and a slot is released only when
+// its descriptor has left and none of its jobs is outstanding.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -60,7 +61,6 @@ module cpfc_scheduler #(
 );
 
   localparam int COUNT_WIDTH = $clog2(3 * NUM_CORES + 1);
-  localparam int RANKS = 3 * NUM_CORES;
 
   logic [3:0]                  in_use;
   logic [3:0]                  complete;
@@ -87,10 +87,10 @@ module cpfc_scheduler #(
   logic [5:0]                  rule_b;
 
   logic [NUM_CORES-1:0][1:0]   held;
-  logic [RANKS-1:0]            ranked;
-  logic [RANKS-1:0]            ranked_b;
-  logic [RANKS-1:0]            first_a;
-  logic [RANKS-1:0]            first_b;
+  logic [NUM_CORES-1:0]        started;
+  wire  [NUM_CORES-1:0][NUM_CORES-1:0] older;
+  logic [NUM_CORES-1:0][NUM_CORES-1:0] ahead;
+  logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
   logic [NUM_CORES-1:0]        core_b;
   logic                        dispatch_a;
@@ -215,34 +215,74 @@ module cpfc_scheduler #(
   assign rule_b = select_rule[5:0] + 6'd1;
   assign dispatch_rule = rule_a;
 
-  // Core choice, least loaded first
+  // Core age order
+  // A core becomes the youngest when it is given a job while idle and when a
+  // result leaves it, since it then starts its next held job. Cores that do so
+  // in the same cycle keep index order. Only the pairs below the diagonal are
+  // stored, and reset leaves the order a total one, lower index older.
   always_comb begin
     for (int k = 0; k < NUM_CORES; k++) begin
-      ranked[k] = held[k] == 2'd0;
-      ranked[NUM_CORES + k] = held[k] == 2'd1;
-      ranked[2 * NUM_CORES + k] = held[k] == 2'd2;
+      started[k] = res_valid[k] || ((take_a[k] || take_b[k]) && held[k] == 2'd0);
     end
   end
 
-  assign first_a = ranked & (~ranked + 1'b1);
+  for (genvar i = 0; i < NUM_CORES; i++) begin : age
+    for (genvar j = 0; j < NUM_CORES; j++) begin : pair
+      if (i < j) begin : stored
+        logic first_older;
 
-  always_comb begin
-    for (int k = 0; k < NUM_CORES; k++) begin
-      core_a[k] = first_a[k] || first_a[NUM_CORES + k] || first_a[2 * NUM_CORES + k];
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            first_older <= 1'b1;
+          end else if (started[i] && started[j]) begin
+            first_older <= 1'b1;
+          end else if (started[i]) begin
+            first_older <= 1'b0;
+          end else if (started[j]) begin
+            first_older <= 1'b1;
+          end
+        end
+
+        assign older[i][j] = first_older;
+        assign older[j][i] = !first_older;
+      end else if (i == j) begin : self
+        assign older[i][j] = 1'b0;
+      end
     end
   end
 
-  assign ranked_b = ranked & ~{3{core_a}};
-  assign first_b = ranked_b & (~ranked_b + 1'b1);
-
+  // Core choice, least loaded first, then oldest
   always_comb begin
     for (int k = 0; k < NUM_CORES; k++) begin
-      core_b[k] = first_b[k] || first_b[NUM_CORES + k] || first_b[2 * NUM_CORES + k];
+      eligible[k] = held[k] != 2'd3;
+      for (int j = 0; j < NUM_CORES; j++) begin
+        ahead[k][j] = held[k] < held[j] || (held[k] == held[j] && older[k][j]);
+      end
     end
   end
 
-  assign dispatch_a = select_valid && ranked != '0;
-  assign dispatch_b = select_valid && second_rule && ranked_b != '0;
+  always_comb begin
+    for (int k = 0; k < NUM_CORES; k++) begin
+      core_a[k] = eligible[k];
+      core_b[k] = eligible[k];
+      for (int j = 0; j < NUM_CORES; j++) begin
+        if (j != k) begin
+          core_a[k] = core_a[k] && (!eligible[j] || ahead[k][j]);
+        end
+      end
+    end
+    for (int k = 0; k < NUM_CORES; k++) begin
+      core_b[k] = core_b[k] && !core_a[k];
+      for (int j = 0; j < NUM_CORES; j++) begin
+        if (j != k) begin
+          core_b[k] = core_b[k] && (!eligible[j] || core_a[j] || ahead[k][j]);
+        end
+      end
+    end
+  end
+
+  assign dispatch_a = select_valid && core_a != '0;
+  assign dispatch_b = select_valid && second_rule && core_b != '0;
   assign take_a = dispatch_a ? core_a : '0;
   assign take_b = dispatch_b ? core_b : '0;
 
