@@ -3,8 +3,9 @@
 # This stage mends what the earlier rounds leave on the routed top with a few new buffers,
 # and routes only their nets and the nets of the last route's markers again. A partition
 # output without a timing arc, such as the constant res_cause[5:4], gives repair_design no
-# driver to work from, so its long nets keep their slew after both ECO rounds. Each such
-# net over the limit gets one buffer halfway between its driver and its farthest load.
+# driver to work from, so its long nets keep their slew after both ECO rounds. The second
+# round's routed wires also left nets of top cells over the limit. Each net over the limit
+# gets one buffer halfway between its driver and its farthest load.
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
 set build $::env(CLUSTER_BUILD)
@@ -142,7 +143,7 @@ report_worst_slack -min -digits 1
 repair_timing -hold -hold_margin 12 -setup_margin 5
 report_worst_slack -min -digits 1
 
-# Slew misses driven by a partition pin
+# Slew misses
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -153,13 +154,13 @@ foreach line [split $report "\n"] {
   }
   set net [get_nets -of_objects [get_pins $pin_name]]
   set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-  if {[llength $driver] != 1 || [get_property [get_cells -of_objects $driver] ref_name] ne "cpfc_partition"} {
-    puts "WARNING: slew eco: $pin_name is over the limit on a net that no partition pin drives, left as it is"
+  if {[llength $driver] != 1 || [[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} {
+    puts "WARNING: slew eco: $pin_name is over the limit on a clock net or a net without a single driver, left as it is"
     continue
   }
   dict set nets [get_full_name $net] [list $net $driver]
 }
-puts "slew eco: [dict size $nets] nets from partition pins over the slew limit"
+puts "slew eco: [dict size $nets] nets over the slew limit"
 
 # Buffers
 set index 0
