@@ -256,9 +256,10 @@ met its bound by 1,193.1 ps at SS in run ``cluster_eco_touched_signoff``.
        and no descriptor is sent for a header in flight. The configuration
        registers and the rule table return to their reset values, so the
        cluster is disabled. The program memory keeps its contents.
-     - ``hdr_tready`` and ``desc_valid`` are low. ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` are low too, and an access already
-       taken is answered ``SLVERR`` without effect.
+     - ``hdr_tready`` and ``desc_valid`` are low. An access already taken, or
+       taken at the first ``clk_axil`` edge after the reset acts, is answered
+       ``SLVERR`` without effect. After that edge ``axil_awready``,
+       ``axil_wready`` and ``axil_arready`` stay low.
    * - ``rst_axil_n``
      - The AXI4-Lite transaction in progress is dropped without a response. A
        write that had already crossed to ``clk`` may still take effect. The

@@ -145,6 +145,10 @@ beat carries the tag and packet length in ``hdr_tuser``, which is not read on
 later beats. Beat ``b`` carries header bytes ``32b`` to ``32b+31``, byte
 ``32b+i`` in ``hdr_tdata[8i+7:8i]``.
 
+The sender offers a continuous aligned stream. ``hdr_tkeep`` is all ones on
+every beat but the last, whose set bits run from byte 0. The cluster removes
+no null bytes.
+
 The captured length ``hlen`` of a header is ``32 x (beats - 1)`` plus the
 number of bits set in the ``hdr_tkeep`` of its last beat, counting at most four
 beats. ``hdr_tkeep`` of any other beat is ignored and its bytes are written. A
@@ -245,17 +249,17 @@ addresses, and the two low address bits are ignored. Every register sits in the
      - ``RULE_COUNT``
      - RW, quiesced
      - 1
-     - Number of rules, 1 to 64
+     - Bits 6:0, number of rules, 1 to 64
    * - 0x00C
      - ``DEFAULT_ACTION``
      - RW, quiesced
      - 1
-     - Action when every rule returns no match, 1 to 3
+     - Bits 1:0, action when every rule returns no match, 1 to 3
    * - 0x010
      - ``CYCLE_LIMIT``
      - RW, quiesced
      - 1024
-     - Cycles a rule may run before it traps, 1 to 65535
+     - Bits 15:0, cycles a rule may run before it traps, 1 to 65535
    * - 0x014
      - ``PROG_ADDR``
      - RW
@@ -275,7 +279,7 @@ addresses, and the two low address bits are ignored. Every register sits in the
      - ``HEADER_COUNT``
      - RO
      - 0
-     - Headers accepted, wraps at 2\ :sup:`32`
+     - Headers accepted, counted at the last beat, wraps at 2\ :sup:`32`
    * - 0x024
      - ``DESC_COUNT``
      - RO
@@ -306,13 +310,16 @@ Responses:
 
 * ``OKAY`` (0) for a read or write that was carried out;
 * ``SLVERR`` (2) for a write to a read-only register, a write with
-  ``axil_wstrb`` other than ``4'b1111``, a write of a value out of its range
-  (``RULE_COUNT`` of 0 or above 64, ``DEFAULT_ACTION`` of 0, ``CYCLE_LIMIT`` of
-  0), a quiesced-only write while not quiesced, and any transaction cut off by
-  a reset of the ``clk`` domain; none of these changes a register;
-* ``DECERR`` (3) for an address that no register decodes, with read data 0.
+  ``axil_wstrb`` other than ``4'b1111``, a write whose field, taken from the
+  bits that the table names, is out of its range (``RULE_COUNT`` of 0 or above
+  64, ``DEFAULT_ACTION`` of 0, ``CYCLE_LIMIT`` of 0), a quiesced-only write
+  while not quiesced, and any transaction cut off by a reset of the
+  ``clk`` domain; none of these changes a register;
+* ``DECERR`` (3) for an address that no register decodes, whatever
+  ``axil_wstrb``, with read data 0.
 
-Bits of a register that the table does not name read 0 and are ignored on write.
+Bits of a register that the table does not name read 0 and are ignored on
+write, so 0x81 written to ``RULE_COUNT`` stores 1.
 
 AXI4-Lite transfers
 -------------------
@@ -352,9 +359,11 @@ port changes.
        ``CONTROL``, ``RULE_COUNT``, ``DEFAULT_ACTION``, ``CYCLE_LIMIT``,
        ``PROG_ADDR``, ``PROG_DATA_LO``, the rule table and the counters return
        to their reset values. The program memory keeps its contents.
-       ``hdr_tready`` is low. The AXI4-Lite slave holds ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` low, and an access already taken is
-       answered ``SLVERR`` (read data 0) without effect.
+       ``hdr_tready`` is low. An access already taken is answered ``SLVERR``
+       (read data 0) without effect. An access may still be taken at the
+       first ``clk_axil`` edge after the reset acts, and is answered
+       ``SLVERR`` in the same way. After that edge ``axil_awready``,
+       ``axil_wready`` and ``axil_arready`` stay low.
    * - ``rst_axil_n`` alone
      - The AXI4-Lite slave drops any transaction in progress without a
        response, and its ready and valid outputs are low. A write that has
@@ -443,7 +452,7 @@ packet, as the RFC defines them, with the choices below.
      -
    * - ST, STX
      - MEM (B, H, W, DW)
-     - ATOMIC (cause 4)
+     - ATOMIC, W and DW in STX, whatever ``imm`` (cause 4)
 
 Choices that the RFC leaves open, and the extra rules of this design:
 
@@ -456,23 +465,30 @@ Choices that the RFC leaves open, and the extra rules of this design:
   offset ``src + imm`` (64-bit sum, ``imm`` sign-extended). The bytes are taken
   big-endian (network order), zero-extended into R0. An offset range that is
   not wholly in 0 to ``hlen`` - 1 traps with cause 5. R1 to R5 are kept.
+* With K, MOV of offset 8, 16 or 32 sign-extends the low bits of ``imm``, as
+  MOVSX does with a register.
 * An instruction is undefined, and traps with cause 1, when its opcode byte is
   not one of those above, when a register field that the instruction uses is
   above 10, when it writes R10, when ``offset`` of DIV or MOD is not 0 or 1, when
   ``offset`` of MOV is not 0, 8, 16 or 32 (32 only in ALU64), when ``imm`` of
-  END or BSWAP is not 16, 32 or 64, or when JMP32 carries CALL or EXIT. Fields
-  that the RFC requires to be zero and that the instruction does not use are
-  ignored.
+  END or BSWAP is not 16, 32 or 64, or when JMP32 carries CALL or EXIT. The
+  atomic encodings other than those of the table (ATOMIC in ST, and in STX of
+  B or H) and LD_IMM64 with src 7 to 15 are undefined. Fields that the RFC
+  requires to be zero and that the instruction does not use are ignored. The
+  source bit belongs to the opcode byte, so JA, CALL, EXIT, NEG and BSWAP
+  with it set are undefined.
 * JA in the JMP32 class jumps by ``imm``, every other jump by ``offset``.
 * The second word of LD_IMM64 gives ``imm`` bits 63:32, and its other fields are
-  ignored.
+  ignored. A jump to the second word, or a rule that starts there, runs it as
+  an instruction of its own.
 
 Traps
 -----
 
 A trap ends the job at the instruction that causes it. Its result is the action
 to host, with the cause below and mark 0. The instruction that traps changes no
-register or memory.
+register or memory. An undefined instruction traps with cause 1 even where it
+would also be a CALL, map load or atomic.
 
 .. list-table::
    :header-rows: 1
@@ -484,9 +500,9 @@ register or memory.
    * - 2
      - CALL (helper or local call)
    * - 3
-     - LD_IMM64 with a nonzero src (map load)
+     - LD_IMM64 with src 1 to 6 (map load)
    * - 4
-     - atomic operation
+     - atomic operation, W or DW in STX
    * - 5
      - load outside both windows, a misaligned stack load, or LD_ABS or LD_IND
        outside the header
@@ -501,10 +517,12 @@ register or memory.
      - exit with ``R0[15:0]`` above 3 (the mark is kept)
 
 A job's cycles count from its first instruction's decode to its end, stalls and
-bubbles included. A job of ``N`` instructions with no multiply or divide takes
-at most ``3N`` cycles, and each multiply 8 and each divide 65 more, so a limit
-above that never cuts it off. A job that has neither ended nor trapped by then
-traps with cause 8.
+bubbles included. A job of ``N`` instructions with no stall or taken jump
+finishes with ``CYCLE_LIMIT`` of ``N`` and traps with ``N - 1``. Each stall
+cycle and each taken jump adds one. Without multiply or divide, ``N``
+instructions take at most ``3N`` cycles, and each multiply adds 8 and each
+divide 65, so a limit above that never cuts a job off. A job that has neither
+ended nor trapped by then traps with cause 8.
 
 Where requests meet
 -------------------
@@ -548,10 +566,18 @@ Latency
 On an idle, enabled cluster with ``RULE_COUNT`` 1, take a one-beat header and a
 rule of ``N`` instructions with no load, jump, multiply or divide, ending in
 EXIT. ``desc_valid`` rises ``L = L0 + N`` cycles after the edge at which the
-beat is accepted, with ``L0`` = 14. Each taken jump adds exactly one more cycle (one bubble),
-and a jump that is not taken adds none. Four of the ``L`` cycles are the path
-from the edge at which the exit instruction leaves the execute stage to
-``desc_valid``, against a limit of six.
+beat is accepted, with ``L0`` = 14. Each taken jump adds exactly one more
+cycle (one bubble), and a jump that is not taken adds none. Four of the
+``L`` cycles are the path from the edge at which the exit instruction leaves
+the execute stage to ``desc_valid``, against a limit of six.
+
+The cluster takes one header every 21 cycles when the rules' cycles add up to
+at most 21 x ``NUM_CORES`` and the longest rule's latency ``L`` plus 3 is at
+most 84 cycles (``N`` at most 67 with one-beat headers). A header that holds
+its slot longer limits the rate to one header every (``L`` + 3) / 4 cycles.
+With rules of very different lengths, a job can wait behind a longer rule
+that started earlier on its core, and the wait adds to its header's ``L``
+("Cancale-PFC specification", section "Dispatch").
 
 Partition ports
 ---------------

@@ -49,8 +49,9 @@ Top units
        table, default action, cycle limit, program address and counters).
        Program and setting writes go out on the bus.
    * - ``cpfc_scheduler``
-     - Slot table and per-core job state. Dispatches up to two jobs a cycle
-       and sends the slot abort when a slot is decided.
+     - Slot table, per-core job state and the age order of the cores.
+       Dispatches up to two jobs a cycle and sends the slot abort when a slot
+       is decided.
    * - ``cpfc_merge``
      - Keeps per slot the lowest rule that returned a final action, decides
        the slot, and hands decided slots to the output in arrival order.
@@ -231,9 +232,31 @@ Dispatch
 
 Each cycle the scheduler may start two jobs, one on each job lane. Both take
 the next undispatched rules of the oldest ready slot that has any, and each
-goes to a different core with a free queue entry. A core holds at most three
-jobs (one running, two queued), and the scheduler's per-core count is reduced
-only when a result arrives, so it can never overfill a queue.
+goes to a different core. A core holds at most three jobs (one running, two
+queued), and the scheduler's per-core count is reduced only when a result
+arrives, so it can never overfill a queue.
+
+Cores are ranked first by the number of jobs they hold, fewer first, and a
+core that holds three takes none. Among cores that hold the same number, the
+one whose running job started longest ago comes first. For this the scheduler
+keeps an age order of the cores. A core becomes the youngest when it is given
+a job while idle, and when a result leaves it, since it then starts its next
+held job if it has one. Cores that become the youngest in the same cycle are
+ordered by index, the lower index older. Lane a takes the first core in this
+order and lane b the next, in the same cycle.
+
+For example, when every core holds one job, the next job is queued on the
+core whose running job started first. When the rules are of similar length
+that core finishes first, so the queued job waits least. The short-rule case
+is unchanged, because a core still holds up to three jobs and its two queued
+entries cover the round trip from a halt to the next dispatch (under Core
+cycles and dispatch).
+
+The scheduler cannot know how long a running rule has left to run. With rules
+of very different lengths, a job can therefore still wait behind a long rule
+that started earlier, while another core would be free sooner. The wait adds
+to its header's latency and so to the time its slot is held (under Slot
+occupancy).
 
 Merge
 ~~~~~
@@ -301,9 +324,11 @@ no descriptor is sent for a header in flight. The configuration registers
 return to their reset values and the cluster is disabled. The program SRAM
 keeps its contents. Header and stack SRAM contents are not cleared and need not
 be, because the header window ends at ``hlen`` and unstored stack bytes read as
-zero by the written flags. While ``clk`` is in reset the AXI4-Lite slave keeps its
-ready outputs low, because the registers behind it are in that domain, and an
-access it had already accepted is answered ``SLVERR``.
+zero by the written flags. The AXI4-Lite slave answers ``SLVERR`` to the
+accesses it takes while ``clk`` is in reset, because the registers behind it
+are in that domain. Its readies are ``clk_axil`` registers, so they fall at
+the first ``clk_axil`` edge after the reset acts, and an access can still be
+taken at that edge ("Cancale-PFC interface", section "Resets").
 
 The header stream has no start marker, so the slicer cannot find a first beat
 by itself. ``rst_n`` is therefore also the reset of the header stream, as
@@ -317,9 +342,9 @@ and returns both handshake halves to idle. Configuration, headers and
 descriptors are unaffected, and a write whose request had already been seen in
 ``clk`` may still take effect.
 
-While a domain is in reset none of its ports accepts a transfer
-(``hdr_tready``, ``desc_valid`` and the AXI4-Lite ready and valid outputs are
-low).
+While a domain is in reset none of its own ports accepts a transfer
+(``hdr_tready`` and ``desc_valid`` are low in a reset of ``clk``, and the
+AXI4-Lite ready and valid outputs in a reset of ``clk_axil``).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -483,13 +508,16 @@ Core cycles and dispatch
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 Eight cores give 8 x 21 = 168 core-cycles a header (147 at seven, 126 at six).
-All of it is available to instructions and their stalls, because jobs switch
-without a bubble. Two lanes dispatch 2 x 21 = 42 jobs in 21 cycles. The
-shortest rule that tests a header field takes 4 cycles (load, independent
-move, jump not taken, exit), and 42 such rules fill exactly 168 core-cycles,
-so at eight cores the two limits meet at 4-cycle rules. A throughput test with
-many short rules must keep rules x mean cycles within 21 x ``NUM_CORES``
-(for example 40 rules of 4 cycles use 160 of 168).
+Jobs switch without a bubble, so all of it can go to instructions and their
+stalls while no header holds its slot for more than 84 cycles (under Slot
+occupancy), a bound that long rules reach first.
+
+Two lanes dispatch 2 x 21 = 42 jobs in 21 cycles. The shortest rule that
+tests a header field takes 4 cycles (load, independent move, jump not taken,
+exit), and 42 such rules fill exactly 168 core-cycles, so at eight cores the
+two limits meet at 4-cycle rules. A throughput test with many short rules
+must keep rules x mean cycles within 21 x ``NUM_CORES`` (for example 40 rules
+of 4 cycles use 160 of 168).
 
 The two queue entries cover the round trip from a halt to the next dispatch.
 Take a core running 4-cycle rules whose job halts at edge H (the exit leaves E).
@@ -501,10 +529,17 @@ after H + 6, which leaves two cycles to spare.
 Slot occupancy
 ~~~~~~~~~~~~~~
 
-With one header every 21 cycles and four slots, a slot may be held for
-4 x 21 = 84 cycles on average from its first beat to its release. We expect
-about 60 (about 20 to write a full header and reach every partition, 21 to
-dispatch and run, 15 to decide and report, and 4 to retire).
+A slot is held from a header's first beat until its descriptor has left,
+which is the header's latency ``L`` plus 3 cycles with ``desc_ready`` high.
+Slots are taken in turn, so a header waits for the slot of the header four
+places ahead of it. With one header every 21 cycles, a slot may therefore be
+held for 4 x 21 = 84 cycles. A one-beat header meets that while ``L`` is at
+most 81, that is with rules of up to 67 cycles (``L0`` = 14, under Latency).
+
+A header that holds its slot longer limits the rate to one header every
+(``L`` + 3) / 4 cycles, whatever the core count. Two rules of 77 cycles run at
+23.5 cycles a header and one of 158 at 43.75 at eight cores, and one of 116
+at 33.25 at six, although each set fits in the core-cycles above.
 
 Latency
 ~~~~~~~
@@ -770,7 +805,6 @@ order of descriptors.
 * Which rule lane b takes when the oldest ready slot has only one undispatched
   rule left. It may take the first rule of the next ready slot or stay idle
   for that cycle. The choice only affects throughput at slot boundaries.
-* Which core receives a job when several have a free queue entry.
 * Whether the descriptor path needs repeater registers, within the two spare
   cycles, which sets ``L0`` at 14 to 16.
 * ``NUM_CORES``, set by the trial placement as described under Cell count.
