@@ -25,12 +25,12 @@ all:
 	$(MAKE) cluster-place
 
 # Continuous integration
-# The partition bench with its count of stack writes, the function checks of
-# both levels, the partition through placement with its floorplan and scan
-# check, the failure tests of the project's own checks, and early sign-off of
-# each level. The top is judged early on a synthesized
-# netlist in which the partition is a black box made from its RTL ports,
-# because the partition's own views need its routed database.
+# The partition bench with its count of stack writes, the cluster bench at six
+# cores, the function checks of both levels, the partition through placement
+# with its floorplan and scan check, the failure tests of the project's own
+# checks, and early sign-off of each level. The top is judged early on a
+# synthesized netlist in which the partition is a black box made from its RTL
+# ports, because the partition's own views need its routed database.
 CI_DIR := build/ci
 CI_JOBS ?= 6
 
@@ -39,12 +39,28 @@ ci:
 
 ci-function:
 	sh tb/partition/run.sh 1
+	$(MAKE) bench-six-cores
 	signoff run signoff/partition.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/partition
 	signoff run signoff/cluster.toml --only lock,design,bench,coverage,mutants -j $(CI_JOBS) --out $(CI_DIR)/cluster
 
 ci-flow: $(PARTITION_DIR)/3_place.odb cells-check-test floorplan-check floorplan-check-test $(CI_DIR)/cluster_synth/1_synth.v
 	signoff run signoff/partition.toml --early $(PARTITION_DIR)/3_place.odb --out $(CI_DIR)/partition_early
 	signoff run signoff/cluster.toml --early $(CI_DIR)/cluster_synth/1_synth.v --out $(CI_DIR)/cluster_early
+
+# The cluster bench at NUM_CORES = 6, the fewest cores that the architecture
+# accepts, on the long-rule case. Sign-off builds the bench only as written, at
+# eight cores.
+BENCH_SIX_DIR := build/bench_six_cores
+BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["bench"]["files"]))')
+
+.PHONY: bench-six-cores
+bench-six-cores:
+	mkdir -p $(BENCH_SIX_DIR)
+	$(VERILATE) --timescale 1ns/1ps -CFLAGS -O1 +define+CPFC_BENCH_CORES=6 --top-module cpfc_cluster_tb \
+	  -Mdir $(BENCH_SIX_DIR) -o bench tb/cells/ICGx1_ASAP7_75t_R.sv rtl/models/fakeram_256x64.v \
+	  rtl/models/fakeregfile_64x64.v $(CLUSTER_ALL_FILES) $(BENCH_FILES) > $(BENCH_SIX_DIR)/build.log 2>&1
+	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=long_rules | grep -v '^- ' | tee $(BENCH_SIX_DIR)/run.log
+	tail -n 1 $(BENCH_SIX_DIR)/run.log | grep -qx 'BENCH PASS'
 
 $(CI_DIR)/cpfc_partition_ports.v: $(PARTITION_FILES)
 	mkdir -p $(CI_DIR)

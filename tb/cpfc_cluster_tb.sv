@@ -8,7 +8,11 @@ module cpfc_cluster_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
+`ifdef CPFC_BENCH_CORES
+  localparam int CORES = `CPFC_BENCH_CORES;
+`else
   localparam int CORES = 8;
+`endif
   localparam int AXIL_TIMEOUT = 4000;
   localparam int DRAIN_TIMEOUT = 200000;
   localparam real HEADER_CYCLES_LIMIT = 21.0;
@@ -141,6 +145,13 @@ module cpfc_cluster_tb;
     .scan_in(scan_in_skewed),
     .scan_out(scan_out)
   );
+
+  // The project's own six-core run sets the core count here. Sign-off builds
+  // the bench without the define, because its bench may not override a
+  // parameter of the design.
+`ifdef CPFC_BENCH_CORES
+  defparam dut.NUM_CORES = CORES;
+`endif
 
   // Run settings
   string test_name = "random";
@@ -1510,6 +1521,62 @@ module cpfc_cluster_tb;
       drain();
     endtask
 
+    // Few long rules: counted loops of 50 cycles, three rules at eight cores,
+    // or of 56 cycles, two rules at six. Every rule starts at word 0 and ends
+    // with no match, so every header takes the default action.
+    function automatic rule_set long_rules();
+      rule_set rules;
+      program_builder code;
+      int turns;
+      int count;
+      turns = CORES >= 8 ? 16 : 18;
+      count = CORES >= 8 ? 3 : 2;
+      rules = new("long_rules");
+      code = new();
+      code.emit(mov64_imm(6, turns));
+      code.label("loop");
+      code.emit(alu64_imm(ALU_ADD, 6, -1));
+      code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+      code.emit(mov64_imm(0, 0));
+      code.emit(exit_insn());
+      void'(rules.place(code, 0));
+      repeat (count) begin
+        rules.rule_pc.push_back(8'd0);
+      end
+      return rules;
+    endfunction
+
+    // One-beat headers back to back. A job queued behind a core that has just
+    // started a rule, while another core finishes sooner, holds its slot long
+    // enough to bring the rate above the limit.
+    task automatic run_long_rules();
+      real header_cycles;
+      int first;
+      start_test("long_rules");
+      load_rule_set(long_rules());
+      first = first_beat_cycles.size();
+      core_cycles_total = 0;
+      core_cycles_headers = 0;
+      for (int i = 0; i < 240; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+
+      // Rate over headers 40 to 239, once the start-up pattern has passed
+      header_cycles = mean_header_cycles(first + 40, first_beat_cycles.size() - 1);
+      $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
+               CORES);
+      $display("FIGURE header_cycles %0.2f", header_cycles);
+      if (header_cycles > HEADER_CYCLES_LIMIT) begin
+        fail($sformatf("long rules take %0.2f cycles a header, the limit is %0.0f", header_cycles, HEADER_CYCLES_LIMIT));
+      end
+    endtask
+
     task automatic run_pipeline();
       run_compare_boundaries();
       run_deep_queues();
@@ -1517,6 +1584,7 @@ module cpfc_cluster_tb;
       run_cycle_limit_setting();
       run_register_paths();
       run_setting_then_header();
+      run_long_rules();
       expect_counters();
     endtask
 
@@ -1778,6 +1846,7 @@ module cpfc_cluster_tb;
       "cycle_limit_setting": bench.run_cycle_limit_setting();
       "register_paths": bench.run_register_paths();
       "setting_then_header": bench.run_setting_then_header();
+      "long_rules": bench.run_long_rules();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
       "live_config_write": bench.run_live_config_write();
