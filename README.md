@@ -64,7 +64,7 @@ Its layouts are `runs/partition_integration_1_1.png` and
 | Clock | 805.66 MHz (1241.2 ps) | Partition +3.5 ps setup at SS, +4.4 ps hold at FF | `partition_lock_record`, 5feb6dc |
 | | | Top +4.6 ps setup at SS, +13.7 ps hold at FF | `cluster_global_route_budgets_signoff`, 8eb344d |
 | | | Flat across the hierarchy +0.5 ps setup at SS, +6.6 ps hold at FF | `main_8eb344d`, 8eb344d |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.63 (39 short rules) | bench `workload`, `short_rules`, 0dc1377 |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.52 (39 short rules), 19.48 (three rules of 50 cycles), 18.66 at six cores (two rules of 56 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, ef6c216 |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 198,331 (8 x 21,851 and 23,523) | `cluster_global_route_budgets_signoff`, 8eb344d |
