@@ -163,6 +163,8 @@ foreach line [split $report "\n"] {
 puts "slew eco: [dict size $nets] nets over the slew limit"
 
 # Buffers
+# A net over the limit can be a repeater's channel wire on an output path, where a
+# BUFx4f took 70 ps, so these buffers are the long-wire stage's BUFx12f in SLVT.
 set index 0
 foreach {name objects} $nets {
   lassign $objects net driver
@@ -183,7 +185,7 @@ foreach {name objects} $nets {
   }
   set x [ord::dbu_to_microns [expr {($driver_x + $load_x) / 2}]]
   set y [ord::dbu_to_microns [expr {($driver_y + $load_y) / 2}]]
-  insert_buffer -buffer_cell BUFx4f_ASAP7_75t_R -net $net -location [list $x $y] \
+  insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -net $net -location [list $x $y] \
     -buffer_name slew_eco_buffer_$index -net_name slew_eco_net_$index
   puts [format "slew eco: %s gets slew_eco_buffer_%d at (%.2f, %.2f), %.1f um from driver to its farthest load" \
     $name $index $x $y [ord::dbu_to_microns $far]]
