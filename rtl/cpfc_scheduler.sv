@@ -88,8 +88,8 @@ module cpfc_scheduler #(
 
   logic [NUM_CORES-1:0][1:0]   held;
   logic [NUM_CORES-1:0]        started;
-  wire  [NUM_CORES-1:0][NUM_CORES-1:0] older;
-  logic [NUM_CORES-1:0][NUM_CORES-1:0] ahead;
+  wire  [NUM_CORES*NUM_CORES-1:0] older;
+  logic [NUM_CORES*NUM_CORES-1:0] ahead;
   logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
   logic [NUM_CORES-1:0]        core_b;
@@ -243,10 +243,10 @@ module cpfc_scheduler #(
           end
         end
 
-        assign older[i][j] = first_older;
-        assign older[j][i] = !first_older;
+        assign older[i * NUM_CORES + j] = first_older;
+        assign older[j * NUM_CORES + i] = !first_older;
       end else if (i == j) begin : self
-        assign older[i][j] = 1'b0;
+        assign older[i * NUM_CORES + j] = 1'b0;
       end
     end
   end
@@ -256,7 +256,7 @@ module cpfc_scheduler #(
     for (int k = 0; k < NUM_CORES; k++) begin
       eligible[k] = held[k] != 2'd3;
       for (int j = 0; j < NUM_CORES; j++) begin
-        ahead[k][j] = held[k] < held[j] || (held[k] == held[j] && older[k][j]);
+        ahead[k * NUM_CORES + j] = held[k] < held[j] || (held[k] == held[j] && older[k * NUM_CORES + j]);
       end
     end
   end
@@ -267,7 +267,7 @@ module cpfc_scheduler #(
       core_b[k] = eligible[k];
       for (int j = 0; j < NUM_CORES; j++) begin
         if (j != k) begin
-          core_a[k] = core_a[k] && (!eligible[j] || ahead[k][j]);
+          core_a[k] = core_a[k] && (!eligible[j] || ahead[k * NUM_CORES + j]);
         end
       end
     end
@@ -275,7 +275,7 @@ module cpfc_scheduler #(
       core_b[k] = core_b[k] && !core_a[k];
       for (int j = 0; j < NUM_CORES; j++) begin
         if (j != k) begin
-          core_b[k] = core_b[k] && (!eligible[j] || core_a[j] || ahead[k][j]);
+          core_b[k] = core_b[k] && (!eligible[j] || core_a[j] || ahead[k * NUM_CORES + j]);
         end
       end
     end
