@@ -116,3 +116,17 @@ release_b2f2120,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b2f2120,"make release
 release_b2f2120,cluster,10_slew_eco,-26.0,-222.5,11.0,,0,3230.2,22406,,b2f2120,"same make release, 08:26 to 10:08: signoff run --release SIGNOFF FAIL, 26 passed, failed slack (hdr_tvalid to slicer.beat_data, 20 endpoints), electrical (10 pins over 320 ps at SS, worst 350.5) and record (setup); 161.01 mW, IR 0.70%, 1,763 hold buffers; make checks and make handoff not reached"
 release_b2f2120_checks,both,checks,-26.0,,6.7,,,,,,b2f2120,"make checks in the clone after the release run stopped, 10:12 to 10:23: flat-timing FAIL (func SS setup -26.0, hold +23.3; func FF hold +6.7), scan-shift PASS (18 chains, 33,084 bits), four-state PASS, final-cells PASS (SLVT 0.9% and 6.7%), final-floorplan PASS"
 ci_8e7cb4b,both,ci,,,,,,,,,8e7cb4b,".ci/run on a clean clone with an empty HOME: 326 s, passed (exit 0); early sign-off PARTIAL as expected; lock not applicable beside the clone"
+scheduler_bench_112d942,cluster,bench,,,,,,,,,ef6c216,"long_rules subtest: 23.02 cycles a header at eight cores and 23.98 at six with the scheduler of 00871ba (BENCH FAIL, make bench-six-cores Error 1), 19.48 and 18.66 with that of 112d942 (BENCH PASS); workload 12.85, short_rules 20.63 -> 20.52; signoff --only design,bench and coverage,mutants passed"
+ci_a7fa234,both,ci,,,,,,,,,a7fa234,".ci/run on a clean clone with an empty HOME: 470 s, passed (exit 0), bench-six-cores 18.66 cycles a header"
+partition_signoff_ef6c216,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,ef6c216,"make partition from an empty build at 00871ba (19:21 to 20:06); signoff run SIGNOFF PASS, 29 passed, lock included; 19.229 mW (19.438 before, the bench's core[0] takes another share of the jobs), IR 0.76%, 699 hold buffers"
+main_bd0558e,cluster,6_final,-80.4,-4311.0,-15.3,,0,,,,68622e8,"top from synthesis through detailed route with the scheduler of 112d942; hdr_tvalid beat enables reach 517 loads through repeater chains 12 deep (about 530 ps)"
+main_bd0558e,cluster,7_eco,-62.0,-290.7,-20.4,,1,,,,68622e8,"first ECO round; beat paths -26 ps, scan_out[14] channel wire worst"
+main_bd0558e,cluster,8_timing_eco,-62.2,-62.2,-31.1,,,,,,68622e8,"second ECO round cleared the beat paths and lost hold on its routed wires; scan_out[14] the only setup miss"
+main_bd0558e,cluster,9_vt_eco,-62.2,-62.2,-31.1,,,,,,68622e8,threshold stage changed nothing the report shows
+chain_trial_6_final,cluster,6_final,-76.0,-657.7,-15.3,,,,,,a7fa234,"trial outside the flow on 6_final: 6 repeater chains on setup misses rebuilt as one BUFx16f over the buffers with loads (13 repeaters removed); new nets not extracted; not adopted, since the ECO rounds repaired those paths by 9_vt_eco"
+main_bd0558e_attempt_1,cluster,10_slew_eco,-6.7,-6.7,11.9,,0,,,,a7fa234,"last stage at 8b35c18's flow: 105 hold buffers (-31.1 -> +12.3), slew buffers BUFx4f_R on res_cause[46] and the scan_out[14] channel wire, 10 cells, 18 nets, 0 markers; signoff run SIGNOFF FAIL (27 passed; electrical on a stale pending row; open slack -5.8 ps on scan_out[14], record)"
+main_bd0558e,cluster,10_slew_eco,1.2,0,11.9,,0,3287.9,22797,7.8,bd0558e,"last stage again with BUFx12f_SL slew buffers; 0 markers; 1,826 hold buffers; signoff run (no --record) 29 passed, failed record alone (cell area 3287.9 against 3176.2, wire length 453,121 against 442,168 um); setup +1.2 ps (merge.rule_count[5] to held_rule[14]), hold +11.9 ps, 159.35 mW, IR 0.69%"
+partition_signoff_fc79f96,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,fc79f96,"signoff run on the databases of main_bd0558e after the scheduler's arrays became vectors: SIGNOFF PASS, 29 passed; mutants 96.7% and 95% (survivors 11 and 103), lines 100%, branches 99.6%"
+cluster_parallel_fc79f96,cluster,10_slew_eco,1.2,,11.9,,0,,,,fc79f96,"signoff run --record beside the partition's run, which emptied its folder: SIGNOFF FAIL on levels, power 5.52 mW recorded with the partitions counted at nothing; record put back, not used"
+cluster_record_fc79f96,cluster,10_slew_eco,1.2,0,11.9,,0,3287.9,22797,7.8,fc79f96,"signoff run --record alone on main_bd0558e's top: SIGNOFF PASS, 29 passed, record written (setup 0.001199, hold 0.011948, 159.351 mW, cell area 3287.89, wire 453,121 um); mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.2%"
+main_bd0558e_checks,both,checks,-1.2,,6.7,,,,,,fc79f96,"make checks: flat-timing FAIL (func SS setup -1.2 ps on scan_out[8] from core[4], hold +16.5; func FF hold +6.7), scan-shift PASS (18 chains, 33,560 bits), four-state PASS (1,447 samples; failed to build at 112d942), final-cells PASS (SLVT 0.9% and 7.8%), final-floorplan PASS"

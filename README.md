@@ -9,71 +9,64 @@ hardened partitions (`cpfc_partition`, one core and three SRAMs each) in an
 L-shaped top (`cpfc_cluster`). The specification, the interface and the
 integration notes are in `doc/`.
 
-<img src="runs/cluster_final.png" width="300" alt="The final top, commit 8eb344d">
+<img src="runs/cluster_scheduler_bd0558e.png" width="300" alt="The top of run main_bd0558e">
 
 ## Status
 
-Both levels give SIGNOFF PASS in whole sign-off runs with `--record` on the
-specification's limits, the outline goals included: the partition in run
-`partition_lock_record` (commit 5feb6dc, database of c6323ea, 28 checks) and
-the top in run `cluster_global_route_budgets_signoff` (commit 8eb344d, 29
-checks, DRC and LVS included), on a build that `make signoff` made from an
-empty `build/` (run `main_8eb344d`). The project's own checks pass on the
-same databases.
+The scheduler now ranks equally loaded cores by the age of their running
+jobs (commit 112d942), so that few long rules keep one header every 21 cycles.
+Both levels were built again from an empty `build/` with that RTL (run
+`main_bd0558e`, `runs/cluster_scheduler_layout.rst`), and commit fc79f96
+rewrote the scheduler's arrays for Icarus Verilog with a netlist identical
+byte for byte. At fc79f96 the partition gives SIGNOFF PASS with 29 checks
+(run `partition_signoff_fc79f96`), and the top gives SIGNOFF PASS with 29
+checks in a run with `--record` (run `cluster_record_fc79f96`). That run
+wrote its figures into `runs/signoff.csv` in place of those of release 1.0,
+since the new logic had moved the top's cell area and wire length past their
+bounds. `make checks` passes the scan shift, four-state, approved-list and
+floorplan checks, and fails flat timing by 1.2 ps at func SS on
+`scan_out[8]`, which stays open.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
 checks and built the hand-off (run `release_1_0`, `runs/release_1_0.rst`).
-It stays buildable from its own commit. The table below gives the signed-off
-figures of the 8eb344d flow, which are also the baseline of release 1.1
-(`runs/release_1_1_baseline.rst`).
+It stays buildable from its own commit. The 8eb344d flow that it signed off
+is the baseline of release 1.1 (`runs/release_1_1_baseline.rst`).
 
-Release 1.1, the hold and buffer recovery, has not been signed off. Its four
-changes are in the flow: the top's synthesized buffers are removed before
-placement, the partition's minimum input delays follow the top's earliest
-arrivals by interface group, the SRAM clocks run three tree stages ahead of
-the registers, and the partition's scan chains are stitched again along the
-clock tree (`runs/hold_recovery.rst`). The top's last stage now also mends
-long channel wires, far clock-leaf loads, hold under 12 ps and route markers
-at partition edges (`runs/cluster_closing_eco.rst`).
+Release 1.1, the hold and buffer recovery, is set aside and has not been
+signed off. Its four changes are in the flow (`runs/hold_recovery.rst`), and
+the top's last stage mends long channel wires, far clock-leaf loads, hold
+under 12 ps, route markers at partition edges (`runs/cluster_closing_eco.rst`)
+and, since 8b35c18, any signal net over the slew limit. Its release build of
+b2f2120 (run `release_b2f2120`, `runs/release_1_1.rst`) failed at the top on
+setup (-26.0 ps from `hdr_tvalid` into the slicer), slew and `record`. Its
+targets that are still missed stand in `tb/pending` with their figures.
 
-The first release build, of commit b2f2120 in a clean clone (run
-`release_b2f2120`, `runs/release_1_1.rst`), gave SIGNOFF PASS with
-`--release` at the partition (28 checks). The top gave SIGNOFF FAIL on three
-checks: setup at SS, -26.0 ps from `hdr_tvalid` into the slicer's beat
-registers, the slew limit on ten pins, and `record`, which follows from the
-setup. Its clocks, routing, DRC, LVS, IR drop, power and function checks
-passed. Every miss stands in `tb/pending` with its figure. The earlier
-integration build (run `main_cae5dec`) is kept in the table for comparison.
-Its layouts are `runs/partition_integration_1_1.png` and
-`runs/cluster_integration_1_1.png`, and the release build's top is
-`runs/cluster_release_b2f2120.png`.
-
-| Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Release build (`release_b2f2120`) | Target of 1.1 |
-|---|---|---|---|---|
-| Hold buffers, 8 partitions and top | 19,586 (8 x 2,224 + 1,794) | 7,335 (8 x 699 + 1,743) | 7,355 (8 x 699 + 1,763) | 10,000 at most |
-| Placed cells | 198,331 | 185,007 (8 x 20,326 + 22,399) | 185,014 (8 x 20,326 + 22,406) | 190,000 at most |
-| `power_mw`, partition and top | 19.48 and 161.22 | 19.435 and 161.00 | 19.438 and 161.01 | lower at both |
-| Sign-off setup and hold, partition | +3.5 and +4.4 ps | +18.0 and +4.6 ps | +17.4 and +6.7 ps | no lower |
-| Sign-off setup and hold, top | +4.6 and +13.7 ps | -8.5 and +3.0 ps | -26.0 and +11.0 ps | no lower |
-| Flat setup and hold | +0.5 and +6.6 ps | -12.8 and +3.0 ps | -26.0 and +6.7 ps | no lower |
-| Static IR drop, partition and top | 0.76% and 0.70% | 0.76% and 0.70% | 0.76% and 0.70% | 1% and 2% at most |
+| Figure | 1.0 flow (8eb344d) | Integration build (`main_cae5dec`) | Release build (`release_b2f2120`) | Scheduler build (`main_bd0558e`) | Target of 1.1 |
+|---|---|---|---|---|---|
+| Hold buffers, 8 partitions and top | 19,586 (8 x 2,224 + 1,794) | 7,335 (8 x 699 + 1,743) | 7,355 (8 x 699 + 1,763) | 7,418 (8 x 699 + 1,826) | 10,000 at most |
+| Placed cells | 198,331 | 185,007 (8 x 20,326 + 22,399) | 185,014 (8 x 20,326 + 22,406) | 185,405 (8 x 20,326 + 22,797) | 190,000 at most |
+| `power_mw`, partition and top | 19.48 and 161.22 | 19.435 and 161.00 | 19.438 and 161.01 | 19.229 and 159.35 | lower at both |
+| Sign-off setup and hold, partition | +3.5 and +4.4 ps | +18.0 and +4.6 ps | +17.4 and +6.7 ps | +17.4 and +6.7 ps | no lower |
+| Sign-off setup and hold, top | +4.6 and +13.7 ps | -8.5 and +3.0 ps | -26.0 and +11.0 ps | +1.2 and +11.9 ps | no lower |
+| Flat setup and hold | +0.5 and +6.6 ps | -12.8 and +3.0 ps | -26.0 and +6.7 ps | -1.2 and +6.7 ps | no lower |
+| Static IR drop, partition and top | 0.76% and 0.70% | 0.76% and 0.70% | 0.76% and 0.70% | 0.76% and 0.69% | 1% and 2% at most |
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +3.5 ps setup at SS, +4.4 ps hold at FF | `partition_lock_record`, 5feb6dc |
-| | | Top +4.6 ps setup at SS, +13.7 ps hold at FF | `cluster_global_route_budgets_signoff`, 8eb344d |
-| | | Flat across the hierarchy +0.5 ps setup at SS, +6.6 ps hold at FF | `main_8eb344d`, 8eb344d |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_fc79f96`, fc79f96 |
+| | | Top +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
+| | | Flat across the hierarchy -1.2 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_bd0558e`, fc79f96 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.52 (39 short rules), 19.48 (three rules of 50 cycles), 18.66 at six cores (two rules of 56 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, ef6c216 |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 198,331 (8 x 21,851 and 23,523) | `cluster_global_route_budgets_signoff`, 8eb344d |
+| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 185,405 (8 x 20,326 and 22,797) | `cluster_record_fc79f96`, fc79f96 |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | both sign-off runs above |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
-| SLVT share | 28% at most | partition 0.9%, top 3.8% | `make checks` in `main_8eb344d`, 8eb344d |
-| Static IR drop | 1% partition, 2% top | 0.76% and 0.70% | both sign-off runs above |
-| Mutants caught | 85% of 30, 70% of 20 | partition 93.3% and 95%, top 96.7% and 95%, by the cluster bench | `cluster_global_route_budgets_signoff`, 8eb344d |
-| Coverage | 90% of lines and branches | partition 99.7% and 98.1%, top 98.9% and 98.2% | both runs above |
+| SLVT share | 28% at most | partition 0.9%, top 7.8% | `make checks` in `main_bd0558e`, fc79f96 |
+| Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | both sign-off runs above |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | both sign-off runs above |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.2% | both sign-off runs above |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -82,49 +75,54 @@ sign-off's figures in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: both levels of the 8eb344d flow signed off on the corrected limits;
-the top's ECO rounds route only the nets they touch and read the constraints
-after the parasitics (`runs/cluster_eco_touched_nets.rst`,
+Closed: the scheduler's core choice for few long rules, with the bench's
+`long_rules` case at eight cores and at six (`runs/scheduler_age_order.rst`);
+the interface's and specification's statements on the slot bound, the header
+rate and twelve points the interface left open; the top laid out again with
+the new RTL, the partition signed off on it, and the top's last stage
+buffering any net over the slew limit with the long-wire cell
+(`runs/cluster_scheduler_layout.rst`). Still closed from earlier work: both
+levels of the 8eb344d flow and release 1.0; the top's ECO rounds routing
+only the nets they touch (`runs/cluster_eco_touched_nets.rst`,
 `runs/flow_signoff_correlation.rst`); the planned cell count
-(`runs/cell_count.rst`); `make handoff` and the integration notes; CI on a
-clean clone with an empty HOME, last at 8e7cb4b (run `ci_8e7cb4b`, 5.4 min). For release 1.1: the baseline record, the four
-changes (`runs/hold_recovery.rst`), the partition signed off with
-`--release` in the release build (`release_b2f2120`), the top's last stage
-(`runs/cluster_closing_eco.rst`), the budgets' derivation and the SRAM clock
-offset in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. The partition's flow now drives its clock port as
-sign-off does and reads its constraints after the parasitics in its ECO, and
-then reads every endpoint within 0.1 ps of sign-off. The top's timing views
-carry the partitions' insertion delay in their clock-tree figures, tested on
-the routed top of the 8eb344d flow, and flat timing prints the register clock
-arrivals they compare with.
+(`runs/cell_count.rst`); `make handoff` and the integration notes of 1.0;
+the four changes of release 1.1 (`runs/hold_recovery.rst`), the budgets'
+derivation and the SRAM clock offset in the specification, and the review
+rows DR-12 to DR-16 in `doc/design_review.rst`. CI last passed on a clean
+clone of a7fa234 with an empty HOME (run `ci_a7fa234`, 7.8 min).
 
 Open:
 
-* Release 1.1 is not signed off. In its release build (`release_b2f2120`)
-  the top misses setup by 26.0 ps at SS on the `hdr_tvalid` fanout into the
-  slicer, after the second ECO round's routed wires took its flow timing from
-  -17.3 to -54.3 ps, and ten pins that top cells drive are over the 320 ps
-  slew limit. `make release` stopped before its own checks. Run afterwards on
-  the same databases, flat timing failed at func SS (-26.0 ps) and the scan
-  shift, four-state, approved-list (SLVT 0.9% and 6.7%) and floorplan checks
-  passed. The hand-off and `make correlation` were not run on a release build. The integration notes still give the figures of the
-  1.0 runs they name.
+* Flat timing misses setup by 1.2 ps at func SS on `scan_out[8]`, from a
+  multiplier register inside `core[4]` through the top's channel repeaters,
+  where the top's sign-off with the partition's timing view reads +2.8 ps.
+  `make checks` fails `flat-timing` on it.
+* Release 1.1 is set aside. Against its targets the build `main_bd0558e`
+  misses top setup (+1.2 ps against +4.6), top hold (+11.9 ps against +13.7)
+  and flat timing, as listed in `tb/pending`. Its release build
+  (`release_b2f2120`) failed at the top on setup, slew and `record`
+  (`runs/release_1_1.rst`).
+* The top's second ECO round loses hold on its routed wires (-20.4 to
+  -31.1 ps in `main_bd0558e`), and only the last stage's hold repair brings it
+  back. After detailed route, load splitting had left chains of repeaters
+  twelve deep on the slicer's beat enables, which the ECO rounds repaired
+  only by sizing and buffering around them.
 * The first ECO round's retry after a DRT-1231 stop routes again in the same
-  session, and in the release build it ended with 304 markers, which the
-  second round's route cleared.
-* Targets of release 1.1 missed so far, with their best figures in
-  `tb/pending`: top setup (two attempts), top hold (+11.0 ps against
-  +13.7, two attempts) and flat timing.
-* The top's first ECO round repairs hold on parasitics that no longer describe
-  the nets its slew repair splits, and its clock-pin buffers clock their
-  registers 29 to 40 ps later (`runs/cluster_eco_first_round.rst`). Not fixed.
-* The top's hand-off has not been made with the new timing views.
-* Five mutants survive the cluster bench (partition 2, 11 and 103, cluster 15
-  and 104). Directed cases were written beside each, and `tb/README.rst` gives
-  the reachable states that hide them. None was proved equivalent.
+  session, and in `release_b2f2120` it ended with 304 markers, which the
+  second round's route cleared. The top's first ECO round repairs hold on
+  parasitics that no longer describe the nets its slew repair splits
+  (`runs/cluster_eco_first_round.rst`). Not fixed.
+* The scheduler cannot know how long a running rule has left, so with rules
+  of very different lengths a job can still wait behind a long rule. No bench
+  case holds such a set to the rate.
+* The hand-off and `make correlation` have not been made on `main_bd0558e`,
+  and the integration notes still give the figures of the 1.0 runs they name.
+* Four mutants survive the benches at fc79f96: partition 11 and 103, and
+  cluster 15 and 104. Directed cases were written beside each, and
+  `tb/README.rst` gives the reachable states that hide them. None was proved
+  equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
-  registers that take them stay in the frozen RTL.
+  registers that take them stay in the RTL.
 
 ## Building and testing
 
@@ -144,6 +142,8 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make handoff-figures` | The clock means, port budget slacks, crossing and risk paths that the integration notes give, from the final databases |
 | `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
+| `make bench-six-cores` | The cluster bench's `long_rules` case with `NUM_CORES` = 6 (part of `make ci`) |
 
-`.ci/run` installs what the build needs and calls `make ci`. The RTL is
-frozen at commit 37f482c.
+`.ci/run` installs what the build needs and calls `make ci`. The RTL last
+changed at commit fc79f96, whose scheduler synthesizes to the same netlist as
+that of 112d942.
