@@ -130,3 +130,4 @@ partition_signoff_fc79f96,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,fc79f96,
 cluster_parallel_fc79f96,cluster,10_slew_eco,1.2,,11.9,,0,,,,fc79f96,"signoff run --record beside the partition's run, which emptied its folder: SIGNOFF FAIL on levels, power 5.52 mW recorded with the partitions counted at nothing; record put back, not used"
 cluster_record_fc79f96,cluster,10_slew_eco,1.2,0,11.9,,0,3287.9,22797,7.8,fc79f96,"signoff run --record alone on main_bd0558e's top: SIGNOFF PASS, 29 passed, record written (setup 0.001199, hold 0.011948, 159.351 mW, cell area 3287.89, wire 453,121 um); mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.2%"
 main_bd0558e_checks,both,checks,-1.2,,6.7,,,,,,fc79f96,"make checks: flat-timing FAIL (func SS setup -1.2 ps on scan_out[8] from core[4], hold +16.5; func FF hold +6.7), scan-shift PASS (18 chains, 33,560 bits), four-state PASS (1,447 samples; failed to build at 112d942), final-cells PASS (SLVT 0.9% and 7.8%), final-floorplan PASS"
+ci_3ceb7a8,both,ci,,,,,,,,,3ceb7a8,".ci/run on a clean clone with an empty HOME: 466 s, passed (exit 0), bench-six-cores 18.66 cycles a header"

@@ -89,7 +89,7 @@ only the nets they touch (`runs/cluster_eco_touched_nets.rst`,
 the four changes of release 1.1 (`runs/hold_recovery.rst`), the budgets'
 derivation and the SRAM clock offset in the specification, and the review
 rows DR-12 to DR-16 in `doc/design_review.rst`. CI last passed on a clean
-clone of a7fa234 with an empty HOME (run `ci_a7fa234`, 7.8 min).
+clone of 3ceb7a8 with an empty HOME (run `ci_3ceb7a8`, 7.8 min).
 
 Open:
 
