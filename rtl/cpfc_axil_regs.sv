@@ -2,8 +2,10 @@
 // time and passes each to the clk domain as a held request level, writes
 // first. The access is answered when the acknowledge level comes back, and a
 // new request goes out only after the acknowledge has fallen, so both sides
-// are idle after a reset of either one. While the clk domain is in reset no
-// ready is raised and every access taken is answered SLVERR.
+// are idle after a reset of either one. The clk domain takes its reset one
+// clk_axil cycle after this slave sees it, so no ready is high at an edge at
+// which the clk registers are in reset. An access still waiting when the reset
+// is seen goes out after it, and one already passed on is answered SLVERR.
 module cpfc_axil_regs (
   input  logic        clk,
   input  logic        rst_n,
@@ -109,7 +111,7 @@ module cpfc_axil_regs (
       write_pending <= 1'b0;
       axil_bvalid <= 1'b0;
       axil_bresp <= 2'd0;
-    end else if (cut && write_waiting) begin
+    end else if (cut && request_valid && request_write) begin
       write_pending <= 1'b0;
       axil_bvalid <= 1'b1;
       axil_bresp <= RESPONSE_SLVERR;
@@ -134,7 +136,7 @@ module cpfc_axil_regs (
       axil_rvalid <= 1'b0;
       axil_rresp <= 2'd0;
       axil_rdata <= 32'd0;
-    end else if (cut && read_waiting) begin
+    end else if (cut && request_valid && !request_write) begin
       read_pending <= 1'b0;
       axil_rvalid <= 1'b1;
       axil_rresp <= RESPONSE_SLVERR;

@@ -43,6 +43,8 @@ module cpfc_cluster #(
   output logic [2*NUM_CORES+1:0] scan_out
 );
 
+  logic                        early_reset_n;
+  logic [1:0]                  reset_delay;
   logic                        reset_n;
   logic                        axil_reset_n;
   logic [NUM_CORES-1:0]        partition_reset_n;
@@ -130,8 +132,17 @@ module cpfc_cluster #(
     .clk(clk),
     .reset_n_raw(rst_n),
     .scan_mode(scan_mode),
-    .reset_n(reset_n)
+    .reset_n(early_reset_n)
   );
+
+  // The clk domain takes its reset one clk_axil cycle after the AXI4-Lite
+  // slave sees it. A ready that the slave raised just before it saw the reset
+  // is then taken before any clk register is reset, never during the reset.
+  always_ff @(posedge clk) begin
+    reset_delay <= {reset_delay[0], early_reset_n};
+  end
+
+  assign reset_n = reset_delay[1] | scan_mode;
 
   cpfc_reset_sync axil_reset (
     .clk(clk_axil),
@@ -229,6 +240,7 @@ module cpfc_cluster #(
     .abort_valid(abort_valid),
     .abort_slot(abort_slot),
     .res_valid(res_valid),
+    .res_aborted(res_aborted),
     .head_slot(head_slot),
     .head_rule(head_rule),
     .held_valid(held_valid),
@@ -323,7 +335,7 @@ module cpfc_cluster #(
   cpfc_axil_regs axil_regs (
     .clk(clk_axil),
     .rst_n(axil_reset_n),
-    .core_reset_n(reset_n),
+    .core_reset_n(early_reset_n),
     .axil_awvalid(axil_awvalid),
     .axil_awready(axil_awready),
     .axil_awaddr(axil_awaddr),

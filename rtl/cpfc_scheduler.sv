@@ -1,11 +1,14 @@
 // Slot table and job dispatch. Slots are allocated in order at a header's
 // first beat and become ready once the header is complete and its last word is
 // stored in every partition. Each cycle the next two rules of the oldest ready
-// slot go out on job lanes a and b to the least loaded cores that hold fewer
-// than three jobs, and among equally loaded cores to the one whose running job
-// started longest ago. A record per core keeps the slot and rule of every job
-// it holds, popped in order by its results, and a slot is released only when
-// its descriptor has left and none of its jobs is outstanding.
+// slot go out on job lanes a and b to the cores with the least estimated work
+// left that hold fewer than three jobs. A rule's estimate is the number of
+// cycles from start to result of its last run, and a core's is the sum of its
+// held jobs' estimates less the cycles its running job has run. Ties go to the
+// core holding fewer jobs, then to the one whose running job started longest
+// ago. A record per core keeps the slot, rule and estimate of every job it
+// holds, popped in order by its results, and a slot is released only when its
+// descriptor has left and none of its jobs is outstanding.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -44,6 +47,7 @@ module cpfc_scheduler #(
   output logic [1:0]                  abort_slot,
 
   input  logic [NUM_CORES-1:0]        res_valid,
+  input  logic [NUM_CORES-1:0]        res_aborted,
   output logic [NUM_CORES-1:0][1:0]   head_slot,
   output logic [NUM_CORES-1:0][5:0]   head_rule,
   output logic [NUM_CORES-1:0][2:0]   held_valid,
@@ -61,6 +65,14 @@ module cpfc_scheduler #(
 );
 
   localparam int COUNT_WIDTH = $clog2(3 * NUM_CORES + 1);
+  localparam int ESTIMATE_WIDTH = 7;
+  localparam int RUNNING_WIDTH = ESTIMATE_WIDTH + 1;
+  localparam int WORK_WIDTH = ESTIMATE_WIDTH + 2;
+  localparam logic [ESTIMATE_WIDTH-1:0] ESTIMATE_MAX = '1;
+  // Cycles from a job's dispatch to its first instruction at the earliest,
+  // through the job lane and the partition's job queue. A held job starts in
+  // the cycle of the result before it unless it was dispatched too recently.
+  localparam logic [2:0] START_DELAY = 3'd5;
 
   logic [3:0]                  in_use;
   logic [3:0]                  complete;
@@ -87,9 +99,14 @@ module cpfc_scheduler #(
   logic [5:0]                  rule_b;
 
   logic [NUM_CORES-1:0][1:0]   held;
+  logic [NUM_CORES-1:0][WORK_WIDTH-1:0] work;
+  logic [NUM_CORES-1:0][WORK_WIDTH-1:0] rank_work;
   logic [NUM_CORES-1:0]        started;
   wire  [NUM_CORES*NUM_CORES-1:0] older;
   logic [NUM_CORES*NUM_CORES-1:0] ahead;
+  logic [NUM_CORES*NUM_CORES-1:0] less_work;
+  logic [NUM_CORES*NUM_CORES-1:0] same_work;
+  logic [NUM_CORES*NUM_CORES-1:0] first_of_pair;
   logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
   logic [NUM_CORES-1:0]        core_b;
@@ -97,6 +114,16 @@ module cpfc_scheduler #(
   logic                        dispatch_b;
   logic [NUM_CORES-1:0]        take_a;
   logic [NUM_CORES-1:0]        take_b;
+
+  logic [63:0][ESTIMATE_WIDTH-1:0] estimate;
+  logic [ESTIMATE_WIDTH-1:0]   estimate_a;
+  logic [ESTIMATE_WIDTH-1:0]   estimate_b;
+  logic [NUM_CORES-1:0][5:0]   finished_rule;
+  logic [NUM_CORES-1:0][ESTIMATE_WIDTH-1:0] measured;
+  logic [NUM_CORES-1:0]        measured_valid;
+  logic                        learn;
+  logic [5:0]                  learn_rule;
+  logic [ESTIMATE_WIDTH-1:0]   learn_cycles;
 
   logic [3:0][1:0]             added;
   logic [3:0][COUNT_WIDTH-1:0] reported;
@@ -251,12 +278,57 @@ module cpfc_scheduler #(
     end
   end
 
-  // Core choice, least loaded first, then oldest
+  // Rule estimates
+  // One estimate is learned a cycle, from the lowest-numbered core with a
+  // result. A rule that has not run since reset has the estimate 0, which
+  // leaves the choice to the job count and the age order.
   always_comb begin
+    learn = 1'b0;
+    learn_rule = '0;
+    learn_cycles = '0;
+    for (int k = NUM_CORES - 1; k >= 0; k--) begin
+      if (measured_valid[k]) begin
+        learn = 1'b1;
+        learn_rule = finished_rule[k];
+        learn_cycles = measured[k];
+      end
+    end
+  end
+
+  for (genvar r = 0; r < 64; r++) begin : rule_estimate
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        estimate[r] <= '0;
+      end else if (learn && learn_rule == 6'(r)) begin
+        estimate[r] <= learn_cycles;
+      end
+    end
+  end
+
+  assign estimate_a = estimate[rule_a];
+  assign estimate_b = estimate[rule_b];
+
+  // Core choice, least work left first, then fewest jobs, then oldest
+  // A job given now cannot start before its start delay, so cores with less
+  // work left than that are equally soon and rank by jobs held and age. Each
+  // pair is compared once.
+  always_comb begin
+    less_work = '0;
+    same_work = '0;
+    first_of_pair = '0;
     for (int k = 0; k < NUM_CORES; k++) begin
+      rank_work[k] = work[k] < WORK_WIDTH'(START_DELAY) ? WORK_WIDTH'(START_DELAY) : work[k];
       eligible[k] = held[k] != 2'd3;
-      for (int j = 0; j < NUM_CORES; j++) begin
-        ahead[k * NUM_CORES + j] = held[k] < held[j] || (held[k] == held[j] && older[k * NUM_CORES + j]);
+      ahead[k * NUM_CORES + k] = 1'b0;
+    end
+    for (int i = 0; i < NUM_CORES; i++) begin
+      for (int j = i + 1; j < NUM_CORES; j++) begin
+        less_work[i * NUM_CORES + j] = rank_work[i] < rank_work[j];
+        same_work[i * NUM_CORES + j] = rank_work[i] == rank_work[j];
+        first_of_pair[i * NUM_CORES + j] = held[i] < held[j] || (held[i] == held[j] && older[i * NUM_CORES + j]);
+        ahead[i * NUM_CORES + j] = less_work[i * NUM_CORES + j]
+            || (same_work[i * NUM_CORES + j] && first_of_pair[i * NUM_CORES + j]);
+        ahead[j * NUM_CORES + i] = !ahead[i * NUM_CORES + j];
       end
     end
   end
@@ -388,12 +460,29 @@ module cpfc_scheduler #(
     logic [2:0] entry_valid;
     logic [2:0][1:0] entry_slot;
     logic [2:0][5:0] entry_rule;
+    logic [2:0][ESTIMATE_WIDTH-1:0] entry_estimate;
     logic [1:0] write_index;
     logic [1:0] read_index;
+    logic [1:0] following_index;
     logic [1:0] count;
     logic push;
+    logic [ESTIMATE_WIDTH-1:0] pushed_estimate;
+    logic [RUNNING_WIDTH-1:0] running_left;
+    logic [RUNNING_WIDTH-1:0] running_next;
+    logic [RUNNING_WIDTH-1:0] pushed_running;
+    logic [ESTIMATE_WIDTH-1:0] running_cycles;
+    logic [2:0] since_push;
+    logic [2:0] start_delay;
+    logic [2:0] next_delay;
+    logic pushed_runs;
+    logic [WORK_WIDTH-1:0] core_work;
+    logic [WORK_WIDTH-1:0] work_kept;
+    logic [WORK_WIDTH-1:0] work_with_a;
+    logic [WORK_WIDTH-1:0] work_with_b;
 
     assign push = take_a[k] || take_b[k];
+    assign pushed_estimate = take_a[k] ? estimate_a : estimate_b;
+    assign following_index = read_index == 2'd2 ? 2'd0 : read_index + 2'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -413,7 +502,7 @@ module cpfc_scheduler #(
           write_index <= write_index == 2'd2 ? 2'd0 : write_index + 2'd1;
         end
         if (res_valid[k]) begin
-          read_index <= read_index == 2'd2 ? 2'd0 : read_index + 2'd1;
+          read_index <= following_index;
         end
         count <= count + 2'(push) - 2'(res_valid[k]);
       end
@@ -423,9 +512,91 @@ module cpfc_scheduler #(
       if (push) begin
         entry_slot[write_index] <= select_slot;
         entry_rule[write_index] <= take_a[k] ? rule_a : rule_b;
+        entry_estimate[write_index] <= pushed_estimate;
       end
     end
 
+    // Work left
+    // The running job's share counts down to zero and stays there if the job
+    // outlasts its estimate. A result removes what is left of it, and the next
+    // held job starts with its estimate, already counted, and its start delay.
+    // The sums with either lane's estimate are formed before the lane is known.
+    assign pushed_runs = count == 2'd0 || (res_valid[k] && count == 2'd1);
+
+    always_comb begin
+      if (pushed_runs) begin
+        next_delay = START_DELAY;
+      end else if (count == 2'd2 && since_push < START_DELAY - 3'd1) begin
+        next_delay = START_DELAY - 3'd1 - since_push;
+      end else begin
+        next_delay = '0;
+      end
+    end
+
+    always_comb begin
+      if (res_valid[k] && count != 2'd1) begin
+        running_next = RUNNING_WIDTH'(entry_estimate[following_index]) + RUNNING_WIDTH'(next_delay);
+        work_kept = core_work - WORK_WIDTH'(running_left) + WORK_WIDTH'(next_delay);
+      end else if (pushed_runs) begin
+        running_next = '0;
+        work_kept = '0;
+      end else begin
+        running_next = running_left == '0 ? '0 : running_left - 1'b1;
+        work_kept = core_work - WORK_WIDTH'(running_left != '0);
+      end
+    end
+
+    assign pushed_running = RUNNING_WIDTH'(pushed_estimate) + RUNNING_WIDTH'(START_DELAY);
+    assign work_with_a = work_kept + WORK_WIDTH'(estimate_a);
+    assign work_with_b = work_kept + WORK_WIDTH'(estimate_b);
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        running_left <= '0;
+        running_cycles <= '0;
+        core_work <= '0;
+        since_push <= START_DELAY;
+        start_delay <= '0;
+      end else begin
+        if (push && pushed_runs) begin
+          running_left <= pushed_running;
+          core_work <= WORK_WIDTH'(pushed_running);
+        end else if (push) begin
+          running_left <= running_next;
+          core_work <= take_a[k] ? work_with_a : work_with_b;
+        end else begin
+          running_left <= running_next;
+          core_work <= work_kept;
+        end
+        if (started[k]) begin
+          running_cycles <= '0;
+          start_delay <= next_delay;
+        end else if (running_cycles != ESTIMATE_MAX) begin
+          running_cycles <= running_cycles + 1'b1;
+        end
+        if (push) begin
+          since_push <= '0;
+        end else if (since_push != START_DELAY) begin
+          since_push <= since_push + 3'd1;
+        end
+      end
+    end
+
+    // Measured length of a finished rule
+    assign measured_valid[k] = res_valid[k] && !res_aborted[k];
+    assign finished_rule[k] = entry_rule[read_index];
+    // The cycles counted from the start include its delay, which is taken off.
+    always_comb begin
+      if (running_cycles == ESTIMATE_MAX) begin
+        measured[k] = ESTIMATE_MAX;
+      end else if (running_cycles >= ESTIMATE_WIDTH'(start_delay)) begin
+        measured[k] = running_cycles + 1'b1 - ESTIMATE_WIDTH'(start_delay);
+      end else begin
+        measured[k] = 7'd1;
+      end
+    end
+
+    assign work[k] = core_work;
     assign held[k] = count;
     assign head_slot[k] = entry_slot[read_index];
     assign head_rule[k] = entry_rule[read_index];

@@ -194,6 +194,7 @@ module cpfc_cluster_tb;
   longint last_first_beat_cycle = 0;
   longint desc_rise_cycle = 0;
   longint core_cycles_total = 0;
+  real slowest_header_cycles = 0.0;
   int core_cycles_headers = 0;
   int ready_percent = 100;
   bit ready_hold_low = 1'b0;
@@ -693,6 +694,16 @@ module cpfc_cluster_tb;
       repeat (20) @(posedge clk);
     endtask
 
+    // What a clk reset clears
+    function automatic void forget_clk_domain();
+      expected_descriptors.delete();
+      headers_in_cluster = 0;
+      headers_completed = 0;
+      descriptors_counted = 0;
+      beats_dropped = 0;
+      model.reset_configuration();
+    endfunction
+
     // Resets, asserted and released between clock edges
     task automatic reset_clk_domain(int hold_cycles);
       #(period_ns * 0.3);
@@ -700,12 +711,7 @@ module cpfc_cluster_tb;
       clk_resets++;
       repeat (hold_cycles) @(posedge clk);
       #(period_ns * 0.4);
-      expected_descriptors.delete();
-      headers_in_cluster = 0;
-      headers_completed = 0;
-      descriptors_counted = 0;
-      beats_dropped = 0;
-      model.reset_configuration();
+      forget_clk_domain();
       rst_n = 1'b1;
     endtask
 
@@ -1572,8 +1578,77 @@ module cpfc_cluster_tb;
       $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
                CORES);
       $display("FIGURE header_cycles %0.2f", header_cycles);
+      slowest_header_cycles = header_cycles > slowest_header_cycles ? header_cycles : slowest_header_cycles;
       if (header_cycles > HEADER_CYCLES_LIMIT) begin
         fail($sformatf("long rules take %0.2f cycles a header, the limit is %0.0f", header_cycles, HEADER_CYCLES_LIMIT));
+      end
+    endtask
+
+    // Counted loops of 53, 26 and 8 cycles at words 0, 5 and 10, and EXIT in
+    // every later word. One rule each runs the two long loops, and the short
+    // loop fills the rule table up to one rule a core.
+    function automatic rule_set mixed_rules();
+      rule_set rules;
+      program_builder tail;
+      int turns[3] = '{17, 8, 2};
+      rules = new("mixed_rules");
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        code.emit(mov64_imm(6, turns[i]));
+        code.label("loop");
+        code.emit(alu64_imm(ALU_ADD, 6, -1));
+        code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      tail = new();
+      for (int address = 15; address < 256; address++) begin
+        tail.emit(exit_insn());
+      end
+      void'(rules.place(tail, 15));
+
+      rules.rule_pc.push_back(8'd0);
+      rules.rule_pc.push_back(8'd5);
+      repeat (CORES - 2) begin
+        rules.rule_pc.push_back(8'd10);
+      end
+      return rules;
+    endfunction
+
+    // Rules of different lengths on one-beat headers back to back, after a clk
+    // reset. A job queued behind the core that runs the long rule waits there
+    // while the cores that run the short rule finish and stand idle.
+    task automatic run_mixed_rules();
+      real header_cycles;
+      int first;
+      start_test("mixed_rules");
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(mixed_rules());
+      first = first_beat_cycles.size();
+      core_cycles_total = 0;
+      core_cycles_headers = 0;
+      for (int i = 0; i < 240; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+
+      // Rate over headers 40 to 239
+      header_cycles = mean_header_cycles(first + 40, first_beat_cycles.size() - 1);
+      $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
+               CORES);
+      $display("FIGURE header_cycles %0.2f", header_cycles);
+      slowest_header_cycles = header_cycles > slowest_header_cycles ? header_cycles : slowest_header_cycles;
+      if (header_cycles > HEADER_CYCLES_LIMIT) begin
+        fail($sformatf("mixed rules take %0.2f cycles a header, the limit is %0.0f", header_cycles,
+                       HEADER_CYCLES_LIMIT));
       end
     endtask
 
@@ -1585,7 +1660,11 @@ module cpfc_cluster_tb;
       run_register_paths();
       run_setting_then_header();
       run_long_rules();
+      run_mixed_rules();
       expect_counters();
+
+      // Sign-off reads the last figure of a run, so the slower rate goes last.
+      $display("FIGURE header_cycles %0.2f", slowest_header_cycles);
     endtask
 
     // An abort of each slot meets its JA -1 loops in either phase
@@ -1755,6 +1834,134 @@ module cpfc_cluster_tb;
       expect_counters();
     endtask
 
+    // An AXI4-Lite access presented a given number of clk edges after a
+    // clk_axil edge, with rst_n falling 721 ps after that edge at the
+    // 1,241.2 ps period and held low for eight clk cycles. F and R are the last
+    // clk edges at which the design's rst_n input is still high and still low,
+    // one edge after the stimulus because of the input skew. The clk domain is
+    // in reset from edge F + 5 to edge R + 4, so no ready may be high at a
+    // clk_axil edge between them, and the access is answered OKAY once the
+    // reset has ended.
+    task automatic access_across_clk_reset(bit write, int delay_edges);
+      logic [31:0] data;
+      logic [1:0] response;
+      bit completed;
+      bit watching;
+      bit fallen;
+      bit risen;
+      realtime fall_time;
+      realtime rise_time;
+      realtime axil_edge_times[$];
+      logic [2:0] axil_edge_readies[$];
+      int last_edge;
+      int window_edges;
+
+      // Values that the reset must replace
+      disable_and_quiesce();
+      if (write) begin
+        write_register(ADDR_DEFAULT_ACTION, 2);
+      end else begin
+        write_register(ADDR_RULE_COUNT, 5);
+      end
+
+      @(posedge clk_axil);
+      watching = 1'b1;
+      fallen = 1'b0;
+      risen = 1'b0;
+      fork
+        begin
+          repeat (delay_edges) @(posedge clk);
+          if (write) begin
+            axil_bready <= 1'b1;
+            axil_write(ADDR_DEFAULT_ACTION, 3, 4'b1111, response, completed);
+          end else begin
+            axil_rready <= 1'b1;
+            axil_read(ADDR_RULE_COUNT, data, response, completed);
+          end
+        end
+        begin
+          #(period_ns * 721.0 / 1241.2);
+          rst_n = 1'b0;
+          clk_resets++;
+          #(period_ns * 8.0);
+          forget_clk_domain();
+          rst_n = 1'b1;
+        end
+
+        // F and R at the design's input
+        while (watching) begin
+          @(posedge clk);
+          if (!fallen && rst_n_skewed === 1'b0) begin
+            fallen = 1'b1;
+            fall_time = $realtime - period_ns;
+          end else if (fallen && !risen && rst_n_skewed === 1'b1) begin
+            risen = 1'b1;
+            rise_time = $realtime - period_ns;
+          end
+          if (risen && $realtime > rise_time + 6.5 * period_ns) begin
+            watching = 1'b0;
+          end
+        end
+
+        // Readies at every clk_axil edge
+        while (watching) begin
+          @(posedge clk_axil);
+          axil_edge_times.push_back($realtime);
+          axil_edge_readies.push_back({axil_awready, axil_wready, axil_arready});
+        end
+      join
+
+      // Readies in the reset
+      last_edge = $rtoi((rise_time - fall_time) / period_ns + 0.5) + 4;
+      window_edges = 0;
+      foreach (axil_edge_times[i]) begin
+        int edge_index;
+        edge_index = $rtoi((axil_edge_times[i] - fall_time) / period_ns + 0.5);
+        if (edge_index >= 5 && edge_index <= last_edge) begin
+          window_edges++;
+          if (axil_edge_readies[i] !== 3'b000) begin
+            fail($sformatf("awready, wready, arready %b at the clk_axil edge F+%0d, in the clk reset from F+5 to F+%0d",
+                           axil_edge_readies[i], edge_index, last_edge));
+          end
+        end
+      end
+      if (window_edges == 0) begin
+        fail("no clk_axil edge seen in the clk reset");
+      end
+
+      // Response after the reset
+      if (!completed) begin
+        fail("access across a clk reset cut off");
+      end
+      if (write) begin
+        if (response != RESP_OKAY) begin
+          fail($sformatf("write of DEFAULT_ACTION across a clk reset answered %0d, expected OKAY", response));
+        end
+        model.apply_write(ADDR_DEFAULT_ACTION, 3);
+        expect_register(ADDR_DEFAULT_ACTION, 3);
+      end else begin
+        if (response != RESP_OKAY || data !== model.read_value(ADDR_RULE_COUNT)) begin
+          fail($sformatf("read of RULE_COUNT across a clk reset answered %0d with %08h, expected OKAY with %08h",
+                         response, data, model.read_value(ADDR_RULE_COUNT)));
+        end
+      end
+      expect_configuration();
+      expect_counters();
+    endtask
+
+    // Presented ahead of the reset, then waiting through it
+    task automatic run_reset_clk_axil_read();
+      start_test("reset_clk_axil_read");
+      access_across_clk_reset(1'b0, 0);
+      access_across_clk_reset(1'b0, 5);
+    endtask
+
+    task automatic run_reset_clk_axil_write();
+      start_test("reset_clk_axil_write");
+      access_across_clk_reset(1'b1, 0);
+      access_across_clk_reset(1'b1, 5);
+    endtask
+
     task automatic run_directed();
       run_slot_reuse();
       run_header_gaps();
@@ -1772,6 +1979,8 @@ module cpfc_cluster_tb;
       run_reset_clk_mid_header();
       run_stack_misaligned();
       run_stack_reuse_zero();
+      run_reset_clk_axil_read();
+      run_reset_clk_axil_write();
     endtask
 
     // Start-up and register reset values
@@ -1847,12 +2056,15 @@ module cpfc_cluster_tb;
       "register_paths": bench.run_register_paths();
       "setting_then_header": bench.run_setting_then_header();
       "long_rules": bench.run_long_rules();
+      "mixed_rules": bench.run_mixed_rules();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
       "live_config_write": bench.run_live_config_write();
       "reset_clk_mid_header": bench.run_reset_clk_mid_header();
       "stack_misaligned": bench.run_stack_misaligned();
       "stack_reuse_zero": bench.run_stack_reuse_zero();
+      "reset_clk_axil_read": bench.run_reset_clk_axil_read();
+      "reset_clk_axil_write": bench.run_reset_clk_axil_write();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
