@@ -81,7 +81,9 @@ was seen.
        to state that the reset clears.
      - Serious
      - The AXI4-Lite slave keeps its ready outputs low while ``clk`` is in
-       reset, and a transaction already accepted completes with SLVERR.
+       reset. A transaction accepted before the reset acts and not yet passed
+       to ``clk`` is carried out after it, and one already passed on completes
+       with SLVERR.
      - Bench test ``reset_clk_mid_traffic``, with AXI4-Lite writes during the
        reset and in the first cycle after it ends.
      - Passes at 09f973b (run ``+test=directed``)

@@ -239,9 +239,12 @@ Resets
 ------
 
 Each domain has an active-low reset, asserted asynchronously by the system
-for at least four cycles of its clock and released at any time. It is
-released through a two-stage synchronizer, and it acts and ends two to three
-cycles after the port changes. The constraints bound each reset pin to its
+for at least four cycles of its clock and released at any time. Each is taken
+through a two-stage synchronizer. ``rst_axil_n`` acts and ends two to three
+``clk_axil`` cycles after the pin changes. The ``clk`` logic takes its reset
+one ``clk_axil`` cycle after the AXI4-Lite slave has seen it, so ``rst_n``
+acts and ends four to five ``clk`` cycles after the pin changes ("Cancale-PFC
+interface", section "Resets"). The constraints bound each reset pin to its
 synchronizer within one period of its clock and check no hold on it. ``rst_n``
 met its bound by 1,193.1 ps at SS in run ``cluster_eco_touched_signoff``.
 
@@ -256,10 +259,11 @@ met its bound by 1,193.1 ps at SS in run ``cluster_eco_touched_signoff``.
        and no descriptor is sent for a header in flight. The configuration
        registers and the rule table return to their reset values, so the
        cluster is disabled. The program memory keeps its contents.
-     - ``hdr_tready`` and ``desc_valid`` are low. An access already taken, or
-       taken at the first ``clk_axil`` edge after the reset acts, is answered
-       ``SLVERR`` without effect. After that edge ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` stay low.
+     - ``hdr_tready`` and ``desc_valid`` are low, and ``axil_awready``,
+       ``axil_wready`` and ``axil_arready`` are low at every ``clk_axil``
+       edge of the reset. An access taken before the reset acts and not yet
+       crossed to ``clk`` waits and is carried out after it, with ``OKAY``.
+       One that had already crossed is answered ``SLVERR``.
    * - ``rst_axil_n``
      - The AXI4-Lite transaction in progress is dropped without a response. A
        write that had already crossed to ``clk`` may still take effect. The

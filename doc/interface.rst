@@ -313,8 +313,9 @@ Responses:
   ``axil_wstrb`` other than ``4'b1111``, a write whose field, taken from the
   bits that the table names, is out of its range (``RULE_COUNT`` of 0 or above
   64, ``DEFAULT_ACTION`` of 0, ``CYCLE_LIMIT`` of 0), a quiesced-only write
-  while not quiesced, and any transaction cut off by a reset of the
-  ``clk`` domain; none of these changes a register;
+  while not quiesced, and an access that had crossed to the ``clk`` domain
+  when a reset of that domain cut it off (under Resets); none of these
+  changes a register;
 * ``DECERR`` (3) for an address that no register decodes, whatever
   ``axil_wstrb``, with read data 0.
 
@@ -344,9 +345,14 @@ Resets
 ------
 
 Each domain has its own reset. The system asserts a reset asynchronously, for at
-least four cycles of its clock, and releases it at any time; the cluster takes
-it through a synchronizer, so a reset acts and ends two to three cycles after the
-port changes.
+least four cycles of its clock, and releases it at any time. The cluster takes
+it through a synchronizer. ``rst_axil_n`` acts and ends two to three
+``clk_axil`` cycles after the port changes. The ``clk`` logic takes its reset
+one ``clk_axil`` cycle after the AXI4-Lite slave has seen it, so ``rst_n`` acts
+and ends four to five ``clk`` cycles after the port changes. When ``rst_n``
+falls between ``clk`` edges F and F + 1, the ``clk`` logic is in reset from edge
+F + 5, and when it rises between edges R and R + 1, the logic runs normally
+from edge R + 5.
 
 .. list-table::
    :header-rows: 1
@@ -359,11 +365,16 @@ port changes.
        ``CONTROL``, ``RULE_COUNT``, ``DEFAULT_ACTION``, ``CYCLE_LIMIT``,
        ``PROG_ADDR``, ``PROG_DATA_LO``, the rule table and the counters return
        to their reset values. The program memory keeps its contents.
-       ``hdr_tready`` is low. An access already taken is answered ``SLVERR``
-       (read data 0) without effect. An access may still be taken at the
-       first ``clk_axil`` edge after the reset acts, and is answered
-       ``SLVERR`` in the same way. After that edge ``axil_awready``,
-       ``axil_wready`` and ``axil_arready`` stay low.
+       ``hdr_tready`` is low. ``axil_awready``, ``axil_wready`` and
+       ``axil_arready`` are low at every ``clk_axil`` edge at which the
+       ``clk`` logic is in reset. An access that the slave took before the
+       reset acted, and that had not yet crossed to the ``clk`` domain when
+       the slave saw the reset, waits and is carried out after the reset has
+       ended. A read then returns the reset value with ``OKAY``, and a write
+       takes effect after the reset and is answered ``OKAY``. An access that
+       had already crossed is answered ``SLVERR`` (read data 0). The reset
+       undoes whatever such an access wrote, except a program word, which the
+       program memory keeps.
    * - ``rst_axil_n`` alone
      - The AXI4-Lite slave drops any transaction in progress without a
        response, and its ready and valid outputs are low. A write that has
@@ -572,12 +583,10 @@ cycle (one bubble), and a jump that is not taken adds none. Four of the
 the execute stage to ``desc_valid``, against a limit of six.
 
 The cluster takes one header every 21 cycles when the rules' cycles add up to
-at most 21 x ``NUM_CORES`` and the longest rule's latency ``L`` plus 3 is at
-most 84 cycles (``N`` at most 67 with one-beat headers). A header that holds
-its slot longer limits the rate to one header every (``L`` + 3) / 4 cycles.
-With rules of very different lengths, a job can wait behind a longer rule
-that started earlier on its core, and the wait adds to its header's ``L``
-("Cancale-PFC specification", section "Dispatch").
+at most 21 x ``NUM_CORES`` and one header through the rule set on an idle
+cluster has a latency ``L`` with ``L`` plus 3 at most 84 cycles (for a single
+rule with one-beat headers, ``N`` at most 67). A header that holds its slot
+longer limits the rate to one header every (``L`` + 3) / 4 cycles.
 
 Partition ports
 ---------------

@@ -49,9 +49,9 @@ Top units
        table, default action, cycle limit, program address and counters).
        Program and setting writes go out on the bus.
    * - ``cpfc_scheduler``
-     - Slot table, per-core job state and the age order of the cores.
-       Dispatches up to two jobs a cycle and sends the slot abort when a slot
-       is decided.
+     - Slot table, per-core job state, the rule estimates and the age order
+       of the cores. Dispatches up to two jobs a cycle and sends the slot
+       abort when a slot is decided.
    * - ``cpfc_merge``
      - Keeps per slot the lowest rule that returned a final action, decides
        the slot, and hands decided slots to the output in arrival order.
@@ -236,27 +236,51 @@ goes to a different core. A core holds at most three jobs (one running, two
 queued), and the scheduler's per-core count is reduced only when a result
 arrives, so it can never overfill a queue.
 
-Cores are ranked first by the number of jobs they hold, fewer first, and a
-core that holds three takes none. Among cores that hold the same number, the
-one whose running job started longest ago comes first. For this the scheduler
-keeps an age order of the cores. A core becomes the youngest when it is given
-a job while idle, and when a result leaves it, since it then starts its next
-held job if it has one. Cores that become the youngest in the same cycle are
-ordered by index, the lower index older. Lane a takes the first core in this
-order and lane b the next, in the same cycle.
+A job should go to the core that will be free first, so the scheduler
+estimates the work left on each core. Each rule has an estimate, the number of
+cycles from start to result of its last run that was not aborted, kept in 7
+bits and held at 127 for longer runs. One estimate is learned a cycle, from
+the lowest-numbered core that reports a result. A core's work left is the sum
+of the estimates of the jobs it holds, less the cycles that its running job
+has run. The running job's share counts down to zero and stays there if the
+job outlasts its estimate.
 
-For example, when every core holds one job, the next job is queued on the
-core whose running job started first. When the rules are of similar length
-that core finishes first, so the queued job waits least. The short-rule case
-is unchanged, because a core still holds up to three jobs and its two queued
-entries cover the round trip from a halt to the next dispatch (under Core
-cycles and dispatch).
+A job cannot start earlier than 5 cycles after its dispatch, the time it takes
+through the job lane and the partition's queue. A job given to a core with
+nothing else to run, or a queued job given fewer than 5 cycles before the
+result ahead of it, therefore starts that much later, and both the work left
+and the measured length allow for that. For the same reason any work left
+below 5 cycles counts as 5, since such cores will all be ready for the job at
+the same time.
 
-The scheduler cannot know how long a running rule has left to run. With rules
-of very different lengths, a job can therefore still wait behind a long rule
-that started earlier, while another core would be free sooner. The wait adds
-to its header's latency and so to the time its slot is held (under Slot
-occupancy).
+Cores are ranked by work left, least first, then by the number of jobs they
+hold, fewer first, and then by age. A core that holds three jobs takes none.
+For the age order the scheduler ranks first the core whose running job
+started longest ago. A core becomes the youngest when it is given a job while
+idle, and when a result leaves it, since it then starts its next held job if
+it has one. Cores that become the youngest in the same cycle are ordered by
+index, the lower index older. Lane a takes the first core in this order and
+lane b the next, in the same cycle.
+
+Every estimate is 0 after a reset. A rule that has not yet run adds nothing
+to the work left, so until the rules have run once the job count and the age
+order choose the core. The estimates only choose the core. A rule whose run
+time depends on the header can take longer or shorter than its estimate,
+which may delay a job but never changes a verdict or the order of
+descriptors.
+
+For example, take six cores and one-beat headers with a rule of 59 cycles and
+then seven rules of 8 cycles, once every rule has run. The first six jobs go
+one to each core. When the last two go out, every core holds one job, and the
+cores running 8-cycle rules have far less work left than the one running the
+long rule, so both jobs are queued behind 8-cycle rules. One header alone has
+a latency of 73 cycles, 14 + 59, set by the long rule. The first header after
+a reset goes by the age order instead, which queues the seventh job behind
+the long rule, and its latency is 81.
+
+With short rules a core holds up to three jobs, and its two queued entries
+cover the round trip from a halt to the next dispatch (under Core cycles and
+dispatch).
 
 Merge
 ~~~~~
@@ -324,11 +348,21 @@ no descriptor is sent for a header in flight. The configuration registers
 return to their reset values and the cluster is disabled. The program SRAM
 keeps its contents. Header and stack SRAM contents are not cleared and need not
 be, because the header window ends at ``hlen`` and unstored stack bytes read as
-zero by the written flags. The AXI4-Lite slave answers ``SLVERR`` to the
-accesses it takes while ``clk`` is in reset, because the registers behind it
-are in that domain. Its readies are ``clk_axil`` registers, so they fall at
-the first ``clk_axil`` edge after the reset acts, and an access can still be
-taken at that edge ("Cancale-PFC interface", section "Resets").
+zero by the written flags.
+
+The registers behind the AXI4-Lite slave are in the ``clk`` domain, so the
+slave must take no access while ``clk`` is in reset. Its readies are
+``clk_axil`` registers, set from the ``clk`` reset level as it stood at the
+previous ``clk_axil`` edge, so a ready raised at the edge at which the slave
+first sees the reset is still high at the next one. To keep that edge out of
+the reset, the slave reads the synchronizer's output, and the ``clk`` logic
+takes its reset through two more registers, one ``clk_axil`` cycle after the
+slave. The readies are then low at every ``clk_axil`` edge at which the
+``clk`` registers are in reset. An access that the slave has taken but not
+yet passed on when it sees the reset waits, and is passed to ``clk`` once the
+reset has ended, so it is carried out and answered ``OKAY``. An access already passed on is answered
+``SLVERR``, and the reset returns the registers that it may have changed to
+their reset values ("Cancale-PFC interface", section "Resets").
 
 The header stream has no start marker, so the slicer cannot find a first beat
 by itself. ``rst_n`` is therefore also the reset of the header stream, as
@@ -342,9 +376,12 @@ and returns both handshake halves to idle. Configuration, headers and
 descriptors are unaffected, and a write whose request had already been seen in
 ``clk`` may still take effect.
 
-While a domain is in reset none of its own ports accepts a transfer
-(``hdr_tready`` and ``desc_valid`` are low in a reset of ``clk``, and the
-AXI4-Lite ready and valid outputs in a reset of ``clk_axil``).
+While a domain is in reset, no port with logic of that domain behind it
+accepts a transfer. In a reset of ``clk``, ``hdr_tready`` and ``desc_valid``
+are low, and ``axil_awready``, ``axil_wready`` and ``axil_arready`` are low at
+every ``clk_axil`` edge of the reset, because the registers behind them are in
+``clk``. In a reset of ``clk_axil`` every AXI4-Lite ready and valid output is
+low.
 
 Clock gating
 ~~~~~~~~~~~~
@@ -533,8 +570,14 @@ A slot is held from a header's first beat until its descriptor has left,
 which is the header's latency ``L`` plus 3 cycles with ``desc_ready`` high.
 Slots are taken in turn, so a header waits for the slot of the header four
 places ahead of it. With one header every 21 cycles, a slot may therefore be
-held for 4 x 21 = 84 cycles. A one-beat header meets that while ``L`` is at
-most 81, that is with rules of up to 67 cycles (``L0`` = 14, under Latency).
+held for 4 x 21 = 84 cycles. The slots allow that rate while one header
+through the rule set on an idle cluster has a latency ``L`` of at most 81.
+For a single rule with one-beat headers, that is a rule of up to 67 cycles
+(``L0`` = 14, under Latency). With more rules than cores, ``L`` includes the
+wait of the jobs that go out after every core holds one. For example, at
+eight cores, eight rules of 8 cycles and a ninth of 65 use 129 of the 168
+core-cycles, but the ninth waits for an 8-cycle job. ``L`` is then 87, and the
+rate at best (87 + 3) / 4 = 22.5 cycles a header.
 
 A header that holds its slot longer limits the rate to one header every
 (``L`` + 3) / 4 cycles, whatever the core count. Two rules of 77 cycles run at

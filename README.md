@@ -112,9 +112,6 @@ Open:
   second round's route cleared. The top's first ECO round repairs hold on
   parasitics that no longer describe the nets its slew repair splits
   (`runs/cluster_eco_first_round.rst`). Not fixed.
-* The scheduler cannot know how long a running rule has left, so with rules
-  of very different lengths a job can still wait behind a long rule. No bench
-  case holds such a set to the rate.
 * The hand-off and `make correlation` have not been made on `main_bd0558e`,
   and the integration notes still give the figures of the 1.0 runs they name.
 * Four mutants survive the benches at fc79f96: partition 11 and 103, and
