@@ -240,7 +240,10 @@ A job should go to the core that will be free first, so the scheduler
 estimates the work left on each core. Each rule has an estimate, the number of
 cycles from start to result of its last run that was not aborted, kept in 7
 bits and held at 127 for longer runs. One estimate is learned a cycle, from
-the lowest-numbered core that reports a result. A core's work left is the sum
+the lowest-numbered core that reports a result, and the results of the other
+cores in that cycle are not learned. Rules dispatched together to idle cores
+of the same length end together, so a rule set can take several headers
+before every rule has an estimate. A core's work left is the sum
 of the estimates of the jobs it holds, less the cycles that its running job
 has run. The running job's share counts down to zero and stays there if the
 job outlasts its estimate.
@@ -262,15 +265,15 @@ it has one. Cores that become the youngest in the same cycle are ordered by
 index, the lower index older. Lane a takes the first core in this order and
 lane b the next, in the same cycle.
 
-Every estimate is 0 after a reset. A rule that has not yet run adds nothing
-to the work left, so until the rules have run once the job count and the age
-order choose the core. The estimates only choose the core. A rule whose run
+Every estimate is 0 after a reset. A rule that has no estimate yet adds
+nothing to the work left, so until the estimates are learned the job count and
+the age order choose the core. The estimates only choose the core. A rule whose run
 time depends on the header can take longer or shorter than its estimate,
 which may delay a job but never changes a verdict or the order of
 descriptors.
 
 For example, take six cores and one-beat headers with a rule of 59 cycles and
-then seven rules of 8 cycles, once every rule has run. The first six jobs go
+then seven rules of 8 cycles, once every rule has an estimate. The first six jobs go
 one to each core. When the last two go out, every core holds one job, and the
 cores running 8-cycle rules have far less work left than the one running the
 long rule, so both jobs are queued behind 8-cycle rules. One header alone has

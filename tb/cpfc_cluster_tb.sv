@@ -1652,6 +1652,69 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // One rule of 32 cycles, seven of 35 and a ninth of 26, as counted loops at
+    // words 0, 5 and 10 that end with no match.
+    function automatic rule_set idle_dispatch_rules();
+      rule_set rules;
+      int turns[3] = '{10, 11, 8};
+      rules = new("idle_dispatch_rules");
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        code.emit(mov64_imm(6, turns[i]));
+        code.label("loop");
+        code.emit(alu64_imm(ALU_ADD, 6, -1));
+        code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      rules.rule_pc.push_back(8'd0);
+      repeat (7) begin
+        rules.rule_pc.push_back(8'd5);
+      end
+      rules.rule_pc.push_back(8'd10);
+      return rules;
+    endfunction
+
+    // Headers one at a time on an idle cluster at eight cores. The ninth job
+    // goes out when every core holds one, and belongs behind the 32-cycle rule,
+    // which ends three cycles before the first 35-cycle rule. A header then has
+    // the latency of the two rules in turn on one core, 14 + 32 + 26. Rules
+    // dispatched together end together, and only one estimate is learned a
+    // cycle, so the first eight headers are left out while every rule gets one.
+    task automatic run_idle_dispatch();
+      int latency;
+      int mismatches;
+      start_test("idle_dispatch");
+      if (CORES != 8) begin
+        $display("idle_dispatch: runs at eight cores only");
+        return;
+      end
+      load_rule_set(idle_dispatch_rules());
+      mismatches = 0;
+      for (int i = 0; i < 32; i++) begin
+        header_item item;
+        repeat (20) @(posedge clk);
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.gap_before[0] = 0;
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        latency = int'(desc_rise_cycle - 1 - last_first_beat_cycle);
+        if (i >= 8 && latency != LATENCY_BASE + 32 + 26) begin
+          $display("idle_dispatch: header %0d latency %0d, expected %0d", i, latency, LATENCY_BASE + 32 + 26);
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%0d of 24 headers alone differ from the 32-cycle and 26-cycle rules in turn",
+                       mismatches));
+      end
+    endtask
+
     task automatic run_pipeline();
       run_compare_boundaries();
       run_deep_queues();
@@ -1661,6 +1724,7 @@ module cpfc_cluster_tb;
       run_setting_then_header();
       run_long_rules();
       run_mixed_rules();
+      run_idle_dispatch();
       expect_counters();
 
       // Sign-off reads the last figure of a run, so the slower rate goes last.
@@ -2057,6 +2121,7 @@ module cpfc_cluster_tb;
       "setting_then_header": bench.run_setting_then_header();
       "long_rules": bench.run_long_rules();
       "mixed_rules": bench.run_mixed_rules();
+      "idle_dispatch": bench.run_idle_dispatch();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
       "live_config_write": bench.run_live_config_write();
