@@ -63,8 +63,11 @@ module cpfc_cluster_tb;
   // the flops that sample that same edge, so without the skew the design would
   // take stimulus one cycle early. A delayed continuous assignment is not used
   // because Verilator does not wake it for writes made inside class tasks.
-  logic rst_n_skewed;
-  logic rst_axil_n_skewed;
+  // The resets are held from time zero, so their copies start low too. Left
+  // unset, a gate-level run whose flops start at one saw rst_n high at the
+  // first clk edge, and the reset acted an edge later than the bench counts.
+  logic rst_n_skewed = 1'b0;
+  logic rst_axil_n_skewed = 1'b0;
   logic hdr_tvalid_skewed;
   logic [255:0] hdr_tdata_skewed;
   logic [31:0] hdr_tkeep_skewed;
