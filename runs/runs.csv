@@ -131,3 +131,8 @@ cluster_parallel_fc79f96,cluster,10_slew_eco,1.2,,11.9,,0,,,,fc79f96,"signoff ru
 cluster_record_fc79f96,cluster,10_slew_eco,1.2,0,11.9,,0,3287.9,22797,7.8,fc79f96,"signoff run --record alone on main_bd0558e's top: SIGNOFF PASS, 29 passed, record written (setup 0.001199, hold 0.011948, 159.351 mW, cell area 3287.89, wire 453,121 um); mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.2%"
 main_bd0558e_checks,both,checks,-1.2,,6.7,,,,,,fc79f96,"make checks: flat-timing FAIL (func SS setup -1.2 ps on scan_out[8] from core[4], hold +16.5; func FF hold +6.7), scan-shift PASS (18 chains, 33,560 bits), four-state PASS (1,447 samples; failed to build at 112d942), final-cells PASS (SLVT 0.9% and 7.8%), final-floorplan PASS"
 ci_3ceb7a8,both,ci,,,,,,,,,3ceb7a8,".ci/run on a clean clone with an empty HOME: 466 s, passed (exit 0), bench-six-cores 18.66 cycles a header"
+cluster_function_dbc35ff,cluster,function,,,,,,,,,dbc35ff,"signoff run --only lock,design,bench,coverage,mutants: 5 passed; survivors 2 (start delay's reset in core 0), 15 and 104"
+main_dbc35ff,cluster,5_2_route,-71.1,-92.7,8.5,0,4206,,39785,12.3,dbc35ff,"top from synthesis on the work-estimate RTL: 27,108 synthesized cells (18,319 before); global route 0 overflow, setup -71.1 ps on scan_out[14]; strip 47.7% covered (30.0% in main_bd0558e); detailed route 19,709, 7,951, 7,268, 4,589, 4,294, 4,206 violations in iterations 0 to 5, stopped"
+partition_signoff_4dba695,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,4dba695,"signoff run on the unchanged partition layout with the cluster bench of 4dba695: SIGNOFF PASS, 29 passed, 19.225 mW; mutants 96.7% and 95% (survivors 11 and 103), lines 100%, branches 99.6%; the run before the bench's reset fix failed gatesim from flops at one"
+cluster_function_4dba695,cluster,function,,,,,,,,,4dba695,"signoff run --only lock,design,bench,coverage,mutants,gatesim: lock, design, bench, coverage, mutants passed (96.7% and 95%, survivors 15 and 104, lines 99.0%, branches 98.3%, bench_max_header_cycles 20.52); gatesim failed on the final netlist of main_bd0558e (old RTL: mixed rules 29.45, read across a clk reset SLVERR) and passed on synthesis"
+ci_4dba695,both,ci,,,,,,,,,4dba695,".ci/run on a clean clone with an empty HOME: 792 s, passed (exit 0)"

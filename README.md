@@ -13,19 +13,25 @@ integration notes are in `doc/`.
 
 ## Status
 
-The scheduler now ranks equally loaded cores by the age of their running
-jobs (commit 112d942), so that few long rules keep one header every 21 cycles.
-Both levels were built again from an empty `build/` with that RTL (run
-`main_bd0558e`, `runs/cluster_scheduler_layout.rst`), and commit fc79f96
-rewrote the scheduler's arrays for Icarus Verilog with a netlist identical
-byte for byte. At fc79f96 the partition gives SIGNOFF PASS with 29 checks
-(run `partition_signoff_fc79f96`), and the top gives SIGNOFF PASS with 29
-checks in a run with `--record` (run `cluster_record_fc79f96`). That run
-wrote its figures into `runs/signoff.csv` in place of those of release 1.0,
-since the new logic had moved the top's cell area and wire length past their
-bounds. `make checks` passes the scan shift, four-state, approved-list and
-floorplan checks, and fails flat timing by 1.2 ps at func SS on
-`scan_out[8]`, which stays open.
+The scheduler now ranks cores by an estimate of the work left on them, so
+that rules of different lengths keep one header every 21 cycles, and the
+`clk` logic takes its reset one `clk_axil` cycle after the AXI4-Lite slave
+sees it, so that no ready is high at an edge inside a `clk` reset (commits
+dbc35ff, ed4e709 and 4dba695, `runs/scheduler_work_estimates.rst` and
+`runs/axil_clk_reset.rst`). The partition's RTL and layout did not change,
+and at 4dba695 it gives SIGNOFF PASS with 29 checks (run
+`partition_signoff_4dba695`).
+
+The top has not been laid out with this RTL, so at 4dba695 it is not signed
+off. Its run from synthesis (run `main_dbc35ff`) was stopped in detailed
+route with 4,206 violations after six iterations, against 0 after eight in the
+previous layout. The new scheduler logic had filled the top-logic strip to
+47.7% of its area, where the previous netlist took 30%
+(`runs/cluster_estimates_route.rst`). The top's layout, sign-off and flat
+figures below are those of run `main_bd0558e` on the RTL of fc79f96, which
+gave SIGNOFF PASS with 29 checks in a run with `--record` (run
+`cluster_record_fc79f96`), and `make checks` on it failed flat timing by
+1.2 ps at func SS on `scan_out[8]`.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -54,10 +60,10 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_fc79f96`, fc79f96 |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_4dba695`, 4dba695 |
 | | | Top +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
 | | | Flat across the hierarchy -1.2 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_bd0558e`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.52 (39 short rules), 19.48 (three rules of 50 cycles), 18.66 at six cores (two rules of 56 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, ef6c216 |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.52 (39 short rules), 19.54 (three rules of 50 cycles), 17.50 (rules of 53, 26 and 8 cycles); at six cores 18.66 (two rules of 56 cycles) and 19.07 (53, 26 and 8 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, 4dba695 |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 185,405 (8 x 20,326 and 22,797) | `cluster_record_fc79f96`, fc79f96 |
@@ -65,8 +71,8 @@ targets that are still missed stand in `tb/pending` with their figures.
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
 | SLVT share | 28% at most | partition 0.9%, top 7.8% | `make checks` in `main_bd0558e`, fc79f96 |
 | Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | both sign-off runs above |
-| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | both sign-off runs above |
-| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.2% | both sign-off runs above |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_4dba695` and `cluster_function_4dba695`, 4dba695 |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.3% | `partition_signoff_4dba695` and `cluster_function_4dba695`, 4dba695 |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -75,28 +81,36 @@ sign-off's figures in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: the scheduler's core choice for few long rules, with the bench's
-`long_rules` case at eight cores and at six (`runs/scheduler_age_order.rst`);
-the interface's and specification's statements on the slot bound, the header
-rate and twelve points the interface left open; the top laid out again with
-the new RTL, the partition signed off on it, and the top's last stage
-buffering any net over the slew limit with the long-wire cell
-(`runs/cluster_scheduler_layout.rst`). Still closed from earlier work: both
-levels of the 8eb344d flow and release 1.0; the top's ECO rounds routing
-only the nets they touch (`runs/cluster_eco_touched_nets.rst`,
-`runs/flow_signoff_correlation.rst`); the planned cell count
-(`runs/cell_count.rst`); `make handoff` and the integration notes of 1.0;
-the four changes of release 1.1 (`runs/hold_recovery.rst`), the budgets'
-derivation and the SRAM clock offset in the specification, and the review
-rows DR-12 to DR-16 in `doc/design_review.rst`. CI last passed on a clean
-clone of 3ceb7a8 with an empty HOME (run `ci_3ceb7a8`, 7.8 min).
+Closed: the scheduler's core choice by estimated work left, with the
+bench's `mixed_rules` case at eight and six cores and its `idle_dispatch`
+case (`runs/scheduler_work_estimates.rst`); the AXI4-Lite readies in a reset
+of `clk`, with the bench's `reset_clk_axil_read` and `reset_clk_axil_write`
+cases (`runs/axil_clk_reset.rst`); the interface's, specification's and
+integration notes' statements on the reset timing, the core choice and the
+header-rate condition; the partition signed off at 4dba695. Still closed
+from earlier work: both levels of the 8eb344d flow and release 1.0; the
+top's ECO rounds routing only the nets they touch
+(`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
+the planned cell count (`runs/cell_count.rst`); `make handoff` and the
+integration notes of 1.0; the four changes of release 1.1
+(`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
+in the specification, and the review rows DR-12 to DR-16 in
+`doc/design_review.rst`. CI last passed on a clean clone of 4dba695 with an
+empty HOME (run `ci_4dba695`, 13.2 min).
 
 Open:
 
-* Flat timing misses setup by 1.2 ps at func SS on `scan_out[8]`, from a
-  multiplier register inside `core[4]` through the top's channel repeaters,
-  where the top's sign-off with the partition's timing view reads +2.8 ps.
-  `make checks` fails `flat-timing` on it.
+* The top is not laid out with the RTL of dbc35ff, and at 4dba695 it is not
+  signed off. Its detailed route did not converge with the strip at 47.7%
+  (`runs/cluster_estimates_route.rst`). Until it is, the layout of
+  `main_bd0558e` (RTL of fc79f96) is the last one signed off, and the
+  hand-off, `make correlation` and the integration notes' figures are not
+  made from a layout of the current RTL. The notes still give the figures of
+  the 1.0 runs they name.
+* On `main_bd0558e`, flat timing misses setup by 1.2 ps at func SS on
+  `scan_out[8]`, from a multiplier register inside `core[4]` through the
+  top's channel repeaters, where the top's sign-off with the partition's
+  timing view reads +2.8 ps. `make checks` fails `flat-timing` on it.
 * Release 1.1 is set aside. Against its targets the build `main_bd0558e`
   misses top setup (+1.2 ps against +4.6), top hold (+11.9 ps against +13.7)
   and flat timing, as listed in `tb/pending`. Its release build
@@ -112,9 +126,11 @@ Open:
   second round's route cleared. The top's first ECO round repairs hold on
   parasitics that no longer describe the nets its slew repair splits
   (`runs/cluster_eco_first_round.rst`). Not fixed.
-* The hand-off and `make correlation` have not been made on `main_bd0558e`,
-  and the integration notes still give the figures of the 1.0 runs they name.
-* Four mutants survive the benches at fc79f96: partition 11 and 103, and
+* The scheduler learns one estimate a cycle, so a rule set can take several
+  headers before every rule has one, and the first header after a reset goes
+  by the age order alone. Three rules of 50 cycles run at 19.54 cycles a
+  header, against 19.48 with the age order alone.
+* Four mutants survive the benches at 4dba695: partition 11 and 103, and
   cluster 15 and 104. Directed cases were written beside each, and
   `tb/README.rst` gives the reachable states that hide them. None was proved
   equivalent.
@@ -139,8 +155,7 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make handoff-figures` | The clock means, port budget slacks, crossing and risk paths that the integration notes give, from the final databases |
 | `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
-| `make bench-six-cores` | The cluster bench's `long_rules` case with `NUM_CORES` = 6 (part of `make ci`) |
+| `make bench-six-cores` | The cluster bench's `long_rules` and `mixed_rules` cases with `NUM_CORES` = 6 (part of `make ci`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL last
-changed at commit fc79f96, whose scheduler synthesizes to the same netlist as
-that of 112d942.
+changed at commit dbc35ff.
