@@ -93,6 +93,15 @@ a fourth top-logic box in a separate build. Global placement put only 202
 um² of cells there (11.6%), and the strip fell from 43.6% to 41.6% at
 placement. Its detailed route is given below.
 
+Where the area goes
+-------------------
+
+The scheduler alone, synthesized by Yosys to generic gates, has 2,812 cells
+at 8dc8ab5 and 10,653 at dbc35ff. With the estimate table replaced by
+constants it has 7,352, so the table with its two read ports takes about
+3,300 and the work counters and the comparison of the cores' work about
+4,500. Comparing the work in steps of 4 cycles saves only 281.
+
 Not done
 --------
 
