@@ -89,9 +89,35 @@ Trial
 
 The only free area beside the strip is the 12 um column channel west of it,
 where the descriptor unit already stands further south. A trial added it as
-a fourth top-logic box in a separate build. Global placement put only 202
-um² of cells there (11.6%), and the strip fell from 43.6% to 41.6% at
-placement. Its detailed route is given below.
+a fourth top-logic box (commit of this record, ``flow/cluster/floorplan.tcl``
+and ``flow/cluster/place.tcl``) in a separate build of the same netlist, run
+``trial_column_dbc35ff``. Global placement put only 202 um² of cells there
+(11.6%), and the strip fell from 43.6% to 41.6% at placement. That was
+enough. The detailed router converged in about 40 minutes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``main_bd0558e``
+     - ``main_dbc35ff``
+     - ``trial_column_dbc35ff``
+   * - Violations by iteration
+     - 13,181, 3,609, 3,284, 384, 82, 10, 1, 1, 0
+     - 19,709, 7,951, 7,268, 4,589, 4,294, 4,206, stopped
+     - 16,421, 4,524, 3,501, 425, 49, 13, 11, 11, 0
+   * - Setup at SS after route
+     - -80.4 ps, TNS -4,311 ps
+     - none
+     - -72.7 ps, TNS -5,199.5 ps
+   * - Hold at FF after route
+     - -15.3 ps
+     - none
+     - -4.3 ps (``scan_in[7]`` into ``core[3]``)
+
+At global route the trial read -32.9 ps of setup and +10.6 ps of hold. Its
+routed database was not taken further, so its ECO rounds, sign-off and
+``make checks`` are still to be run.
 
 Where the area goes
 -------------------
@@ -105,9 +131,10 @@ constants it has 7,352, so the table with its two read ports takes about
 Not done
 --------
 
-No routed database, ECO round, sign-off run of the top, ``make checks``,
-hand-off or ``make correlation`` was made on this RTL. The top's figures in
+Only the trial reached a routed database on this RTL. No ECO round, sign-off
+run of the top, ``make checks``, hand-off or ``make correlation`` was made on
+it. The top's figures in
 the README and the integration notes remain those of ``main_bd0558e`` and
-the 1.0 runs. The way forward is to give the estimates less area (fewer or
-narrower estimates) or the strip more, and to judge it by the router's
-convergence, since global route shows no overflow at these densities.
+the 1.0 runs. The next step is the top's ECO rounds and sign-off from the
+trial's flow. Global route showed no overflow in either run, so a change of
+density here is judged by the detailed router's convergence.

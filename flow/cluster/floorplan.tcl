@@ -256,6 +256,9 @@ set column_channel_x [expr {$margin + $partition_width}]
 set descriptor_top [expr {$margin + $partition_height - 1.08}]
 record_region $block descriptor [list [expr {$column_channel_x + 1.08}] $inset_y [expr {$column_channel_x + $channel - 1.08}] $descriptor_top]
 
+# Column channel beside the strip, from the row channel to the north edge
+record_region $block column [list [expr {$column_channel_x + 1.08}] [expr {$south_top + 1.08}] [expr {$column_channel_x + $channel - 1.08}] [expr {$height - $inset_y}]]
+
 # Merge and AXI4-Lite slave at the strip's south end, the rest of the top above them
 set merge_top [expr {$south_top + 1.08 + 45.0}]
 record_region $block merge [list $strip_x [expr {$south_top + 1.08}] [expr {$notch_x - $inset_x}] $merge_top]

@@ -97,7 +97,7 @@ proc region_box {block name} {
   return [lmap value [[odb::dbStringProperty_find $block region_$name] getValue] {ord::microns_to_dbu $value}]
 }
 
-set boxes [lmap name {descriptor merge strip} {region_box $block $name}]
+set boxes [lmap name {descriptor merge strip column} {region_box $block $name}]
 set core [$block getCoreArea]
 set xs [lsort -integer -unique [concat [$core xMin] [$core xMax] [lmap box $boxes {lindex $box 0}] [lmap box $boxes {lindex $box 2}]]]
 set ys [lsort -integer -unique [concat [$core yMin] [$core yMax] [lmap box $boxes {lindex $box 1}] [lmap box $boxes {lindex $box 3}]]]
@@ -307,9 +307,11 @@ foreach inst [concat $descriptor_cells $merge_cells] {
   dict set unit_members [$inst getName] 1
 }
 set strip_cells [cells_in_regions $block {merge strip} $unit_members]
+set column_cells [cells_in_regions $block {column} $unit_members]
 spread_into_region $block descriptor $descriptor_cells
 spread_into_region $block merge $merge_cells
 spread_rows_into_region $block strip $strip_cells
+spread_rows_into_region $block column $column_cells
 
 foreach blockage $blockages {
   odb::dbBlockage_destroy $blockage

@@ -27,7 +27,10 @@ off. Its run from synthesis (run `main_dbc35ff`) was stopped in detailed
 route with 4,206 violations after six iterations, against 0 after eight in the
 previous layout. The new scheduler logic had filled the top-logic strip to
 47.7% of its area, where the previous netlist took 30%
-(`runs/cluster_estimates_route.rst`). The top's layout, sign-off and flat
+(`runs/cluster_estimates_route.rst`). With the column channel beside the
+strip added as a top-logic box, a trial of the same netlist routed with no
+violations (-72.7 ps setup, -4.3 ps hold before the ECO rounds), and that
+flow is now committed, but its ECO rounds and sign-off have not been run. The top's layout, sign-off and flat
 figures below are those of run `main_bd0558e` on the RTL of fc79f96, which
 gave SIGNOFF PASS with 29 checks in a run with `--record` (run
 `cluster_record_fc79f96`), and `make checks` on it failed flat timing by
@@ -101,8 +104,9 @@ empty HOME (run `ci_4dba695`, 13.2 min).
 Open:
 
 * The top is not laid out with the RTL of dbc35ff, and at 4dba695 it is not
-  signed off. Its detailed route did not converge with the strip at 47.7%
-  (`runs/cluster_estimates_route.rst`). Until it is, the layout of
+  signed off. Its detailed route did not converge with the strip at 47.7%.
+  A trial with one more top-logic box routed clean, but its ECO rounds and
+  sign-off were not run (`runs/cluster_estimates_route.rst`). Until it is, the layout of
   `main_bd0558e` (RTL of fc79f96) is the last one signed off, and the
   hand-off, `make correlation` and the integration notes' figures are not
   made from a layout of the current RTL. The notes still give the figures of
