@@ -115,7 +115,9 @@ enough. The detailed router converged in about 40 minutes.
      - none
      - -4.3 ps (``scan_in[7]`` into ``core[3]``)
 
-At global route the trial read -32.9 ps of setup and +10.6 ps of hold. Its
+At global route the trial read -32.9 ps of setup and +10.6 ps of hold. The
+picture ``runs/cluster_trial_column_dbc35ff.png`` shows its routed database,
+made by ``flow/cluster/image.tcl``. Its
 routed database was not taken further, so its ECO rounds, sign-off and
 ``make checks`` are still to be run.
 
