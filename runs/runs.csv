@@ -137,3 +137,4 @@ partition_signoff_4dba695,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,4dba695,
 cluster_function_4dba695,cluster,function,,,,,,,,,4dba695,"signoff run --only lock,design,bench,coverage,mutants,gatesim: lock, design, bench, coverage, mutants passed (96.7% and 95%, survivors 15 and 104, lines 99.0%, branches 98.3%, bench_max_header_cycles 20.52); gatesim failed on the final netlist of main_bd0558e (old RTL: mixed rules 29.45, read across a clk reset SLVERR) and passed on synthesis"
 ci_4dba695,both,ci,,,,,,,,,4dba695,".ci/run on a clean clone with an empty HOME: 792 s, passed (exit 0)"
 trial_column_dbc35ff,cluster,6_final,-72.7,-5199.5,-4.3,0,0,,,9.9,dbc35ff,"same netlist as main_dbc35ff with the column channel west of the strip as a fourth top-logic box (flow of the commit that records it): 202 um2 placed there, strip 41.6% at placement; global route -32.9 ps setup, +10.6 ps hold; detailed route 16,421, 4,524, 3,501, 425, 49, 13, 11, 11, 0 violations, 40 min; ECO rounds not run"
+ci_9520e10,both,ci,,,,,,,,,9520e10,".ci/run on a clean clone with an empty HOME: 510 s, passed (exit 0)"

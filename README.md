@@ -98,8 +98,8 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of 4dba695 with an
-empty HOME (run `ci_4dba695`, 13.2 min).
+`doc/design_review.rst`. CI last passed on a clean clone of 9520e10 with an
+empty HOME (run `ci_9520e10`, 8.5 min).
 
 Open:
 
