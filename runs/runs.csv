@@ -138,3 +138,8 @@ cluster_function_4dba695,cluster,function,,,,,,,,,4dba695,"signoff run --only lo
 ci_4dba695,both,ci,,,,,,,,,4dba695,".ci/run on a clean clone with an empty HOME: 792 s, passed (exit 0)"
 trial_column_dbc35ff,cluster,6_final,-72.7,-5199.5,-4.3,0,0,,,9.9,dbc35ff,"same netlist as main_dbc35ff with the column channel west of the strip as a fourth top-logic box (flow of the commit that records it): 202 um2 placed there, strip 41.6% at placement; global route -32.9 ps setup, +10.6 ps hold; detailed route 16,421, 4,524, 3,501, 425, 49, 13, 11, 11, 0 violations, 40 min; ECO rounds not run"
 ci_9520e10,both,ci,,,,,,,,,9520e10,".ci/run on a clean clone with an empty HOME: 510 s, passed (exit 0)"
+main_43c5e9b,cluster,10_slew_eco,-44.1,-507.9,13.5,0,0,4463.0,31821,10.6,43c5e9b,"ECO rounds, threshold and slew stages and GDS by make cluster-gds on the routed database of trial_column_dbc35ff (same inputs by content): 7_eco -69.1/+3.7 ps with 410 markers after its DRT-1231 retry, 8_timing_eco -64.1/+7.8 ps and 0 markers, 9_vt_eco -44.2/+7.8 ps (271 cells to a faster flavour), 10_slew_eco 0 markers"
+partition_signoff_43c5e9b,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,43c5e9b,"signoff run on the unchanged partition: SIGNOFF PASS, 29 passed; mutants 96.7% and 95% (survivors 11 and 103), lines 100%, branches 99.6%"
+cluster_signoff_43c5e9b,cluster,10_slew_eco,-44.1,-507.9,13.5,,0,4463.0,31821,,43c5e9b,"signoff run on main_43c5e9b: SIGNOFF FAIL, 27 passed; size 24,512 cells (at most 21,000), setup -44.1 ps at func SS on 41 endpoints from merge.rule_count[2], record; drc, clocks, electrical, gatesim (24 items), IR 0.69%, 161.38 mW passed; mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.3%"
+main_43c5e9b_checks,both,checks,-44.1,,6.7,,,,,,43c5e9b,"make checks: flat-timing FAIL (func SS setup -44.1 ps, hold +18.4; func FF hold +6.7), scan-shift PASS (18 chains, 48,146 bits), four-state PASS (1,447 samples), final-cells PASS (SLVT 0.9% and 10.6%), final-floorplan PASS"
+trial_scheduler_area,cluster,1_synth,,,,,,,,,43c5e9b,"project synthesis of uncommitted scheduler variants, alone and in the top (cells without buffers and ties): current 12,665 and 24,512; 4-bit estimates, rules left per slot, one comparison per pair 10,084; and work set again at each result 9,608 and 21,785; and run counted after its delay 9,865 and 21,880; and 32-entry table 8,908 and 21,001; no table 7,856 and 20,036"
