@@ -237,24 +237,29 @@ queued), and the scheduler's per-core count is reduced only when a result
 arrives, so it can never overfill a queue.
 
 A job should go to the core that will be free first, so the scheduler
-estimates the work left on each core. Each rule has an estimate, the number of
-cycles from start to result of its last run that was not aborted, kept in 7
-bits and held at 127 for longer runs. One estimate is learned a cycle, from
-the lowest-numbered core that reports a result, and the results of the other
-cores in that cycle are not learned. Rules dispatched together to idle cores
-of the same length end together, so a rule set can take several headers
-before every rule has an estimate. A core's work left is the sum
-of the estimates of the jobs it holds, less the cycles that its running job
-has run. The running job's share counts down to zero and stays there if the
-job outlasts its estimate.
+estimates the work left on each core. Each rule has an estimate, the length of
+its last run that was not aborted, counted from its start to its result in
+units of four cycles, rounded up, and held at 15 units (60 cycles) for longer
+runs. The table has 32 entries, so rules r and r + 32 share one, and a rule
+set of more than 32 rules sees the last run of either. One estimate is
+learned a cycle, from the lowest-numbered core that reports a result, and the
+results of the other cores in that cycle are not learned. Rules dispatched
+together to idle cores of the same length end together, so a rule set can
+take several headers before every rule has an estimate.
+
+A core's work left is kept in the same units. A job given to a core adds its
+estimate. The work counts down one unit every four cycles, to zero at the
+least. When a result leaves a core, its work is set again to the sum of the
+estimates of the jobs it still holds, so a job that ran longer or shorter
+than its estimate leaves no error behind.
 
 A job cannot start earlier than 5 cycles after its dispatch, the time it takes
 through the job lane and the partition's queue. A job given to a core with
 nothing else to run, or a queued job given fewer than 5 cycles before the
-result ahead of it, therefore starts that much later, and both the work left
-and the measured length allow for that. For the same reason any work left
-below 5 cycles counts as 5, since such cores will all be ready for the job at
-the same time.
+result ahead of it, therefore starts that much later. The work left counts
+that delay, rounded up to units, and the measured length leaves it out. For
+the same reason any work left below 2 units counts as 2, since such cores
+will all be ready for the job at the same time.
 
 Cores are ranked by work left, least first, then by the number of jobs they
 hold, fewer first, and then by age. A core that holds three jobs takes none.

@@ -1,14 +1,11 @@
 // Slot table and job dispatch. Slots are allocated in order at a header's
-// first beat and become ready once the header is complete and its last word is
-// stored in every partition. Each cycle the next two rules of the oldest ready
-// slot go out on job lanes a and b to the cores with the least estimated work
-// left that hold fewer than three jobs. A rule's estimate is the number of
-// cycles from start to result of its last run, and a core's is the sum of its
-// held jobs' estimates less the cycles its running job has run. Ties go to the
-// core holding fewer jobs, then to the one whose running job started longest
-// ago. A record per core keeps the slot, rule and estimate of every job it
-// holds, popped in order by its results, and a slot is released only when its
-// descriptor has left and none of its jobs is outstanding.
+// first beat and become ready once the header is complete and stored in every
+// partition. Each cycle the next two rules of the oldest ready slot go to the
+// cores with the least estimated work left that hold fewer than three jobs,
+// then fewest jobs, then oldest running job. A rule's estimate is the length
+// of its last run in units of four cycles, and a core's work counts down one
+// unit every four cycles and is set again from its held jobs' estimates at
+// each result.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -65,14 +62,20 @@ module cpfc_scheduler #(
 );
 
   localparam int COUNT_WIDTH = $clog2(3 * NUM_CORES + 1);
-  localparam int ESTIMATE_WIDTH = 7;
-  localparam int RUNNING_WIDTH = ESTIMATE_WIDTH + 1;
+  // Estimates and work are kept in units of four cycles, rounded up, and an
+  // estimate saturates at 15 units (60 cycles).
+  localparam int ESTIMATE_WIDTH = 4;
+  localparam int CYCLES_WIDTH = ESTIMATE_WIDTH + 2;
+  localparam int HELD_WIDTH = ESTIMATE_WIDTH + 1;
   localparam int WORK_WIDTH = ESTIMATE_WIDTH + 2;
   localparam logic [ESTIMATE_WIDTH-1:0] ESTIMATE_MAX = '1;
+  localparam logic [CYCLES_WIDTH-1:0] RUN_MAX = '1;
   // Cycles from a job's dispatch to its first instruction at the earliest,
   // through the job lane and the partition's job queue. A held job starts in
   // the cycle of the result before it unless it was dispatched too recently.
   localparam logic [2:0] START_DELAY = 3'd5;
+  localparam logic [1:0] START_UNITS = 2'd2;
+  localparam int TABLE_ENTRIES = 32;
 
   logic [3:0]                  in_use;
   logic [3:0]                  complete;
@@ -85,6 +88,7 @@ module cpfc_scheduler #(
   logic [3:0]                  release_slot;
 
   logic [3:0][6:0]             next_rule;
+  logic [3:0][6:0]             rules_left;
   logic [3:0][COUNT_WIDTH-1:0] outstanding;
   logic [3:0]                  sent;
   logic [3:0]                  abort_sent;
@@ -104,8 +108,6 @@ module cpfc_scheduler #(
   logic [NUM_CORES-1:0]        started;
   wire  [NUM_CORES*NUM_CORES-1:0] older;
   logic [NUM_CORES*NUM_CORES-1:0] ahead;
-  logic [NUM_CORES*NUM_CORES-1:0] less_work;
-  logic [NUM_CORES*NUM_CORES-1:0] same_work;
   logic [NUM_CORES*NUM_CORES-1:0] first_of_pair;
   logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
@@ -115,15 +117,18 @@ module cpfc_scheduler #(
   logic [NUM_CORES-1:0]        take_a;
   logic [NUM_CORES-1:0]        take_b;
 
-  logic [63:0][ESTIMATE_WIDTH-1:0] estimate;
+  logic [TABLE_ENTRIES-1:0][ESTIMATE_WIDTH-1:0] estimate;
   logic [ESTIMATE_WIDTH-1:0]   estimate_a;
   logic [ESTIMATE_WIDTH-1:0]   estimate_b;
+  logic [1:0]                  phase;
+  logic                        unit_end;
   logic [NUM_CORES-1:0][5:0]   finished_rule;
   logic [NUM_CORES-1:0][ESTIMATE_WIDTH-1:0] measured;
   logic [NUM_CORES-1:0]        measured_valid;
   logic                        learn;
   logic [5:0]                  learn_rule;
-  logic [ESTIMATE_WIDTH-1:0]   learn_cycles;
+  logic [ESTIMATE_WIDTH-1:0]   learn_units;
+  logic [ESTIMATE_WIDTH-1:0]   learn_estimate;
 
   logic [3:0][1:0]             added;
   logic [3:0][COUNT_WIDTH-1:0] reported;
@@ -221,7 +226,7 @@ module cpfc_scheduler #(
   // Oldest ready slot with undispatched rules
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      candidate[s] = in_use[s] && complete[s] && written[s] && !decided[s] && next_rule[s] != rule_count;
+      candidate[s] = in_use[s] && complete[s] && written[s] && !decided[s] && rules_left[s] != '0;
     end
   end
 
@@ -237,7 +242,7 @@ module cpfc_scheduler #(
   end
 
   assign select_rule = next_rule[select_slot];
-  assign second_rule = select_rule + 7'd1 != rule_count;
+  assign second_rule = rules_left[select_slot] != 7'd1;
   assign rule_a = select_rule[5:0];
   assign rule_b = select_rule[5:0] + 6'd1;
   assign dispatch_rule = rule_a;
@@ -278,56 +283,68 @@ module cpfc_scheduler #(
     end
   end
 
+  // Units of four cycles
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 2'd0;
+    end else begin
+      phase <= phase + 2'd1;
+    end
+  end
+
+  assign unit_end = phase == 2'd3;
+
   // Rule estimates
   // One estimate is learned a cycle, from the lowest-numbered core with a
   // result. A rule that has not run since reset has the estimate 0, which
-  // leaves the choice to the job count and the age order.
+  // leaves the choice to the job count and the age order. Rules r and r + 32
+  // share an entry, which halves the table. Rule sets of more than 32 rules
+  // then see the last run of either.
   always_comb begin
     learn = 1'b0;
     learn_rule = '0;
-    learn_cycles = '0;
+    learn_units = '0;
     for (int k = NUM_CORES - 1; k >= 0; k--) begin
       if (measured_valid[k]) begin
         learn = 1'b1;
         learn_rule = finished_rule[k];
-        learn_cycles = measured[k];
+        learn_units = measured[k];
       end
     end
   end
 
-  for (genvar r = 0; r < 64; r++) begin : rule_estimate
+  for (genvar r = 0; r < TABLE_ENTRIES; r++) begin : rule_estimate
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         estimate[r] <= '0;
-      end else if (learn && learn_rule == 6'(r)) begin
-        estimate[r] <= learn_cycles;
+      end else if (learn && learn_rule[4:0] == 5'(r)) begin
+        estimate[r] <= learn_estimate;
       end
     end
   end
 
-  assign estimate_a = estimate[rule_a];
-  assign estimate_b = estimate[rule_b];
+  // A run of n cycles after its start delay counted n - 1 and takes
+  // (n - 1) / 4 + 1 units, n / 4 rounded up.
+  assign learn_estimate = learn_units == ESTIMATE_MAX ? ESTIMATE_MAX : learn_units + 1'b1;
+  assign estimate_a = estimate[rule_a[4:0]];
+  assign estimate_b = estimate[rule_b[4:0]];
 
   // Core choice, least work left first, then fewest jobs, then oldest
   // A job given now cannot start before its start delay, so cores with less
   // work left than that are equally soon and rank by jobs held and age. Each
   // pair is compared once.
   always_comb begin
-    less_work = '0;
-    same_work = '0;
     first_of_pair = '0;
     for (int k = 0; k < NUM_CORES; k++) begin
-      rank_work[k] = work[k] < WORK_WIDTH'(START_DELAY) ? WORK_WIDTH'(START_DELAY) : work[k];
+      rank_work[k] = work[k] < WORK_WIDTH'(START_UNITS) ? WORK_WIDTH'(START_UNITS) : work[k];
       eligible[k] = held[k] != 2'd3;
       ahead[k * NUM_CORES + k] = 1'b0;
     end
     for (int i = 0; i < NUM_CORES; i++) begin
       for (int j = i + 1; j < NUM_CORES; j++) begin
-        less_work[i * NUM_CORES + j] = rank_work[i] < rank_work[j];
-        same_work[i * NUM_CORES + j] = rank_work[i] == rank_work[j];
         first_of_pair[i * NUM_CORES + j] = held[i] < held[j] || (held[i] == held[j] && older[i * NUM_CORES + j]);
-        ahead[i * NUM_CORES + j] = less_work[i * NUM_CORES + j]
-            || (same_work[i * NUM_CORES + j] && first_of_pair[i * NUM_CORES + j]);
+        ahead[i * NUM_CORES + j] = {rank_work[i], !first_of_pair[i * NUM_CORES + j]}
+            < {rank_work[j], first_of_pair[i * NUM_CORES + j]};
         ahead[j * NUM_CORES + i] = !ahead[i * NUM_CORES + j];
       end
     end
@@ -431,14 +448,17 @@ module cpfc_scheduler #(
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
         next_rule[s] <= 7'd0;
+        rules_left[s] <= 7'd0;
         outstanding[s] <= '0;
         sent[s] <= 1'b0;
         abort_sent[s] <= 1'b0;
       end else begin
         if (allocate[s]) begin
           next_rule[s] <= 7'd0;
+          rules_left[s] <= rule_count;
         end else begin
           next_rule[s] <= next_rule[s] + 7'(added[s]);
+          rules_left[s] <= rules_left[s] - 7'(added[s]);
         end
         outstanding[s] <= outstanding[s] + COUNT_WIDTH'(added[s]) - reported[s];
         if (desc_sent && sent_slot == 2'(s)) begin
@@ -467,14 +487,12 @@ module cpfc_scheduler #(
     logic [1:0] count;
     logic push;
     logic [ESTIMATE_WIDTH-1:0] pushed_estimate;
-    logic [RUNNING_WIDTH-1:0] running_left;
-    logic [RUNNING_WIDTH-1:0] running_next;
-    logic [RUNNING_WIDTH-1:0] pushed_running;
-    logic [ESTIMATE_WIDTH-1:0] running_cycles;
+    logic [CYCLES_WIDTH-1:0] run_cycles;
     logic [2:0] since_push;
-    logic [2:0] start_delay;
+    logic [2:0] delay_left;
     logic [2:0] next_delay;
     logic pushed_runs;
+    logic [HELD_WIDTH-1:0] held_left;
     logic [WORK_WIDTH-1:0] core_work;
     logic [WORK_WIDTH-1:0] work_kept;
     logic [WORK_WIDTH-1:0] work_with_a;
@@ -517,10 +535,10 @@ module cpfc_scheduler #(
     end
 
     // Work left
-    // The running job's share counts down to zero and stays there if the job
-    // outlasts its estimate. A result removes what is left of it, and the next
-    // held job starts with its estimate, already counted, and its start delay.
-    // The sums with either lane's estimate are formed before the lane is known.
+    // The work counts down to zero. A result sets it again from the
+    // estimates of the jobs still held and the next one's start delay, so a
+    // job that ran longer or shorter than its estimate leaves no error. The
+    // sums with either lane's estimate are formed before the lane is known.
     assign pushed_runs = count == 2'd0 || (res_valid[k] && count == 2'd1);
 
     always_comb begin
@@ -534,45 +552,49 @@ module cpfc_scheduler #(
     end
 
     always_comb begin
-      if (res_valid[k] && count != 2'd1) begin
-        running_next = RUNNING_WIDTH'(entry_estimate[following_index]) + RUNNING_WIDTH'(next_delay);
-        work_kept = core_work - WORK_WIDTH'(running_left) + WORK_WIDTH'(next_delay);
-      end else if (pushed_runs) begin
-        running_next = '0;
-        work_kept = '0;
-      end else begin
-        running_next = running_left == '0 ? '0 : running_left - 1'b1;
-        work_kept = core_work - WORK_WIDTH'(running_left != '0);
+      held_left = '0;
+      for (int e = 0; e < 3; e++) begin
+        if (entry_valid[e] && 2'(e) != read_index) begin
+          held_left = held_left + HELD_WIDTH'(entry_estimate[e]);
+        end
       end
     end
 
-    assign pushed_running = RUNNING_WIDTH'(pushed_estimate) + RUNNING_WIDTH'(START_DELAY);
+    always_comb begin
+      if (res_valid[k] && count != 2'd1) begin
+        work_kept = WORK_WIDTH'(held_left) + WORK_WIDTH'(next_delay != '0) + WORK_WIDTH'(next_delay > 3'd4);
+      end else if (pushed_runs) begin
+        work_kept = '0;
+      end else begin
+        work_kept = core_work - WORK_WIDTH'(unit_end && core_work != '0);
+      end
+    end
+
     assign work_with_a = work_kept + WORK_WIDTH'(estimate_a);
     assign work_with_b = work_kept + WORK_WIDTH'(estimate_b);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
-        running_left <= '0;
-        running_cycles <= '0;
+        run_cycles <= '0;
         core_work <= '0;
         since_push <= START_DELAY;
-        start_delay <= '0;
+        delay_left <= '0;
       end else begin
         if (push && pushed_runs) begin
-          running_left <= pushed_running;
-          core_work <= WORK_WIDTH'(pushed_running);
+          core_work <= WORK_WIDTH'(pushed_estimate) + WORK_WIDTH'(START_UNITS);
         end else if (push) begin
-          running_left <= running_next;
           core_work <= take_a[k] ? work_with_a : work_with_b;
         end else begin
-          running_left <= running_next;
           core_work <= work_kept;
         end
+        // The run is counted once its start delay has passed.
         if (started[k]) begin
-          running_cycles <= '0;
-          start_delay <= next_delay;
-        end else if (running_cycles != ESTIMATE_MAX) begin
-          running_cycles <= running_cycles + 1'b1;
+          run_cycles <= '0;
+          delay_left <= next_delay;
+        end else if (delay_left != '0) begin
+          delay_left <= delay_left - 3'd1;
+        end else if (run_cycles != RUN_MAX) begin
+          run_cycles <= run_cycles + 1'b1;
         end
         if (push) begin
           since_push <= '0;
@@ -585,16 +607,7 @@ module cpfc_scheduler #(
     // Measured length of a finished rule
     assign measured_valid[k] = res_valid[k] && !res_aborted[k];
     assign finished_rule[k] = entry_rule[read_index];
-    // The cycles counted from the start include its delay, which is taken off.
-    always_comb begin
-      if (running_cycles == ESTIMATE_MAX) begin
-        measured[k] = ESTIMATE_MAX;
-      end else if (running_cycles >= ESTIMATE_WIDTH'(start_delay)) begin
-        measured[k] = running_cycles + 1'b1 - ESTIMATE_WIDTH'(start_delay);
-      end else begin
-        measured[k] = 7'd1;
-      end
-    end
+    assign measured[k] = run_cycles[CYCLES_WIDTH-1:2];
 
     assign work[k] = core_work;
     assign held[k] = count;

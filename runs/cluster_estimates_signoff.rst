@@ -88,7 +88,7 @@ Size
 
 Sign-off counts 24,512 cells in the top's synthesized netlist, buffers and
 ties aside, against at most 21,000 (14,000 planned). The RTL of fc79f96 had
-about 15,800. The increase is the scheduler's, which the project's synthesis
+16,272. The increase is the scheduler's, which the project's synthesis
 script maps, on its own, to 3,978 such cells at fc79f96 and 12,665 now.
 
 To find what a leaner scheduler would give, variants of it were synthesized
@@ -104,7 +104,7 @@ tree.
      - Top
    * - RTL of fc79f96 (age order)
      - 3,978
-     - about 15,800
+     - 16,272
    * - Current RTL (7-bit estimates, 64 rules)
      - 12,665
      - 24,512
