@@ -143,3 +143,7 @@ partition_signoff_43c5e9b,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,43c5e9b,
 cluster_signoff_43c5e9b,cluster,10_slew_eco,-44.1,-507.9,13.5,,0,4463.0,31821,,43c5e9b,"signoff run on main_43c5e9b: SIGNOFF FAIL, 27 passed; size 24,512 cells (at most 21,000), setup -44.1 ps at func SS on 41 endpoints from merge.rule_count[2], record; drc, clocks, electrical, gatesim (24 items), IR 0.69%, 161.38 mW passed; mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.3%"
 main_43c5e9b_checks,both,checks,-44.1,,6.7,,,,,,43c5e9b,"make checks: flat-timing FAIL (func SS setup -44.1 ps, hold +18.4; func FF hold +6.7), scan-shift PASS (18 chains, 48,146 bits), four-state PASS (1,447 samples), final-cells PASS (SLVT 0.9% and 10.6%), final-floorplan PASS"
 trial_scheduler_area,cluster,1_synth,,,,,,,,,43c5e9b,"project synthesis of uncommitted scheduler variants, alone and in the top (cells without buffers and ties): current 12,665 and 24,512; 4-bit estimates, rules left per slot, one comparison per pair 10,084; and work set again at each result 9,608 and 21,785; and run counted after its delay 9,865 and 21,880; and 32-entry table 8,908 and 21,001; no table 7,856 and 20,036"
+bench_11cde4e,cluster,bench,,,,,,,,,11cde4e,"twelve sign-off bench runs with Verilator and make bench-six-cores on the scheduler with 4-bit estimates: all pass; workload 12.85, short_rules 20.54, long_rules 19.54, mixed_rules 17.50, six cores 18.66 and 19.17"
+cluster_function_11cde4e,cluster,function,,,,,,,,,11cde4e,"signoff run --only lock,design,bench,coverage,mutants: passed; mutants 96.7% and 90% (survivors 15, 104 and 106), lines 99.0%, branches 98.3%"
+partition_signoff_11cde4e,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,11cde4e,"signoff run on the unchanged partition with the RTL and bench of 11cde4e: SIGNOFF PASS, 29 passed; mutants 96.7% and 95% (survivors 11 and 103), 19.229 mW"
+main_11cde4e,cluster,5_2_route,-38.6,-2072.0,-2.6,0,4,,,,11cde4e,"top from synthesis on the committed flow: 20,556 synthesized cells without buffers and ties (22,852 in all), strip 14,027 cells at placement; global route -31.2 ps setup, +8.5 ps hold, TNS -53.6; detailed route 21 iterations to 4 markers (13,483 ... 64, 63, 32, 14, 11, 8, 5, 4); worst path merge.result_rule to merge.best_mark; ECO rounds running at the commit that records it"

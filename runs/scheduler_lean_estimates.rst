@@ -110,9 +110,36 @@ Two cases are slower than with the first estimates. ``short_rules`` loses
 0.02 cycles a header against the age order as well, and the six-core mix
 0.10. Both stay under 21.
 
+Layout
+------
+
+The top was run from synthesis on this RTL with the committed flow (run
+``main_11cde4e``). The strip held 14,027 cells at placement, where the first
+estimates had put 20,901 there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``trial_column_dbc35ff`` (first estimates)
+     - ``main_11cde4e``
+   * - Setup and hold at global route
+     - -32.9 and +10.6 ps
+     - -31.2 and +8.5 ps
+   * - Detailed route
+     - 0 markers after 9 iterations
+     - 4 markers after 21 iterations
+   * - Setup and hold after detailed route
+     - -72.7 and -4.3 ps
+     - -38.6 and -2.6 ps, TNS -2,072 ps
+
+The worst path after detailed route runs from ``merge.result_rule[17]`` to
+``merge.best_mark[17]``, no longer through the scheduler. The router's last
+markers were three shorts and one spacing error on M3.
+
 Not done here
 -------------
 
-Timing of the new dispatch path is judged by the top's layout, which was
-started from synthesis on this RTL and had not finished when this record was
-written.
+The layout's ECO rounds were running when this record was committed, so
+neither its sign-off nor ``make checks`` nor the hand-off was made on this
+RTL.

@@ -13,28 +13,29 @@ integration notes are in `doc/`.
 
 ## Status
 
-The scheduler now ranks cores by an estimate of the work left on them, so
-that rules of different lengths keep one header every 21 cycles, and the
-`clk` logic takes its reset one `clk_axil` cycle after the AXI4-Lite slave
-sees it, so that no ready is high at an edge inside a `clk` reset (commits
-dbc35ff, ed4e709 and 4dba695, `runs/scheduler_work_estimates.rst` and
-`runs/axil_clk_reset.rst`). The partition's RTL and layout did not change,
-and at 43c5e9b it gives SIGNOFF PASS with 29 checks (run
-`partition_signoff_43c5e9b`).
+The scheduler ranks cores by an estimate of the work left on them, so that
+rules of different lengths keep one header every 21 cycles, and the `clk`
+logic takes its reset one `clk_axil` cycle after the AXI4-Lite slave sees it,
+so that no ready is high at an edge inside a `clk` reset
+(`runs/scheduler_work_estimates.rst`, `runs/axil_clk_reset.rst`). Since
+11cde4e the estimates are kept in units of four cycles in a 32-entry table,
+and each slot counts its rules left (`runs/scheduler_lean_estimates.rst`).
+The partition's RTL and layout did not change, and at 11cde4e it gives
+SIGNOFF PASS with 29 checks (run `partition_signoff_11cde4e`).
 
-The top has been laid out with this RTL (run `main_43c5e9b`, on the flow
-that adds the column channel beside the strip as a fourth top-logic box).
-It routed with no violations and passes DRC, but it is not signed off:
-sign-off fails it on the size of its logic, 24,512 cells in the synthesized
-netlist against at most 21,000, and on setup at func SS, -44.1 ps on paths
-from the rule count through the scheduler's estimate table into its work
-counters (run `cluster_signoff_43c5e9b`,
-`runs/cluster_estimates_signoff.rst`). Both misses come from the scheduler,
-whose work estimates take 12,665 cells where the age order took 3,978, so
-the top's RTL has to change again. The last signed-off top is `main_bd0558e`
-on the RTL of fc79f96, which gave SIGNOFF PASS with 29 checks in a run with
-`--record` (run `cluster_record_fc79f96`). The hand-off and the integration
-notes' figures are still those of earlier layouts.
+The top is not signed off on the current RTL. The first form of the
+estimates was laid out and routed clean (run `main_43c5e9b`), but sign-off
+failed it on the size of its logic, 24,512 cells in the synthesized netlist
+against at most 21,000, and on setup at func SS, -44.1 ps from the rule count
+into the scheduler's work counters (run `cluster_signoff_43c5e9b`,
+`runs/cluster_estimates_signoff.rst`). The RTL of 11cde4e synthesizes to
+20,556 such cells. Its layout (run `main_11cde4e`) reached -31.2 ps of setup
+at global route and -38.6 ps after detailed route, whose 21 iterations left
+4 markers, with the worst path now inside the merge. Its ECO rounds were
+still running at this commit, so it has no sign-off yet. The last signed-off
+top is `main_bd0558e` on the RTL of fc79f96, which gave SIGNOFF PASS with 29
+checks in a run with `--record` (run `cluster_record_fc79f96`). The hand-off
+and the integration notes' figures are still those of earlier layouts.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -63,21 +64,21 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_43c5e9b`, 43c5e9b |
-| | | Top on the current RTL -44.1 ps setup at SS (missed), +13.5 ps hold at FF | `cluster_signoff_43c5e9b`, 43c5e9b |
-| | | Flat across the hierarchy on the current RTL -44.1 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_43c5e9b`, 43c5e9b |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_11cde4e`, 11cde4e |
+| | | Top on the first estimates -44.1 ps setup at SS (missed), +13.5 ps hold at FF | `cluster_signoff_43c5e9b`, 43c5e9b |
+| | | Flat across the hierarchy on the first estimates -44.1 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_43c5e9b`, 43c5e9b |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.52 (39 short rules), 19.54 (three rules of 50 cycles), 17.50 (rules of 53, 26 and 8 cycles); at six cores 18.66 (two rules of 56 cycles) and 19.07 (53, 26 and 8 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, 4dba695 |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.54 (39 short rules), 19.54 (three rules of 50 cycles), 17.50 (rules of 53, 26 and 8 cycles); at six cores 18.66 (two rules of 56 cycles) and 19.17 (53, 26 and 8 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, 11cde4e |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 194,429 (8 x 20,326 and 31,821) | `cluster_signoff_43c5e9b`, 43c5e9b |
-| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 24,512 synthesized cells, buffers and ties aside (missed) | `cluster_signoff_43c5e9b`, 43c5e9b |
+| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,556 synthesized cells, buffers and ties aside (24,512 at 43c5e9b) | synthesis of `main_11cde4e`, 11cde4e |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
 | SLVT share | 28% at most | partition 0.9%, top 10.6% | `make checks` in `main_43c5e9b`, 43c5e9b |
 | Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b`, 43c5e9b |
-| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.3% | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b`, 43c5e9b |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 90% | `partition_signoff_11cde4e` and `cluster_function_11cde4e`, 11cde4e |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.3% | `partition_signoff_11cde4e` and `cluster_function_11cde4e`, 11cde4e |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -92,9 +93,9 @@ case (`runs/scheduler_work_estimates.rst`); the AXI4-Lite readies in a reset
 of `clk`, with the bench's `reset_clk_axil_read` and `reset_clk_axil_write`
 cases (`runs/axil_clk_reset.rst`); the interface's, specification's and
 integration notes' statements on the reset timing, the core choice and the
-header-rate condition; the partition signed off at 43c5e9b; the top's
-layout on the current RTL routed clean with the column channel as a fourth
-top-logic box. Still closed
+header-rate condition; the partition signed off at 11cde4e; the size of
+the top's logic under sign-off's limit (`runs/scheduler_lean_estimates.rst`).
+Still closed
 from earlier work: both levels of the 8eb344d flow and release 1.0; the
 top's ECO rounds routing only the nets they touch
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
@@ -107,19 +108,16 @@ empty HOME (run `ci_9520e10`, 8.5 min).
 
 Open:
 
-* The top on the current RTL (`main_43c5e9b`) is not signed off. Sign-off
-  fails `size` (24,512 cells of the top's own, buffers and ties aside,
-  against at most 21,000), `slack` (-44.1 ps at func SS, 41 endpoints, all
-  from `merge.rule_count[2]` into the scheduler) and `record`, and
-  `make checks` fails flat timing on the same path. All three stand in
-  `tb/pending`. The scheduler has to become smaller and its dispatch path
-  shorter: the record `runs/cluster_estimates_signoff.rst` gives the
-  synthesized counts of leaner variants, none of which is in the tree, and
-  a count of rules left per slot that takes the rule count out of the
-  path. Until then `main_bd0558e` (RTL of fc79f96) is the last top signed
-  off, and the hand-off, `make correlation` and the integration notes'
-  figures are not made from a layout of the current RTL. The notes still
-  give the figures of the 1.0 runs they name.
+* The top on the current RTL is not signed off. Its layout `main_11cde4e`
+  was in its ECO rounds at this commit, with -38.6 ps of setup and 4 router
+  markers after detailed route. The layout of the first estimates
+  (`main_43c5e9b`) failed `size`, `slack` and `record` and `make checks`
+  failed flat timing on it (`runs/cluster_estimates_signoff.rst`). Until a
+  layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96) is the
+  last top signed off, and the hand-off, `make correlation` and the
+  integration notes' figures are not made from a layout of the current RTL.
+  The notes still give the figures of the 1.0 runs they name. `tb/pending`
+  holds the top's `slack` and `record`.
 * On `main_bd0558e`, flat timing misses setup by 1.2 ps at func SS on
   `scan_out[8]`, from a multiplier register inside `core[4]` through the
   top's channel repeaters, where the top's sign-off with the partition's
@@ -141,10 +139,12 @@ Open:
   (`runs/cluster_eco_first_round.rst`). Not fixed.
 * The scheduler learns one estimate a cycle, so a rule set can take several
   headers before every rule has one, and the first header after a reset goes
-  by the age order alone. Three rules of 50 cycles run at 19.54 cycles a
-  header, against 19.48 with the age order alone.
-* Four mutants survive the benches at 43c5e9b: partition 11 and 103, and
-  cluster 15 and 104. Directed cases were written beside each, and
+  by the age order alone. Rules r and r + 32 share an estimate. Three rules
+  of 50 cycles run at 19.54 cycles a header and 39 short rules at 20.54,
+  against 19.48 and 20.52 with the age order alone.
+* Five mutants survive the benches at 11cde4e: partition 11 and 103, and
+  cluster 15, 104 and 106. Directed cases were written beside each but 106,
+  a stuck bit of core 7's start delay for a held job, which has none yet.
   `tb/README.rst` gives the reachable states that hide them. None was proved
   equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
@@ -171,4 +171,4 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make bench-six-cores` | The cluster bench's `long_rules` and `mixed_rules` cases with `NUM_CORES` = 6 (part of `make ci`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL last
-changed at commit dbc35ff.
+changed at commit 11cde4e.
