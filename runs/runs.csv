@@ -147,3 +147,5 @@ bench_11cde4e,cluster,bench,,,,,,,,,11cde4e,"twelve sign-off bench runs with Ver
 cluster_function_11cde4e,cluster,function,,,,,,,,,11cde4e,"signoff run --only lock,design,bench,coverage,mutants: passed; mutants 96.7% and 90% (survivors 15, 104 and 106), lines 99.0%, branches 98.3%"
 partition_signoff_11cde4e,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,11cde4e,"signoff run on the unchanged partition with the RTL and bench of 11cde4e: SIGNOFF PASS, 29 passed; mutants 96.7% and 95% (survivors 11 and 103), 19.229 mW"
 main_11cde4e,cluster,5_2_route,-38.6,-2072.0,-2.6,0,4,,,,11cde4e,"top from synthesis on the committed flow: 20,556 synthesized cells without buffers and ties (22,852 in all), strip 14,027 cells at placement; global route -31.2 ps setup, +8.5 ps hold, TNS -53.6; detailed route 21 iterations to 4 markers (13,483 ... 64, 63, 32, 14, 11, 8, 5, 4); worst path merge.result_rule to merge.best_mark; ECO rounds running at the commit that records it"
+main_11cde4e_eco,cluster,10_slew_eco,-38.2,,-1.5,,,,,,11cde4e,"ECO rounds and GDS of main_11cde4e, finished after 366bec9: 7_eco -37.8/-21.8 ps, 8_timing_eco -148.7/-1.5 ps (second round's regression not yet read), 9_vt_eco -38.2/-1.5 ps, slew stage and GDS written; no sign-off or make checks run"
+ci_366bec9,both,ci,,,,,,,,,366bec9,".ci/run on a clean clone with an empty HOME: 579 s, passed (exit 0)"

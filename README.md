@@ -31,8 +31,10 @@ into the scheduler's work counters (run `cluster_signoff_43c5e9b`,
 `runs/cluster_estimates_signoff.rst`). The RTL of 11cde4e synthesizes to
 20,556 such cells. Its layout (run `main_11cde4e`) reached -31.2 ps of setup
 at global route and -38.6 ps after detailed route, whose 21 iterations left
-4 markers, with the worst path now inside the merge. Its ECO rounds were
-still running at this commit, so it has no sign-off yet. The last signed-off
+4 markers, with the worst path now inside the merge. Its ECO rounds then
+ended at -38.2 ps of setup and -1.5 ps of hold, after a second round that
+fell to -148.7 ps and has not been read yet (run `main_11cde4e_eco`, picture
+`runs/cluster_lean_estimates_11cde4e.png`). It has no sign-off yet. The last signed-off
 top is `main_bd0558e` on the RTL of fc79f96, which gave SIGNOFF PASS with 29
 checks in a run with `--record` (run `cluster_record_fc79f96`). The hand-off
 and the integration notes' figures are still those of earlier layouts.
@@ -103,14 +105,15 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of 9520e10 with an
-empty HOME (run `ci_9520e10`, 8.5 min).
+`doc/design_review.rst`. CI last passed on a clean clone of 366bec9 with an
+empty HOME (run `ci_366bec9`, 9.7 min).
 
 Open:
 
 * The top on the current RTL is not signed off. Its layout `main_11cde4e`
-  was in its ECO rounds at this commit, with -38.6 ps of setup and 4 router
-  markers after detailed route. The layout of the first estimates
+  ends its ECO rounds at -38.2 ps of setup and -1.5 ps of hold at the
+  stages' own reports, and neither sign-off nor `make checks` has been run
+  on it. The layout of the first estimates
   (`main_43c5e9b`) failed `size`, `slack` and `record` and `make checks`
   failed flat timing on it (`runs/cluster_estimates_signoff.rst`). Until a
   layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96) is the
