@@ -370,8 +370,9 @@ from edge R + 5.
        ``clk`` logic is in reset. An access that the slave took before the
        reset acted, and that had not yet crossed to the ``clk`` domain when
        the slave saw the reset, waits and is carried out after the reset has
-       ended. A read then returns the reset value with ``OKAY``, and a write
-       takes effect after the reset and is answered ``OKAY``. An access that
+       ended. A read then returns the register's value after the reset, and
+       after any write that waited with it, with ``OKAY``, and a write takes
+       effect after the reset and is answered ``OKAY``. An access that
        had already crossed is answered ``SLVERR`` (read data 0). The reset
        undoes whatever such an access wrote, except a program word, which the
        program memory keeps.

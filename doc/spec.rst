@@ -333,11 +333,12 @@ The ``clk`` logic cannot tell which of its edges is also a ``clk_axil`` edge.
 A one-cycle pulse from ``clk`` can fall between two ``clk_axil`` edges and be
 lost, and a ``clk_axil`` strobe lasts two ``clk`` cycles and would act twice.
 Every transfer between the domains is therefore a level handshake. The AXI4-Lite
-side toggles a request level and holds the access stable, the ``clk`` side
-performs the access when it sees the request differ from its acknowledge, and
-then toggles the acknowledge with the response held stable. While either reset
-is asserted, both toggles are held at zero, so the two halves leave any reset
-idle and in step. Each domain's synchronized reset is read by the other domain
+side raises a request level and holds the access stable. The ``clk`` side
+performs the access when it sees the request high and its acknowledge low, and
+raises the acknowledge with the response held stable. The request falls once
+the response is taken, the acknowledge follows it, and a new request goes out
+only after the acknowledge has fallen. While either reset is asserted, both
+levels are held at zero, so the two halves leave any reset idle and in step. Each domain's synchronized reset is read by the other domain
 as an ordinary timed level for this purpose.
 
 Resets
