@@ -1,11 +1,12 @@
 // Slot table and job dispatch. Slots are allocated in order at a header's
 // first beat and become ready once the header is complete and stored in every
 // partition. Each cycle the next two rules of the oldest ready slot go to the
-// cores with the least estimated work left that hold fewer than three jobs,
-// then fewest jobs, then oldest running job. A rule's estimate is the length
-// of its last run in units of four cycles, and a core's work counts down one
-// unit every four cycles and is set again from its held jobs' estimates at
-// each result.
+// cores with the least estimated work left, then fewest jobs, then oldest
+// running job, among those that hold fewer than three jobs and are within
+// three units of the least work left of any core. A rule's estimate is the
+// length of its last run in units of four cycles, and a core's work counts
+// down one unit every four cycles and is set again from its held jobs'
+// estimates at each result.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -75,6 +76,7 @@ module cpfc_scheduler #(
   // the cycle of the result before it unless it was dispatched too recently.
   localparam logic [2:0] START_DELAY = 3'd5;
   localparam logic [1:0] START_UNITS = 2'd2;
+  localparam logic [WORK_WIDTH-1:0] NEAR_UNITS = WORK_WIDTH'(3);
   localparam int TABLE_ENTRIES = 32;
 
   logic [3:0]                  in_use;
@@ -109,6 +111,9 @@ module cpfc_scheduler #(
   wire  [NUM_CORES*NUM_CORES-1:0] older;
   logic [NUM_CORES*NUM_CORES-1:0] ahead;
   logic [NUM_CORES*NUM_CORES-1:0] first_of_pair;
+  logic [NUM_CORES-1:0]        least;
+  logic [WORK_WIDTH-1:0]       least_work;
+  logic [NUM_CORES-1:0]        near;
   logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
   logic [NUM_CORES-1:0]        core_b;
@@ -337,7 +342,6 @@ module cpfc_scheduler #(
     first_of_pair = '0;
     for (int k = 0; k < NUM_CORES; k++) begin
       rank_work[k] = work[k] < WORK_WIDTH'(START_UNITS) ? WORK_WIDTH'(START_UNITS) : work[k];
-      eligible[k] = held[k] != 2'd3;
       ahead[k * NUM_CORES + k] = 1'b0;
     end
     for (int i = 0; i < NUM_CORES; i++) begin
@@ -347,6 +351,28 @@ module cpfc_scheduler #(
             < {rank_work[j], first_of_pair[i * NUM_CORES + j]};
         ahead[j * NUM_CORES + i] = !ahead[i * NUM_CORES + j];
       end
+    end
+  end
+
+  // Cores near the least work left
+  // The ranking is a total order, so exactly one core is ahead of all others,
+  // full or not, and it has the least work left. A core more than NEAR_UNITS
+  // behind it takes no job, and the job waits for a near core to free an
+  // entry rather than queue behind far more work.
+  always_comb begin
+    least_work = '0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      least[k] = 1'b1;
+      for (int j = 0; j < NUM_CORES; j++) begin
+        if (j != k) begin
+          least[k] = least[k] && ahead[k * NUM_CORES + j];
+        end
+      end
+      least_work = least_work | (least[k] ? rank_work[k] : '0);
+    end
+    for (int k = 0; k < NUM_CORES; k++) begin
+      near[k] = rank_work[k] - least_work <= NEAR_UNITS;
+      eligible[k] = held[k] != 2'd3 && near[k];
     end
   end
 
