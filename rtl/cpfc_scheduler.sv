@@ -3,10 +3,10 @@
 // partition. Each cycle the next two rules of the oldest ready slot go to the
 // cores with the least estimated work left, then fewest jobs, then oldest
 // running job, among those that hold fewer than three jobs and are within
-// three units of the least work left of any core. A rule's estimate is the
-// length of its last run in units of four cycles, and a core's work counts
-// down one unit every four cycles and is set again from its held jobs'
-// estimates at each result.
+// three units of the least work left of any core, the rule with the larger
+// estimate to the first core. A rule's estimate is the length of its last run
+// in units of four cycles, and a core's work counts down one unit every four
+// cycles and is set again from its held jobs' estimates at each result.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -114,11 +114,13 @@ module cpfc_scheduler #(
   logic [NUM_CORES-1:0]        least;
   logic [WORK_WIDTH-1:0]       least_work;
   logic [NUM_CORES-1:0]        near;
+  logic [WORK_WIDTH-1:0]       least_kept;
   logic [NUM_CORES-1:0]        eligible;
   logic [NUM_CORES-1:0]        core_a;
   logic [NUM_CORES-1:0]        core_b;
   logic                        dispatch_a;
   logic                        dispatch_b;
+  logic                        swap_lanes;
   logic [NUM_CORES-1:0]        take_a;
   logic [NUM_CORES-1:0]        take_b;
 
@@ -357,8 +359,11 @@ module cpfc_scheduler #(
   // Cores near the least work left
   // The ranking is a total order, so exactly one core is ahead of all others,
   // full or not, and it has the least work left. A core more than NEAR_UNITS
-  // behind it takes no job, and the job waits for a near core to free an
-  // entry rather than queue behind far more work.
+  // above that takes no job, and the job waits for a near core to free an
+  // entry rather than queue behind far more work. The least work is taken
+  // from the previous cycle to keep it off the dispatch path. A value one
+  // cycle old can hold a job back for a cycle or let one more core take a
+  // job, and it follows the least work every cycle.
   always_comb begin
     least_work = '0;
     for (int k = 0; k < NUM_CORES; k++) begin
@@ -370,8 +375,19 @@ module cpfc_scheduler #(
       end
       least_work = least_work | (least[k] ? rank_work[k] : '0);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      least_kept <= '0;
+    end else begin
+      least_kept <= least_work;
+    end
+  end
+
+  always_comb begin
     for (int k = 0; k < NUM_CORES; k++) begin
-      near[k] = rank_work[k] - least_work <= NEAR_UNITS;
+      near[k] = {1'b0, rank_work[k]} <= {1'b0, least_kept} + {1'b0, NEAR_UNITS};
       eligible[k] = held[k] != 2'd3 && near[k];
     end
   end
@@ -398,8 +414,13 @@ module cpfc_scheduler #(
 
   assign dispatch_a = select_valid && core_a != '0;
   assign dispatch_b = select_valid && second_rule && core_b != '0;
-  assign take_a = dispatch_a ? core_a : '0;
-  assign take_b = dispatch_b ? core_b : '0;
+  // Longer job to the first core
+  // When both lanes dispatch, the rule with the larger estimate takes the
+  // first core in the order, so that a header's long rule is not queued
+  // behind more work than its short ones.
+  assign swap_lanes = dispatch_b && estimate_b > estimate_a;
+  assign take_a = !dispatch_a ? '0 : swap_lanes ? core_b : core_a;
+  assign take_b = !dispatch_b ? '0 : swap_lanes ? core_a : core_b;
 
   // Job lanes
   always_ff @(posedge clk) begin
