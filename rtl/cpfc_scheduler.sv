@@ -121,6 +121,8 @@ module cpfc_scheduler #(
   logic                        dispatch_a;
   logic                        dispatch_b;
   logic                        swap_lanes;
+  logic                        one_eligible;
+  logic                        two_eligible;
   logic [NUM_CORES-1:0]        take_a;
   logic [NUM_CORES-1:0]        take_b;
 
@@ -412,8 +414,22 @@ module cpfc_scheduler #(
     end
   end
 
-  assign dispatch_a = select_valid && core_a != '0;
-  assign dispatch_b = select_valid && second_rule && core_b != '0;
+  // Lanes that dispatch
+  // The ranking is a total order, so lane a finds a core whenever one core is
+  // eligible and lane b whenever two are. Counting the eligible cores keeps
+  // the lane enables and the lane swap off the path through the ranking.
+  always_comb begin
+    one_eligible = 1'b0;
+    two_eligible = 1'b0;
+    for (int k = 0; k < NUM_CORES; k++) begin
+      two_eligible = two_eligible || (one_eligible && eligible[k]);
+      one_eligible = one_eligible || eligible[k];
+    end
+  end
+
+  assign dispatch_a = select_valid && one_eligible;
+  assign dispatch_b = select_valid && second_rule && two_eligible;
+
   // Longer job to the first core
   // When both lanes dispatch, the rule with the larger estimate takes the
   // first core in the order, so that a header's long rule is not queued
