@@ -2,11 +2,15 @@
 
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
+source flow/cluster/setup_critical.tcl
 set build $::env(CLUSTER_BUILD)
 read_db $build/6_final.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
+# Repairs need a parasitics source for the nets they make. Estimates from placement
+# stand under the extracted SPEF, which replaces them on every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 # The SDC is read after the parasitics. Its port budgets take the register nearest the
@@ -56,7 +60,11 @@ foreach pin [all_registers -clock_pins] {
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
+# Nets near a setup miss are kept out of the hold repair, as in the timing round.
+set setup_critical [setup_critical_nets 100]
+set_dont_touch $setup_critical
 repair_timing -hold -hold_margin 5 -setup_margin 3
+unset_dont_touch $setup_critical
 
 # A resized cell keeps its name but may now overlap its neighbours, so only
 # cells with their old master and place are locked.

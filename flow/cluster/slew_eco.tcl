@@ -8,11 +8,15 @@
 # gets one buffer halfway between its driver and its farthest load.
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
+source flow/cluster/setup_critical.tcl
 set build $::env(CLUSTER_BUILD)
 read_db $build/9_vt_eco.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
+# Repairs need a parasitics source for the nets they make. Estimates from placement
+# stand under the extracted SPEF, which replaces them on every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $build/9_vt_eco.spef
 read_spef -corner fast $build/9_vt_eco.spef
 # The SDC is read after the parasitics. Its port budgets take the register nearest the
@@ -140,7 +144,10 @@ foreach {name objects} $far_loads {
 # buffers above and before any arrival is read, since reading arrivals by pin property
 # left the timer with a false worst slack in one session.
 report_worst_slack -min -digits 1
+set setup_critical [setup_critical_nets 100]
+set_dont_touch $setup_critical
 repair_timing -hold -hold_margin 12 -setup_margin 5
+unset_dont_touch $setup_critical
 report_worst_slack -min -digits 1
 
 # Slew misses

@@ -6,11 +6,15 @@
 # nets that it touches.
 source flow/cluster/libraries.tcl
 source flow/cluster/clock_report.tcl
+source flow/cluster/setup_critical.tcl
 set build $::env(CLUSTER_BUILD)
 read_db $build/7_eco.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
+# Repairs need a parasitics source for the nets they make. Estimates from placement
+# stand under the extracted SPEF, which replaces them on every routed net.
+estimate_parasitics -placement
 read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
 # The SDC is read after the parasitics. Its port budgets take the register nearest the
@@ -44,7 +48,14 @@ global_route -start_incremental
 # repair to the limit itself, so slews are repaired to 10% under it.
 repair_design -slew_margin 10
 repair_timing -setup -setup_margin 15 -repair_tns 100
+# The hold repair keeps a buffer unless the design's worst setup slack gets worse, and
+# that worst path is one that no repair moves, so buffers on near-critical nets were
+# kept at any cost to their own paths. Nets within 100 ps of a setup miss, the delay
+# of the slowest routed hold buffer, are kept out of the hold repair.
+set setup_critical [setup_critical_nets 100]
+set_dont_touch $setup_critical
 repair_timing -hold -hold_margin 15 -setup_margin 5
+unset_dont_touch $setup_critical
 
 # Legalization of the changed cells
 set locked {}

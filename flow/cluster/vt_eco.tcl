@@ -92,7 +92,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
 # router's callback on this database, so each path under 5 ps of slack has the cells
 # between its registers moved one flavour faster, for at most four passes.
 for {set pass 1} {$pass <= 4} {incr pass} {
-  set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 0.005]
+  set ends [find_timing_paths -path_delay max -group_path_count 50 -endpoint_path_count 1 -slack_max 5]
   if {[llength $ends] == 0} {
     break
   }
