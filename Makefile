@@ -48,8 +48,8 @@ ci-flow: $(PARTITION_DIR)/3_place.odb cells-check-test floorplan-check floorplan
 	signoff run signoff/cluster.toml --early $(CI_DIR)/cluster_synth/1_synth.v --out $(CI_DIR)/cluster_early
 
 # The cluster bench at NUM_CORES = 6, the fewest cores that the architecture
-# accepts, on the long-rule and mixed-rule cases. Sign-off builds the bench only
-# as written, at eight cores.
+# accepts, on the long-rule, mixed-rule and long-after-short cases. Sign-off
+# builds the bench only as written, at eight cores.
 BENCH_SIX_DIR := build/bench_six_cores
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["bench"]["files"]))')
 
@@ -63,6 +63,8 @@ bench-six-cores:
 	tail -n 1 $(BENCH_SIX_DIR)/run.log | grep -qx 'BENCH PASS'
 	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=mixed_rules | grep -v '^- ' | tee $(BENCH_SIX_DIR)/mixed_rules.log
 	tail -n 1 $(BENCH_SIX_DIR)/mixed_rules.log | grep -qx 'BENCH PASS'
+	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=long_after_short | grep -v '^- ' | tee $(BENCH_SIX_DIR)/long_after_short.log
+	tail -n 1 $(BENCH_SIX_DIR)/long_after_short.log | grep -qx 'BENCH PASS'
 
 $(CI_DIR)/cpfc_partition_ports.v: $(PARTITION_FILES)
 	mkdir -p $(CI_DIR)

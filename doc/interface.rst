@@ -584,10 +584,15 @@ cycle (one bubble), and a jump that is not taken adds none. Four of the
 the execute stage to ``desc_valid``, against a limit of six.
 
 The cluster takes one header every 21 cycles when the rules' cycles add up to
-at most 21 x ``NUM_CORES`` and one header through the rule set on an idle
-cluster has a latency ``L`` with ``L`` plus 3 at most 84 cycles (for a single
-rule with one-beat headers, ``N`` at most 67). A header that holds its slot
-longer limits the rate to one header every (``L`` + 3) / 4 cycles.
+at most 20 x ``NUM_CORES`` and one header through the rule set on an idle
+cluster has a latency ``L`` with ``L`` plus 3 at most 75 cycles. The slots
+alone would allow ``L`` plus 3 up to 84 cycles (for a single rule with
+one-beat headers, ``N`` at most 67), and the cores 21 x ``NUM_CORES``
+core-cycles a header. Between these bounds a rule set can run slower than one
+header every 21 cycles, because each job is bound to a core when it is
+dispatched, and a long rule that comes late in rule order may find every core
+with room already given short jobs. A header that holds its slot longer than
+84 cycles limits the rate to one header every (``L`` + 3) / 4 cycles.
 
 Partition ports
 ---------------

@@ -262,13 +262,32 @@ the same reason any work left below 2 units counts as 2, since such cores
 will all be ready for the job at the same time.
 
 Cores are ranked by work left, least first, then by the number of jobs they
-hold, fewer first, and then by age. A core that holds three jobs takes none.
-For the age order the scheduler ranks first the core whose running job
-started longest ago. A core becomes the youngest when it is given a job while
-idle, and when a result leaves it, since it then starts its next held job if
-it has one. Cores that become the youngest in the same cycle are ordered by
-index, the lower index older. Lane a takes the first core in this order and
-lane b the next, in the same cycle.
+hold, fewer first, and then by age. For the age order the scheduler ranks
+first the core whose running job started longest ago. A core becomes the
+youngest when it is given a job while idle, and when a result leaves it,
+since it then starts its next held job if it has one. Cores that become the
+youngest in the same cycle are ordered by index, the lower index older.
+
+A core that holds three jobs takes none, and neither does a core whose work
+left is more than 3 units above the least work left of any core, full or
+not. When the cores near the least are full, the job therefore waits for one
+of them to free an entry rather than be queued behind far more work. The
+least work left is taken from the previous cycle, which keeps it off the
+dispatch path, so for one cycle after it changes a job may wait, or one more
+core may take it.
+
+Of the cores that may take a job, the first in the order goes to lane a and
+the next to lane b, in the same cycle. When both lanes dispatch and the
+second rule has the larger estimate, the two rules change places, so that a
+header's long rule goes to the first core even when it comes later in rule
+order than a short one.
+
+With this choice the cluster keeps one header every 21 cycles while a
+header's rules use at most 20 x ``NUM_CORES`` core-cycles and ``L`` plus 3 is
+at most 75 cycles ("Cancale-PFC interface", section "Latency"). Nearer the
+21 x ``NUM_CORES`` core-cycles and the 84 cycles of the slots, a long rule
+late in rule order can find every core with room already given short jobs,
+and the rate can fall below one header every 21 cycles.
 
 Every estimate is 0 after a reset. A rule that has no estimate yet adds
 nothing to the work left, so until the estimates are learned the job count and

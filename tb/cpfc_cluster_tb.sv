@@ -1655,6 +1655,100 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // Counted loops of 8 cycles at word 0 and of 53 cycles (eight cores) or 47
+    // (six cores) at word 5, both ending with no match, and EXIT in every later
+    // word. Every rule but the last runs the short loop, and the last rule runs
+    // the long one.
+    function automatic rule_set long_after_short_rules();
+      rule_set rules;
+      program_builder tail;
+      int turns[2];
+      int short_count;
+      turns = '{2, CORES >= 8 ? 17 : 15};
+      short_count = CORES >= 8 ? 11 : 7;
+      rules = new("long_after_short_rules");
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        code.emit(mov64_imm(6, turns[i]));
+        code.label("loop");
+        code.emit(alu64_imm(ALU_ADD, 6, -1));
+        code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      tail = new();
+      for (int address = 10; address < 256; address++) begin
+        tail.emit(exit_insn());
+      end
+      void'(rules.place(tail, 10));
+
+      repeat (short_count) begin
+        rules.rule_pc.push_back(8'd0);
+      end
+      rules.rule_pc.push_back(8'd5);
+      return rules;
+    endfunction
+
+    // One-beat headers back to back on a rule set whose long rule is last in
+    // rule order, after a clk reset. The rules need 141 of the 168 core-cycles
+    // at eight cores and 103 of 126 at six, and a header alone holds its slot
+    // for less than 84 cycles. The rate then holds only if each header's long
+    // job, which goes out when every core already holds work, is given to a
+    // core that will soon be free. At eight cores two headers alone go first,
+    // so that every rule has an estimate, and at six cores the run starts on
+    // an empty estimate table.
+    task automatic run_long_after_short();
+      real header_cycles;
+      int first;
+      int lone_count;
+      start_test("long_after_short");
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(long_after_short_rules());
+      core_cycles_total = 0;
+      core_cycles_headers = 0;
+
+      // Headers alone
+      lone_count = CORES >= 8 ? 2 : 0;
+      for (int i = 0; i < lone_count; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        $display("long_after_short: header %0d alone, latency %0d", i,
+                 int'(desc_rise_cycle - 1 - last_first_beat_cycle));
+        repeat (100) @(posedge clk);
+      end
+
+      // Headers back to back
+      first = first_beat_cycles.size();
+      for (int i = 0; i < 240; i++) begin
+        header_item item;
+        item = random_header(lone_count + i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+
+      // Rate over headers 40 to 239
+      header_cycles = mean_header_cycles(first + 40, first_beat_cycles.size() - 1);
+      $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
+               CORES);
+      $display("FIGURE header_cycles %0.2f", header_cycles);
+      slowest_header_cycles = header_cycles > slowest_header_cycles ? header_cycles : slowest_header_cycles;
+      if (header_cycles > HEADER_CYCLES_LIMIT) begin
+        fail($sformatf("long rule after short ones takes %0.2f cycles a header, the limit is %0.0f", header_cycles,
+                       HEADER_CYCLES_LIMIT));
+      end
+    endtask
+
     // One rule of 32 cycles, seven of 35 and a ninth of 26, as counted loops at
     // words 0, 5 and 10 that end with no match.
     function automatic rule_set idle_dispatch_rules();
@@ -1727,6 +1821,7 @@ module cpfc_cluster_tb;
       run_setting_then_header();
       run_long_rules();
       run_mixed_rules();
+      run_long_after_short();
       run_idle_dispatch();
       expect_counters();
 
@@ -2124,6 +2219,7 @@ module cpfc_cluster_tb;
       "setting_then_header": bench.run_setting_then_header();
       "long_rules": bench.run_long_rules();
       "mixed_rules": bench.run_mixed_rules();
+      "long_after_short": bench.run_long_after_short();
       "idle_dispatch": bench.run_idle_dispatch();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
