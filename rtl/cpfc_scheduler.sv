@@ -431,12 +431,15 @@ module cpfc_scheduler #(
   assign dispatch_b = select_valid && second_rule && two_eligible;
 
   // Longer job to the first core
-  // When both lanes dispatch, the rule with the larger estimate takes the
-  // first core in the order, so that a header's long rule is not queued
-  // behind more work than its short ones.
-  assign swap_lanes = dispatch_b && estimate_b > estimate_a;
-  assign take_a = !dispatch_a ? '0 : swap_lanes ? core_b : core_a;
-  assign take_b = !dispatch_b ? '0 : swap_lanes ? core_a : core_b;
+  // When two cores may take a job and the second rule has the larger
+  // estimate, the rules change cores, so that a header's long rule is not
+  // queued behind more work than its short ones. The slot choice arrives
+  // late, so the swap is decided before it is known whether the second rule
+  // exists. The last rule of an odd count can then go to the second core if
+  // the table entry after it holds a larger estimate.
+  assign swap_lanes = two_eligible && estimate_b > estimate_a;
+  assign take_a = dispatch_a ? (swap_lanes ? core_b : core_a) : '0;
+  assign take_b = dispatch_b ? (swap_lanes ? core_a : core_b) : '0;
 
   // Job lanes
   always_ff @(posedge clk) begin
