@@ -277,10 +277,12 @@ dispatch path, so for one cycle after it changes a job may wait, or one more
 core may take it.
 
 Of the cores that may take a job, the first in the order goes to lane a and
-the next to lane b, in the same cycle. When both lanes dispatch and the
-second rule has the larger estimate, the two rules change places, so that a
+the next to lane b, in the same cycle. When two cores may take a job and the
+second rule has the larger estimate, the two rules change cores, so that a
 header's long rule goes to the first core even when it comes later in rule
-order than a short one.
+order than a short one. The swap is decided before the scheduler knows
+whether the second rule exists, so the last rule of an odd count goes to the
+second core when the table entry after it holds a larger estimate.
 
 With this choice the cluster keeps one header every 21 cycles while a
 header's rules use at most 20 x ``NUM_CORES`` core-cycles and ``L`` plus 3 is

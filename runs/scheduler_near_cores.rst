@@ -12,7 +12,8 @@ rule set of eleven 8-cycle rules and a 53-cycle rule at eight cores ran at
 Changes
 -------
 
-The scheduler's RTL changed in three ways (914bd80, eef91b9, 4b24196).
+The scheduler's RTL changed in three ways (914bd80, eef91b9, 4b24196,
+f23908e).
 
 * A core takes a job only while its work left is at most 3 units above the
   least work left of any core, full or not. The least core is the one ahead
@@ -20,15 +21,23 @@ The scheduler's RTL changed in three ways (914bd80, eef91b9, 4b24196).
   job waits for a near core to free an entry.
 * When both lanes dispatch and the second rule has the larger estimate, the
   two rules change places, so that the long rule takes the first core.
-* The least work left is registered, and the lane enables come from a count
-  of the eligible cores rather than from the lanes' core vectors.
+* The least work left is registered, the lane enables come from a count of
+  the eligible cores rather than from the lanes' core vectors, and the swap is
+  decided before the slot choice is known.
 
 The last point is a timing repair. With the least work taken in the same
 cycle, the ranking sat twice on the dispatch path, and placement of eef91b9
 started repair at -1,296 ps and ended at -43.4 ps on the work counters,
 against -1,061 ps and +11.0 ps for 11cde4e. With the registered value and the
-counted enables, placement of 4b24196 ended at +1.2 ps. The bench gave the
-same figures with and without the register to within 0.07 cycles a header.
+counted enables, placement of 4b24196 ended at +1.2 ps, but after its clock
+tree the work counters read -84.4 ps from ``merge.next_slot`` and -75.7 ps
+from the slots' rules-left counts, through the slot choice into lane b's
+enable and on into the swap, against +417 ps from the estimate table. In
+f23908e the swap needs only two eligible cores and the two estimates, so the
+slot choice meets it at the last gate. The last rule of an odd count can then
+go to the second core when the table entry after it holds a larger estimate.
+The bench gave the same figures with and without the register to within 0.07
+cycles a header, and the same to the hundredth before and after f23908e.
 
 A limit of 2, 3, 4 and 5 units was tried, and limits on the work left alone
 (4 and 6 units, and 6 units together with 3 above the least). Three units
@@ -40,14 +49,14 @@ Rates
 -----
 
 Cycles a header from the project's bench with Verilator. The pipeline run,
-all twelve sign-off runs and ``make bench-six-cores`` pass on 4b24196.
+all twelve sign-off runs and ``make bench-six-cores`` pass on f23908e.
 
 .. list-table::
    :header-rows: 1
 
    * - Case
      - 11cde4e
-     - 4b24196
+     - f23908e
    * - ``workload``
      - 12.85
      - 12.85
@@ -86,7 +95,8 @@ alone and then 240 back to back, measured as ``mixed_rules`` is. A set has 4
 to 20 rules, each one of three loops drawn from rules of 2, 5, 8, 11, 17, 26,
 35, 44, 53, 59 and 68 cycles, at six, seven or eight cores, and uses 5 to 21
 core-cycles a header for each core. ``L`` is the larger latency of the two
-headers alone. All on 4b24196's RTL:
+headers alone. All on 4b24196's RTL, and the eight-core and six-core sets
+again on f23908e with the same rates:
 
 .. list-table::
    :header-rows: 1

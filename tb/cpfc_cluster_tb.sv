@@ -1812,6 +1812,173 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // Counted loops of 44, 41, 38, 11 and 20 cycles at words 0, 5, 10, 15 and
+    // 20, each ending with no match, and an EXIT alone at word 25. Rules 0 to 5
+    // alternate between the 44-cycle and 41-cycle loops, rule 6 runs 38
+    // cycles, rule 7 11, rules 8 and 9 the EXIT and rule 10 20 cycles.
+    function automatic rule_set near_core_wait_rules();
+      rule_set rules;
+      program_builder last;
+      int turns[5] = '{14, 13, 12, 3, 6};
+      int origins[11] = '{0, 5, 0, 5, 0, 5, 10, 15, 25, 25, 20};
+      rules = new("near_core_wait_rules");
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        code.emit(mov64_imm(6, turns[i]));
+        code.label("loop");
+        code.emit(alu64_imm(ALU_ADD, 6, -1));
+        code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      last = new();
+      last.emit(exit_insn());
+      void'(rules.place(last, 25));
+
+      foreach (origins[i]) begin
+        rules.rule_pc.push_back(8'(origins[i]));
+      end
+      return rules;
+    endfunction
+
+    // Headers one at a time at eight cores, after a clk reset. The first eight
+    // jobs go one to each core, and rules 8 and 9 queue behind the 11-cycle
+    // rule 7. Its core is then full with 7 units of work, and every other core
+    // holds 5 or more units above it, the least of them the core of the
+    // 38-cycle rule 6, which started in the same cycle. Rule 10 must wait for
+    // rule 7's result and go behind rules 8 and 9 rather than queue behind a
+    // long rule, so a header has the latency of the 44-cycle rule 4, which
+    // starts two cycles after the first rule, 14 + 2 + 44. The first four
+    // headers are left out while the estimates are learned.
+    task automatic run_near_core_wait();
+      int latency;
+      int mismatches;
+      start_test("near_core_wait");
+      if (CORES != 8) begin
+        $display("near_core_wait: runs at eight cores only");
+        return;
+      end
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(near_core_wait_rules());
+      mismatches = 0;
+      for (int i = 0; i < 12; i++) begin
+        header_item item;
+        repeat (20) @(posedge clk);
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.gap_before[0] = 0;
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        latency = int'(desc_rise_cycle - 1 - last_first_beat_cycle);
+        if (i >= 4 && latency != LATENCY_BASE + 2 + 44) begin
+          $display("near_core_wait: header %0d latency %0d, expected %0d", i, latency, LATENCY_BASE + 2 + 44);
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%0d of 8 headers alone differ from the 44-cycle rule started two cycles late", mismatches));
+      end
+    endtask
+
+    // Counted loops of 41, 44 and 14 cycles at words 0, 5 and 10, each ending
+    // with no match. Rules 0 and 5 run the 41-cycle loop, rule 7 the 14-cycle
+    // loop and every other rule up to the count the 44-cycle loop.
+    function automatic rule_set queued_start_delay_rules(int count);
+      rule_set rules;
+      int turns[3] = '{13, 14, 4};
+      rules = new($sformatf("queued_start_delay_rules_%0d", count));
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        code.emit(mov64_imm(6, turns[i]));
+        code.label("loop");
+        code.emit(alu64_imm(ALU_ADD, 6, -1));
+        code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      for (int rule = 0; rule < count; rule++) begin
+        rules.rule_pc.push_back(rule == 0 || rule == 5 ? 8'd0 : rule == 7 ? 8'd10 : 8'd5);
+      end
+      return rules;
+    endfunction
+
+    // A job queued one cycle before the result ahead of it starts 4 cycles
+    // after that result, and the length measured for its rule leaves those
+    // cycles out. After a clk reset every estimate is 0 and the age order is
+    // the index order, so of fifteen rules on header A, rules 0 to 7 go to
+    // cores 0 to 7 and rules 8 to 14 queue on cores 0 to 6. Header B follows
+    // 21 cycles after A, and its first jobs go out one cycle before core 7
+    // reports the 14-cycle rule 7. Core 7 then holds one job and every other
+    // core two, so it takes B's rule 0, which must keep the estimate of its 41
+    // cycles, 11 units like the 44-cycle rules. With ten rules, each header
+    // alone then starts rules 0 and 1 together on two idle cores, and rule 8
+    // goes behind rule 7. Rule 9 goes to a core with the least work left and
+    // the oldest job, which leaves the cores of rules 0 and 1, and of these
+    // to the lower-numbered, which runs rule 0. The latency is then
+    // 14 + 41 + 44. Rule 5 also runs 41 cycles, so that it reports apart from
+    // rule 4 and gets an estimate.
+    task automatic run_queued_start_delay();
+      int first;
+      int latency;
+      int mismatches;
+      start_test("queued_start_delay");
+      if (CORES != 8) begin
+        $display("queued_start_delay: runs at eight cores only");
+        return;
+      end
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(queued_start_delay_rules(15));
+
+      // Headers A and B
+      first = first_beat_cycles.size();
+      for (int i = 0; i < 2; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.gap_before[0] = 20 * i;
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+      if (first_beat_cycles[first + 1] - first_beat_cycles[first] != 21) begin
+        fail($sformatf("header B taken %0d cycles after header A, expected 21",
+                       first_beat_cycles[first + 1] - first_beat_cycles[first]));
+      end
+
+      // Headers alone on ten rules
+      load_rule_set(queued_start_delay_rules(10));
+      mismatches = 0;
+      for (int i = 0; i < 4; i++) begin
+        header_item item;
+        repeat (20) @(posedge clk);
+        item = random_header(2 + i, random, 0);
+        item.set_length(32);
+        item.gap_before[0] = 0;
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        latency = int'(desc_rise_cycle - 1 - last_first_beat_cycle);
+        if (latency != LATENCY_BASE + 41 + 44) begin
+          $display("queued_start_delay: header %0d alone, latency %0d, expected %0d", i, latency,
+                   LATENCY_BASE + 41 + 44);
+          mismatches++;
+        end
+      end
+      if (mismatches != 0) begin
+        fail($sformatf("%0d of 4 headers alone differ from rule 9 behind the 41-cycle rule 0", mismatches));
+      end
+    endtask
+
     task automatic run_pipeline();
       run_compare_boundaries();
       run_deep_queues();
@@ -1823,6 +1990,8 @@ module cpfc_cluster_tb;
       run_mixed_rules();
       run_long_after_short();
       run_idle_dispatch();
+      run_near_core_wait();
+      run_queued_start_delay();
       expect_counters();
 
       // Sign-off reads the last figure of a run, so the slower rate goes last.
@@ -2221,6 +2390,8 @@ module cpfc_cluster_tb;
       "mixed_rules": bench.run_mixed_rules();
       "long_after_short": bench.run_long_after_short();
       "idle_dispatch": bench.run_idle_dispatch();
+      "near_core_wait": bench.run_near_core_wait();
+      "queued_start_delay": bench.run_queued_start_delay();
       "abort_meets_jump": bench.run_abort_meets_jump();
       "limit_in_jump_loop": bench.run_limit_in_jump_loop();
       "live_config_write": bench.run_live_config_write();
