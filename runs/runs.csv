@@ -149,3 +149,7 @@ partition_signoff_11cde4e,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,11cde4e,
 main_11cde4e,cluster,5_2_route,-38.6,-2072.0,-2.6,0,4,,,,11cde4e,"top from synthesis on the committed flow: 20,556 synthesized cells without buffers and ties (22,852 in all), strip 14,027 cells at placement; global route -31.2 ps setup, +8.5 ps hold, TNS -53.6; detailed route 21 iterations to 4 markers (13,483 ... 64, 63, 32, 14, 11, 8, 5, 4); worst path merge.result_rule to merge.best_mark; ECO rounds running at the commit that records it"
 main_11cde4e_eco,cluster,10_slew_eco,-38.2,,-1.5,,,,,,11cde4e,"ECO rounds and GDS of main_11cde4e, finished after 366bec9: 7_eco -37.8/-21.8 ps, 8_timing_eco -148.7/-1.5 ps (second round's regression not yet read), 9_vt_eco -38.2/-1.5 ps, slew stage and GDS written; no sign-off or make checks run"
 ci_366bec9,both,ci,,,,,,,,,366bec9,".ci/run on a clean clone with an empty HOME: 579 s, passed (exit 0)"
+cluster_function_0b43e33,cluster,function,,,,,,,,,0b43e33,"signoff run --only lock,design,bench,coverage,mutants: passed; mutants 96.7% and 95% (survivors 15 and 104), lines 99.0%, branches 98.4%; survivors 6 and 106 of f23908e killed by near_core_wait and queued_start_delay"
+partition_signoff_dcb920d,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,dcb920d,"signoff run on the unchanged partition: SIGNOFF PASS, 29 passed; mutants 96.7% and 95%, 19.214 mW"
+scheduler_rate_sweep,cluster,bench,,,,,,,,,4b24196,"1,490 random rule sets of counted loops at six to eight cores in a scratch copy of the bench: 1,215 within 20 x NUM_CORES core-cycles and L + 3 of 75 all at 21.00 or less; 40 of 1,407 within 21 x NUM_CORES and 84 slower, up to 22.67; the eight- and six-core sets unchanged on f23908e"
+main_f23908e_gr,cluster,5_1_global_route,-21.8,,7.3,0,,,,,f23908e,"top from synthesis on the committed flow: 20,045 synthesized cells without buffers and ties (22,402 in all); placement +10.1 ps, tree -8.0 ps, global route -21.8/+7.3 ps; detailed route running at the commit that records it"

@@ -13,31 +13,30 @@ integration notes are in `doc/`.
 
 ## Status
 
-The scheduler ranks cores by an estimate of the work left on them, so that
-rules of different lengths keep one header every 21 cycles, and the `clk`
-logic takes its reset one `clk_axil` cycle after the AXI4-Lite slave sees it,
-so that no ready is high at an edge inside a `clk` reset
-(`runs/scheduler_work_estimates.rst`, `runs/axil_clk_reset.rst`). Since
-11cde4e the estimates are kept in units of four cycles in a 32-entry table,
-and each slot counts its rules left (`runs/scheduler_lean_estimates.rst`).
-The partition's RTL and layout did not change, and at 11cde4e it gives
-SIGNOFF PASS with 29 checks (run `partition_signoff_11cde4e`).
+The scheduler ranks cores by an estimate of the work left on them, in units
+of four cycles (`runs/scheduler_work_estimates.rst`,
+`runs/scheduler_lean_estimates.rst`). Since f23908e a core takes a job only
+while its work left is within three units of the least work left of any
+core, so that a job waits for a near core rather than queue behind a long
+rule, and of two rules dispatched together the one with the larger estimate
+takes the first core (`runs/scheduler_near_cores.rst`). With that, rules of
+different lengths keep one header every 21 cycles within the condition that
+the interface's Latency section states, at most 20 x `NUM_CORES` core-cycles
+a header and `L` + 3 at most 75 cycles. Beyond it the rate can fall short of
+the requirement (listed under Open). The `clk` logic takes its reset one
+`clk_axil` cycle after the AXI4-Lite slave sees it, so that no ready is high
+at an edge inside a `clk` reset (`runs/axil_clk_reset.rst`). The
+partition's RTL and layout did not change, and at dcb920d it gives SIGNOFF
+PASS with 29 checks (run `partition_signoff_dcb920d`).
 
-The top is not signed off on the current RTL. The first form of the
-estimates was laid out and routed clean (run `main_43c5e9b`), but sign-off
-failed it on the size of its logic, 24,512 cells in the synthesized netlist
-against at most 21,000, and on setup at func SS, -44.1 ps from the rule count
-into the scheduler's work counters (run `cluster_signoff_43c5e9b`,
-`runs/cluster_estimates_signoff.rst`). The RTL of 11cde4e synthesizes to
-20,556 such cells. Its layout (run `main_11cde4e`) reached -31.2 ps of setup
-at global route and -38.6 ps after detailed route, whose 21 iterations left
-4 markers, with the worst path now inside the merge. Its ECO rounds then
-ended at -38.2 ps of setup and -1.5 ps of hold, after a second round that
-fell to -148.7 ps and has not been read yet (run `main_11cde4e_eco`, picture
-`runs/cluster_lean_estimates_11cde4e.png`). It has no sign-off yet. The last signed-off
-top is `main_bd0558e` on the RTL of fc79f96, which gave SIGNOFF PASS with 29
-checks in a run with `--record` (run `cluster_record_fc79f96`). The hand-off
-and the integration notes' figures are still those of earlier layouts.
+The top is not signed off on the current RTL. Its layout of f23908e (run
+`main_f23908e`) reached -21.8 ps of setup and +7.3 ps of hold at global
+route and is in detailed route at this commit. The RTL of 11cde4e was laid
+out (run `main_11cde4e`) but never signed off, and its second ECO round lost
+110 ps of setup to hold buffers on the `hdr_tvalid` cone, which the ECO
+rounds now avoid (5024382). The last signed-off top is `main_bd0558e` on the
+RTL of fc79f96 (run `cluster_record_fc79f96`). The hand-off and the
+integration notes' figures are still those of earlier layouts.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -66,21 +65,21 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_11cde4e`, 11cde4e |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_dcb920d`, dcb920d |
 | | | Top on the first estimates -44.1 ps setup at SS (missed), +13.5 ps hold at FF | `cluster_signoff_43c5e9b`, 43c5e9b |
 | | | Flat across the hierarchy on the first estimates -44.1 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_43c5e9b`, 43c5e9b |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.54 (39 short rules), 19.54 (three rules of 50 cycles), 17.50 (rules of 53, 26 and 8 cycles); at six cores 18.66 (two rules of 56 cycles) and 19.17 (53, 26 and 8 cycles) | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, 11cde4e |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 20.03 (eleven rules of 8 cycles and one of 53); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles) and 18.25 (seven of 8 cycles and one of 47). Missed by random rule sets beyond 20 x `NUM_CORES` core-cycles or `L` + 3 of 75, up to 22.67 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, f23908e; `runs/scheduler_near_cores.rst` |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 194,429 (8 x 20,326 and 31,821) | `cluster_signoff_43c5e9b`, 43c5e9b |
-| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,556 synthesized cells, buffers and ties aside (24,512 at 43c5e9b) | synthesis of `main_11cde4e`, 11cde4e |
+| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,045 synthesized cells, buffers and ties aside (20,556 at 11cde4e, 24,512 at 43c5e9b) | synthesis of `main_f23908e`, f23908e |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
 | SLVT share | 28% at most | partition 0.9%, top 10.6% | `make checks` in `main_43c5e9b`, 43c5e9b |
 | Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 90% | `partition_signoff_11cde4e` and `cluster_function_11cde4e`, 11cde4e |
-| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.3% | `partition_signoff_11cde4e` and `cluster_function_11cde4e`, 11cde4e |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.4% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -89,15 +88,16 @@ sign-off's figures in `runs/signoff.csv`.
 
 ## Closed and open
 
-Closed: the scheduler's core choice by estimated work left, with the
-bench's `mixed_rules` case at eight and six cores and its `idle_dispatch`
-case (`runs/scheduler_work_estimates.rst`); the AXI4-Lite readies in a reset
-of `clk`, with the bench's `reset_clk_axil_read` and `reset_clk_axil_write`
-cases (`runs/axil_clk_reset.rst`); the interface's, specification's and
-integration notes' statements on the reset timing, the core choice and the
-header-rate condition; the partition signed off at 11cde4e; the size of
-the top's logic under sign-off's limit (`runs/scheduler_lean_estimates.rst`).
-Still closed
+Closed: the scheduler's core choice by estimated work left, near the least
+work left, with the longer of two rules on the first core, and the bench's
+`mixed_rules`, `long_after_short`, `idle_dispatch`, `near_core_wait` and
+`queued_start_delay` cases (`runs/scheduler_near_cores.rst`); the AXI4-Lite
+readies in a reset of `clk`, with the bench's `reset_clk_axil_read` and
+`reset_clk_axil_write` cases (`runs/axil_clk_reset.rst`); the documents'
+statements on the reset timing, the crossing handshake, a read that waits
+through a `clk` reset, the core choice and the header-rate condition; the
+partition signed off at dcb920d; the size of the top's logic under sign-off's
+limit; the cause of the second ECO round's setup loss (5024382). Still closed
 from earlier work: both levels of the 8eb344d flow and release 1.0; the
 top's ECO rounds routing only the nets they touch
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
@@ -110,44 +110,44 @@ empty HOME (run `ci_366bec9`, 9.7 min).
 
 Open:
 
-* The top on the current RTL is not signed off. Its layout `main_11cde4e`
-  ends its ECO rounds at -38.2 ps of setup and -1.5 ps of hold at the
-  stages' own reports, and neither sign-off nor `make checks` has been run
-  on it. The layout of the first estimates
-  (`main_43c5e9b`) failed `size`, `slack` and `record` and `make checks`
-  failed flat timing on it (`runs/cluster_estimates_signoff.rst`). Until a
-  layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96) is the
-  last top signed off, and the hand-off, `make correlation` and the
-  integration notes' figures are not made from a layout of the current RTL.
-  The notes still give the figures of the 1.0 runs they name. `tb/pending`
-  holds the top's `slack` and `record`.
+* The top on the current RTL is not signed off. Its layout `main_f23908e`
+  is in detailed route at this commit. Until a layout of the current RTL
+  passes, `main_bd0558e` (RTL of fc79f96) is the last top signed off, and the
+  hand-off, `make correlation` and the integration notes' figures are not
+  made from a layout of the current RTL. The notes still give the figures of
+  the 1.0 runs they name. `tb/pending` holds the top's `slack` and `record`.
+* The header rate falls short of the requirement for some rule sets. The
+  scheduler binds each job to a core when it dispatches it, so a long rule
+  that comes late in rule order can find every core with room already given
+  short jobs. Of 1,407 random rule sets within 21 x `NUM_CORES` core-cycles
+  and `L` + 3 of 84 cycles, 40 ran slower than 21 cycles a header, up to
+  22.67. All 1,215 within 20 x `NUM_CORES` and 75 cycles met it, and that is
+  the condition the interface states (`runs/scheduler_near_cores.rst`,
+  `tb/pending` row `header_rate_condition`).
+* `mixed_rules` at eight cores runs at 17.51 cycles a header, 0.01 slower
+  than at 11cde4e, and 39 short rules at 20.53 against 20.52 with the age
+  order alone.
 * On `main_bd0558e`, flat timing misses setup by 1.2 ps at func SS on
   `scan_out[8]`, from a multiplier register inside `core[4]` through the
   top's channel repeaters, where the top's sign-off with the partition's
-  timing view reads +2.8 ps. `make checks` fails `flat-timing` on it.
+  timing view reads +2.8 ps. `make checks` fails `flat-timing` on it. The
+  same port was the worst path of `main_11cde4e`, at -38 ps after its ECO
+  rounds.
 * Release 1.1 is set aside. Against its targets the build `main_bd0558e`
   misses top setup (+1.2 ps against +4.6), top hold (+11.9 ps against +13.7)
   and flat timing, as listed in `tb/pending`. Its release build
   (`release_b2f2120`) failed at the top on setup, slew and `record`
   (`runs/release_1_1.rst`).
-* The top's second ECO round loses hold on its routed wires (-20.4 to
-  -31.1 ps in `main_bd0558e`), and only the last stage's hold repair brings it
-  back. After detailed route, load splitting had left chains of repeaters
-  twelve deep on the slicer's beat enables, which the ECO rounds repaired
-  only by sizing and buffering around them.
 * The first ECO round's retry after a DRT-1231 stop routes again in the same
-  session, and in `release_b2f2120` and `main_43c5e9b` it ended with 304 and 410
-  markers, which the second round's route cleared. The top's first ECO round repairs hold on
-  parasitics that no longer describe the nets its slew repair splits
-  (`runs/cluster_eco_first_round.rst`). Not fixed.
+  session, and in `release_b2f2120` and `main_43c5e9b` it ended with 304 and
+  410 markers, which the second round's route cleared. Not fixed.
 * The scheduler learns one estimate a cycle, so a rule set can take several
   headers before every rule has one, and the first header after a reset goes
-  by the age order alone. Rules r and r + 32 share an estimate. Three rules
-  of 50 cycles run at 19.54 cycles a header and 39 short rules at 20.54,
-  against 19.48 and 20.52 with the age order alone.
-* Five mutants survive the benches at 11cde4e: partition 11 and 103, and
-  cluster 15, 104 and 106. Directed cases were written beside each but 106,
-  a stuck bit of core 7's start delay for a held job, which has none yet.
+  by the age order alone. Rules r and r + 32 share an estimate. The last rule
+  of an odd count can go to the second core when the table entry after it
+  holds a larger estimate.
+* Four mutants survive the benches: partition 11 and 103, and cluster 15 and
+  104 (`cluster_function_0b43e33`). Directed cases were written beside each.
   `tb/README.rst` gives the reachable states that hide them. None was proved
   equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
@@ -171,7 +171,7 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make handoff-figures` | The clock means, port budget slacks, crossing and risk paths that the integration notes give, from the final databases |
 | `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
-| `make bench-six-cores` | The cluster bench's `long_rules` and `mixed_rules` cases with `NUM_CORES` = 6 (part of `make ci`) |
+| `make bench-six-cores` | The cluster bench's `long_rules`, `mixed_rules` and `long_after_short` cases with `NUM_CORES` = 6 (part of `make ci`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL last
-changed at commit 11cde4e.
+changed at commit f23908e.
