@@ -8,9 +8,6 @@ read_db $build/6_final.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
-# Repairs need a parasitics source for the nets they make. Estimates from placement
-# stand under the extracted SPEF, which replaces them on every routed net.
-estimate_parasitics -placement
 read_spef -corner slow $build/6_final.spef
 read_spef -corner fast $build/6_final.spef
 # The SDC is read after the parasitics. Its port budgets take the register nearest the
@@ -57,6 +54,14 @@ foreach pin [all_registers -clock_pins] {
     -location [list [ord::dbu_to_microns [lindex $location 0]] [ord::dbu_to_microns [lindex $location 1]]]
   incr clock_buffers
 }
+
+# Repairs need a parasitics source for the nets they make. Estimates from placement
+# stand under the extracted SPEF, read again over them, which leaves the estimates
+# on the clock pins' new buffers and on the nets the repairs make. insert_buffer
+# stops with EST-0104 once both are loaded, so this comes after the clock buffers.
+estimate_parasitics -placement
+read_spef -corner slow $build/6_final.spef
+read_spef -corner fast $build/6_final.spef
 
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
