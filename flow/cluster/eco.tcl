@@ -55,14 +55,6 @@ foreach pin [all_registers -clock_pins] {
   incr clock_buffers
 }
 
-# Repairs need a parasitics source for the nets they make. Estimates from placement
-# stand under the extracted SPEF, read again over them, which leaves the estimates
-# on the clock pins' new buffers and on the nets the repairs make. insert_buffer
-# stops with EST-0104 once both are loaded, so this comes after the clock buffers.
-estimate_parasitics -placement
-read_spef -corner slow $build/6_final.spef
-read_spef -corner fast $build/6_final.spef
-
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 # Nets near a setup miss are kept out of the hold repair, as in the timing round.

@@ -12,9 +12,6 @@ read_db $build/7_eco.odb
 source $platform/setRC.tcl
 source $cells_dir/dont_use.tcl
 set ::clock_tree_built 1
-# Repairs need a parasitics source for the nets they make. Estimates from placement
-# stand under the extracted SPEF, which replaces them on every routed net.
-estimate_parasitics -placement
 read_spef -corner slow $build/7_eco.spef
 read_spef -corner fast $build/7_eco.spef
 # The SDC is read after the parasitics. Its port budgets take the register nearest the
