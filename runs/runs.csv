@@ -153,3 +153,8 @@ cluster_function_0b43e33,cluster,function,,,,,,,,,0b43e33,"signoff run --only lo
 partition_signoff_dcb920d,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,dcb920d,"signoff run on the unchanged partition: SIGNOFF PASS, 29 passed; mutants 96.7% and 95%, 19.214 mW"
 scheduler_rate_sweep,cluster,bench,,,,,,,,,4b24196,"1,490 random rule sets of counted loops at six to eight cores in a scratch copy of the bench: 1,215 within 20 x NUM_CORES core-cycles and L + 3 of 75 all at 21.00 or less; 40 of 1,407 within 21 x NUM_CORES and 84 slower, up to 22.67; the eight- and six-core sets unchanged on f23908e"
 main_f23908e_gr,cluster,5_1_global_route,-21.8,,7.3,0,,,,,f23908e,"top from synthesis on the committed flow: 20,045 synthesized cells without buffers and ties (22,402 in all); placement +10.1 ps, tree -8.0 ps, global route -21.8/+7.3 ps; detailed route running at the commit that records it"
+ci_c664f7f,both,ci,,,,,,,,,c664f7f,".ci/run on a clean clone with an empty HOME, pinned to one CPU while the top was routed: 2,460 s, passed (exit 0)"
+main_f23908e,cluster,6_final,-67.8,-4758.9,2.4,0,0,,,,f23908e,"detailed route 7 iterations to 0 markers in about 25 minutes; worst path hdr_tvalid through ten repeaters into the slicer's beat enables"
+main_f23908e_eco,cluster,10_slew_eco,-40.6,,8.0,,0,,,,55ecba6,"ECO rounds with hold repair kept off nets within 100 ps of a setup miss: 7_eco -40.2/+4.9 ps and 271 markers after the DRT-1231 retry, 8_timing_eco -42.2/-4.2 ps with 80 hold buffers and 0 markers, 9_vt_eco -40.6/-4.2 ps, slew stage hold to +8.0 ps and GDS"
+cluster_signoff_f23908e,cluster,10_slew_eco,-40.6,,7.9,,0,3786.2,26323,,55ecba6,"signoff run: SIGNOFF FAIL, 27 passed; slack open (-40.6 ps func SS, merge.next_slot to scheduler.record[3].core_work[4], 6 endpoints), record open, levels failed on the partition report of dcb920d; size 20,045 of 21,000, IR 0.85%, 160.17 mW, mutants and DRC passed"
+checks_f23908e,both,checks,-40.6,,6.7,,,,,,55ecba6,"make checks on main_f23908e: flat-timing FAIL (-40.6 ps func SS, hold +6.7 ps FF); scan-shift (18 chains, 40,462 bits), four-state, final-cells (SLVT 0.9% and 8.5%) and final-floorplan PASS"

@@ -9,7 +9,7 @@ hardened partitions (`cpfc_partition`, one core and three SRAMs each) in an
 L-shaped top (`cpfc_cluster`). The specification, the interface and the
 integration notes are in `doc/`.
 
-<img src="runs/cluster_estimates_eco_43c5e9b.png" width="300" alt="The top of run main_43c5e9b">
+<img src="runs/cluster_near_cores_f23908e.png" width="300" alt="The top of run main_f23908e">
 
 ## Status
 
@@ -30,13 +30,15 @@ partition's RTL and layout did not change, and at dcb920d it gives SIGNOFF
 PASS with 29 checks (run `partition_signoff_dcb920d`).
 
 The top is not signed off on the current RTL. Its layout of f23908e (run
-`main_f23908e`) reached -21.8 ps of setup and +7.3 ps of hold at global
-route and is in detailed route at this commit. The RTL of 11cde4e was laid
-out (run `main_11cde4e`) but never signed off, and its second ECO round lost
-110 ps of setup to hold buffers on the `hdr_tvalid` cone, which the ECO
-rounds now avoid (5024382). The last signed-off top is `main_bd0558e` on the
-RTL of fc79f96 (run `cluster_record_fc79f96`). The hand-off and the
-integration notes' figures are still those of earlier layouts.
+`main_f23908e`) routed clean through its ECO rounds, and sign-off passed
+every check it reached but `slack`, at -40.6 ps of setup at func SS, with
++7.9 ps of hold at FF (run `cluster_signoff_f23908e`,
+`runs/cluster_near_cores_layout.rst`). The five failing endpoints are the
+scheduler's work counters, reached from the merge's retire pointer through
+the slot choice and the lane enables. The last signed-off top is
+`main_bd0558e` on the RTL of fc79f96 (run `cluster_record_fc79f96`). The
+hand-off, `make correlation` and the integration notes' figures are still
+those of earlier layouts.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -66,18 +68,18 @@ targets that are still missed stand in `tb/pending` with their figures.
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
 | Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_dcb920d`, dcb920d |
-| | | Top on the first estimates -44.1 ps setup at SS (missed), +13.5 ps hold at FF | `cluster_signoff_43c5e9b`, 43c5e9b |
-| | | Flat across the hierarchy on the first estimates -44.1 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_43c5e9b`, 43c5e9b |
+| | | Top -40.6 ps setup at SS (missed), +7.9 ps hold at FF | `cluster_signoff_f23908e`, 55ecba6 |
+| | | Flat across the hierarchy -40.6 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_f23908e`, 55ecba6 |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
 | Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 20.03 (eleven rules of 8 cycles and one of 53); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles) and 18.25 (seven of 8 cycles and one of 47). Missed by random rule sets beyond 20 x `NUM_CORES` core-cycles or `L` + 3 of 75, up to 22.67 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, f23908e; `runs/scheduler_near_cores.rst` |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 194,429 (8 x 20,326 and 31,821) | `cluster_signoff_43c5e9b`, 43c5e9b |
+| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 188,931 (8 x 20,326 and 26,323) | `cluster_signoff_f23908e`, 55ecba6 |
 | Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,045 synthesized cells, buffers and ties aside (20,556 at 11cde4e, 24,512 at 43c5e9b) | synthesis of `main_f23908e`, f23908e |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
-| SLVT share | 28% at most | partition 0.9%, top 10.6% | `make checks` in `main_43c5e9b`, 43c5e9b |
-| Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
+| SLVT share | 28% at most | partition 0.9%, top 8.5% | `make checks` in `main_f23908e`, 55ecba6 |
+| Static IR drop | 1% partition, 2% top | 0.76% and 0.85% | `partition_signoff_43c5e9b` and `cluster_signoff_f23908e` |
 | Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
 | Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.4% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
 
@@ -105,17 +107,21 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of 366bec9 with an
-empty HOME (run `ci_366bec9`, 9.7 min).
+`doc/design_review.rst`. CI last passed on a clean clone of c664f7f with an
+empty HOME, pinned to one CPU beside the top's layout (run `ci_c664f7f`, 41 min).
 
 Open:
 
-* The top on the current RTL is not signed off. Its layout `main_f23908e`
-  is in detailed route at this commit. Until a layout of the current RTL
-  passes, `main_bd0558e` (RTL of fc79f96) is the last top signed off, and the
-  hand-off, `make correlation` and the integration notes' figures are not
-  made from a layout of the current RTL. The notes still give the figures of
-  the 1.0 runs they name. `tb/pending` holds the top's `slack` and `record`.
+* The top on the current RTL is not signed off. Sign-off of `main_f23908e`
+  fails `slack` at -40.6 ps (func SS) on the path from `merge.next_slot`
+  through the decided slots, the slot choice and the lane enables into
+  `scheduler.record[3].core_work`. The ECO rounds and threshold swaps
+  brought it from -67.8 ps after detailed route to -40.6 ps and no further.
+  Until a layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96)
+  is the last top signed off, and the hand-off, `make correlation` and the
+  integration notes' figures are not made from a layout of the current RTL.
+  The notes still give the figures of the 1.0 runs they name. `tb/pending`
+  holds the top's `slack` and `record`.
 * The header rate falls short of the requirement for some rule sets. The
   scheduler binds each job to a core when it dispatches it, so a long rule
   that comes late in rule order can find every core with room already given
