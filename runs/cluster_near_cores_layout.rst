@@ -108,9 +108,9 @@ passed 27 checks: size (20,045 synthesized cells of the top's own, limit
                   synth_cells 22402 (18311), timed_endpoints 14706 (13083)
 
 ``levels`` failed because the partition's sign-off ran at dcb920d, before
-the last scheduler change. The partition was signed off again at the
-commit of this record, and ``levels`` was run again on its result
-(see the run table). ``record`` follows from the setup miss and from the
+the last scheduler change. The partition was signed off again on the RTL
+of f23908e (run ``partition_signoff_55ecba6``, SIGNOFF PASS with 29 checks),
+and ``levels`` alone then passed against it (run ``cluster_levels_874d162``). ``record`` follows from the setup miss and from the
 larger RTL, and stays open until a layout of this RTL passes.
 
 The setup miss is in the RTL's structure. The merge's retire pointer decides

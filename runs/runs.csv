@@ -158,3 +158,5 @@ main_f23908e,cluster,6_final,-67.8,-4758.9,2.4,0,0,,,,f23908e,"detailed route 7 
 main_f23908e_eco,cluster,10_slew_eco,-40.6,,8.0,,0,,,,55ecba6,"ECO rounds with hold repair kept off nets within 100 ps of a setup miss: 7_eco -40.2/+4.9 ps and 271 markers after the DRT-1231 retry, 8_timing_eco -42.2/-4.2 ps with 80 hold buffers and 0 markers, 9_vt_eco -40.6/-4.2 ps, slew stage hold to +8.0 ps and GDS"
 cluster_signoff_f23908e,cluster,10_slew_eco,-40.6,,7.9,,0,3786.2,26323,,55ecba6,"signoff run: SIGNOFF FAIL, 27 passed; slack open (-40.6 ps func SS, merge.next_slot to scheduler.record[3].core_work[4], 6 endpoints), record open, levels failed on the partition report of dcb920d; size 20,045 of 21,000, IR 0.85%, 160.17 mW, mutants and DRC passed"
 checks_f23908e,both,checks,-40.6,,6.7,,,,,,55ecba6,"make checks on main_f23908e: flat-timing FAIL (-40.6 ps func SS, hold +6.7 ps FF); scan-shift (18 chains, 40,462 bits), four-state, final-cells (SLVT 0.9% and 8.5%) and final-floorplan PASS"
+partition_signoff_55ecba6,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,55ecba6,"signoff run on the unchanged partition at the RTL of f23908e: SIGNOFF PASS, 29 passed, 19.214 mW"
+cluster_levels_874d162,cluster,levels,,,,,,,,,874d162,"signoff run --only levels on main_f23908e against partition_signoff_55ecba6: passed"

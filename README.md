@@ -26,14 +26,16 @@ a header and `L` + 3 at most 75 cycles. Beyond it the rate can fall short of
 the requirement (listed under Open). The `clk` logic takes its reset one
 `clk_axil` cycle after the AXI4-Lite slave sees it, so that no ready is high
 at an edge inside a `clk` reset (`runs/axil_clk_reset.rst`). The
-partition's RTL and layout did not change, and at dcb920d it gives SIGNOFF
-PASS with 29 checks (run `partition_signoff_dcb920d`).
+partition's RTL and layout did not change, and on the RTL of f23908e it gives
+SIGNOFF PASS with 29 checks (run `partition_signoff_55ecba6`).
 
 The top is not signed off on the current RTL. Its layout of f23908e (run
 `main_f23908e`) routed clean through its ECO rounds, and sign-off passed
-every check it reached but `slack`, at -40.6 ps of setup at func SS, with
-+7.9 ps of hold at FF (run `cluster_signoff_f23908e`,
-`runs/cluster_near_cores_layout.rst`). The five failing endpoints are the
+27 checks and left `slack` open at -40.6 ps of setup at func SS, with
++7.9 ps of hold at FF, and `record` open (run `cluster_signoff_f23908e`,
+`runs/cluster_near_cores_layout.rst`). Its `levels` failure, on a partition
+report older than the last scheduler change, passed when run again (run
+`cluster_levels_874d162`). The five failing endpoints are the
 scheduler's work counters, reached from the merge's retire pointer through
 the slot choice and the lane enables. The last signed-off top is
 `main_bd0558e` on the RTL of fc79f96 (run `cluster_record_fc79f96`). The
@@ -67,7 +69,7 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_dcb920d`, dcb920d |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_55ecba6`, 55ecba6 |
 | | | Top -40.6 ps setup at SS (missed), +7.9 ps hold at FF | `cluster_signoff_f23908e`, 55ecba6 |
 | | | Flat across the hierarchy -40.6 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_f23908e`, 55ecba6 |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
@@ -98,7 +100,7 @@ readies in a reset of `clk`, with the bench's `reset_clk_axil_read` and
 `reset_clk_axil_write` cases (`runs/axil_clk_reset.rst`); the documents'
 statements on the reset timing, the crossing handshake, a read that waits
 through a `clk` reset, the core choice and the header-rate condition; the
-partition signed off at dcb920d; the size of the top's logic under sign-off's
+partition signed off on the RTL of f23908e; the size of the top's logic under sign-off's
 limit; the cause of the second ECO round's setup loss (5024382). Still closed
 from earlier work: both levels of the 8eb344d flow and release 1.0; the
 top's ECO rounds routing only the nets they touch
