@@ -35,9 +35,10 @@ The top is not signed off on the current RTL. Its layout of f23908e (run
 +7.9 ps of hold at FF, and `record` open (run `cluster_signoff_f23908e`,
 `runs/cluster_near_cores_layout.rst`). Its `levels` failure, on a partition
 report older than the last scheduler change, passed when run again (run
-`cluster_levels_874d162`). The six failing endpoints are the
-scheduler's work counters, reached from the merge's retire pointer through
-the slot choice and the lane enables. The last signed-off top is
+`cluster_levels_874d162`). Of the six failing endpoints, the four worst
+are core 3's work counters in the scheduler (-40.6 to -12.2 ps), reached from
+the merge's retire pointer through the slot choice and the lane enables, and
+the next is `held_rule[54]` at -1.1 ps. The last signed-off top is
 `main_bd0558e` on the RTL of fc79f96 (run `cluster_record_fc79f96`). The
 hand-off, `make correlation` and the integration notes' figures are still
 those of earlier layouts.
