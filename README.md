@@ -40,8 +40,10 @@ are core 3's work counters in the scheduler (-40.6 to -12.2 ps), reached from
 the merge's retire pointer through the slot choice and the lane enables, and
 the next is `held_rule[54]` at -1.1 ps. The last signed-off top is
 `main_bd0558e` on the RTL of fc79f96 (run `cluster_record_fc79f96`). The
-hand-off, `make correlation` and the integration notes' figures are still
-those of earlier layouts.
+hand-off was built from this layout with `make handoff` (LEF, SDC and cell
+checks pass at both levels, and its manifest carries the top's SIGNOFF FAIL).
+`make correlation` and the integration notes' figures are still those of
+earlier layouts.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -121,8 +123,9 @@ Open:
   `scheduler.record[3].core_work`. The ECO rounds and threshold swaps
   brought it from -67.8 ps after detailed route to -40.6 ps and no further.
   Until a layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96)
-  is the last top signed off, and the hand-off, `make correlation` and the
-  integration notes' figures are not made from a layout of the current RTL.
+  is the last top signed off. The hand-off of `main_f23908e` carries its
+  failing sign-off, and `make correlation` and the integration notes'
+  figures are not made from a layout of the current RTL.
   The notes still give the figures of the 1.0 runs they name. `tb/pending`
   holds the top's `slack` and `record`.
 * The header rate falls short of the requirement for some rule sets. The
