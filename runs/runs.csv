@@ -161,3 +161,4 @@ checks_f23908e,both,checks,-40.6,,6.7,,,,,,55ecba6,"make checks on main_f23908e:
 partition_signoff_55ecba6,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,55ecba6,"signoff run on the unchanged partition at the RTL of f23908e: SIGNOFF PASS, 29 passed, 19.214 mW"
 cluster_levels_874d162,cluster,levels,,,,,,,,,874d162,"signoff run --only levels on main_f23908e against partition_signoff_55ecba6: passed"
 handoff_f23908e,both,handoff,,,,,,,,,404310d,"make handoff from main_f23908e and partition_signoff_55ecba6: lef, sdc and cell checks passed at both levels; the manifest records the top's SIGNOFF FAIL"
+ci_e074a97,both,ci,,,,,,,,,e074a97,".ci/run on a clean clone with an empty HOME, machine otherwise idle: 579 s, passed (exit 0)"

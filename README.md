@@ -112,8 +112,8 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of c664f7f with an
-empty HOME, pinned to one CPU beside the top's layout (run `ci_c664f7f`, 41 min).
+`doc/design_review.rst`. CI last passed on a clean clone of e074a97 with an
+empty HOME (run `ci_e074a97`, 9.7 min).
 
 Open:
 
