@@ -112,6 +112,7 @@ module cpfc_cluster #(
   logic [NUM_CORES-1:0][1:0]   result_slot;
 
   logic [3:0]                  decided;
+  logic [3:0]                  deciding;
   logic                        push_valid;
   logic [63:0]                 push_data;
   logic                        desc_sent;
@@ -250,6 +251,7 @@ module cpfc_cluster #(
     .result_valid(result_valid),
     .result_slot(result_slot),
     .decided(decided),
+    .deciding(deciding),
     .desc_sent(desc_sent),
     .idle(scheduler_idle),
     .slots_in_use(slots_in_use)
@@ -316,6 +318,7 @@ module cpfc_cluster #(
     .rule_count(rule_count),
     .default_action(default_action),
     .decided(decided),
+    .deciding(deciding),
     .push_valid(push_valid),
     .push_data(push_data)
   );

@@ -32,6 +32,7 @@ module cpfc_merge #(
   input  logic [1:0]                default_action,
 
   output logic [3:0]                decided,
+  output logic [3:0]                deciding,
   output logic                      push_valid,
   output logic [63:0]               push_data
 );
@@ -187,6 +188,8 @@ module cpfc_merge #(
 
     assign decided_now[s] = open[s] && dispatched[s] >= limit[s] && blocking == '0;
   end
+
+  assign deciding = decided_now;
 
   // Retirement in slot order
   always_ff @(posedge clk) begin

@@ -56,6 +56,7 @@ module cpfc_scheduler #(
   input  logic [NUM_CORES-1:0][1:0]   result_slot,
 
   input  logic [3:0]                  decided,
+  input  logic [3:0]                  deciding,
   input  logic                        desc_sent,
 
   output logic                        idle,
@@ -96,7 +97,11 @@ module cpfc_scheduler #(
   logic [3:0]                  abort_sent;
   logic [1:0]                  sent_slot;
 
-  logic [3:0]                  candidate;
+  logic [3:0]                  left_after;
+  logic [3:0]                  ready_next;
+  logic [3:0]                  ready;
+  logic [3:0]                  selected;
+  wire  [15:0]                 allocated_before;
   logic                        select_valid;
   logic [1:0]                  select_slot;
   logic [6:0]                  select_rule;
@@ -233,22 +238,72 @@ module cpfc_scheduler #(
   end
 
   // Oldest ready slot with undispatched rules
+  // A slot's readiness is registered a cycle ahead from the state it will
+  // have, after this cycle's dispatch, completion, store and decision, and the
+  // oldest ready slot is found from the allocation order. The slot choice is
+  // then a few gates from registers at the head of the dispatch path. Rotating
+  // from next_slot over the slots' state there cost about 100 ps.
   always_comb begin
     for (int s = 0; s < 4; s++) begin
-      candidate[s] = in_use[s] && complete[s] && written[s] && !decided[s] && rules_left[s] != '0;
+      if (select_slot != 2'(s) || !dispatch_a) begin
+        left_after[s] = rules_left[s] != '0;
+      end else if (dispatch_b) begin
+        left_after[s] = rules_left[s] > 7'd2;
+      end else begin
+        left_after[s] = rules_left[s] > 7'd1;
+      end
+      ready_next[s] = in_use[s] && (complete[s] || finish[s]) && (written[s] || store[s])
+          && !decided[s] && !deciding[s] && left_after[s];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready <= '0;
+    end else begin
+      ready <= ready_next;
+    end
+  end
+
+  // Allocation order
+  // Bit 4 * i + j is set while slot i was allocated before slot j. One bit of
+  // each pair is stored, as in the age order.
+  for (genvar i = 0; i < 4; i++) begin : allocation
+    for (genvar j = 0; j < 4; j++) begin : pair
+      if (i < j) begin : stored
+        logic first_allocated;
+
+        always_ff @(posedge clk) begin
+          if (!rst_n) begin
+            first_allocated <= 1'b1;
+          end else if (allocate[j]) begin
+            first_allocated <= 1'b1;
+          end else if (allocate[i]) begin
+            first_allocated <= 1'b0;
+          end
+        end
+
+        assign allocated_before[i * 4 + j] = first_allocated;
+        assign allocated_before[j * 4 + i] = !first_allocated;
+      end else if (i == j) begin : self
+        assign allocated_before[i * 4 + j] = 1'b0;
+      end
     end
   end
 
   always_comb begin
-    select_valid = 1'b0;
-    select_slot = next_slot;
-    for (int i = 3; i >= 0; i--) begin
-      if (candidate[next_slot + 2'(i)]) begin
-        select_valid = 1'b1;
-        select_slot = next_slot + 2'(i);
+    for (int s = 0; s < 4; s++) begin
+      selected[s] = ready[s];
+      for (int j = 0; j < 4; j++) begin
+        if (j != s) begin
+          selected[s] = selected[s] && (!ready[j] || allocated_before[s * 4 + j]);
+        end
       end
     end
   end
+
+  assign select_valid = ready != '0;
+  assign select_slot = {selected[3] || selected[2], selected[3] || selected[1]};
 
   assign select_rule = next_rule[select_slot];
   assign second_rule = rules_left[select_slot] != 7'd1;
