@@ -66,6 +66,19 @@ bench-six-cores:
 	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=long_after_short | grep -v '^- ' | tee $(BENCH_SIX_DIR)/long_after_short.log
 	tail -n 1 $(BENCH_SIX_DIR)/long_after_short.log | grep -qx 'BENCH PASS'
 
+# Seeded random rule sets at six, seven and eight cores through the bench's
+# rate_case run. Neither CI nor sign-off runs it.
+RATE_SWEEP_DIR := build/rate_sweep
+SEED ?= 1
+SETS ?= 60
+JOBS ?= 1
+
+.PHONY: rate-sweep
+rate-sweep:
+	mkdir -p $(RATE_SWEEP_DIR)
+	taskset -c $(CHECKS_CPUS) python3 tb/rate_sweep.py --seed $(SEED) --sets $(SETS) --jobs $(JOBS) \
+	  --out $(RATE_SWEEP_DIR) | tee $(RATE_SWEEP_DIR)/sweep_seed_$(SEED).log
+
 $(CI_DIR)/cpfc_partition_ports.v: $(PARTITION_FILES)
 	mkdir -p $(CI_DIR)
 	yosys -q -l $(CI_DIR)/partition_ports.log -p "read_liberty -lib $(KIT)/lib/NLDM/fakeram_256x64.lib; \

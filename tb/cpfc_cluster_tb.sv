@@ -1749,6 +1749,115 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // Counted loops at words 0, 5 and 10 with the given turns, a turn count of
+    // -1 giving MOV R0, 0 and EXIT instead, and EXIT in every later word. Digit
+    // d of the rule table starts its rule at word 5 x d.
+    function automatic rule_set rate_case_rules(int turns[3], string table_digits);
+      rule_set rules;
+      program_builder tail;
+      rules = new("rate_case_rules");
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        if (turns[i] > 0) begin
+          code.emit(mov64_imm(6, turns[i]));
+          code.label("loop");
+          code.emit(alu64_imm(ALU_ADD, 6, -1));
+          code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        end
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+      end
+      tail = new();
+      for (int address = 15; address < 256; address++) begin
+        tail.emit(exit_insn());
+      end
+      void'(rules.place(tail, 15));
+
+      for (int i = 0; i < table_digits.len(); i++) begin
+        rules.rule_pc.push_back(8'(5 * (table_digits.getc(i) - "0")));
+      end
+      return rules;
+    endfunction
+
+    // One rule set given by plusargs, for the random rule-set sweep. A turn
+    // count of 0 would loop until the cycle limit traps, so the run refuses it
+    // rather than measure a different rule set.
+    task automatic run_rate_case();
+      real header_cycles;
+      int first;
+      int alone_count;
+      int latency;
+      int turns[3];
+      string table_digits;
+      start_test("rate_case");
+      turns = '{17, 8, 2};
+      table_digits = "01222222";
+      alone_count = 2;
+      void'($value$plusargs("turns0=%d", turns[0]));
+      void'($value$plusargs("turns1=%d", turns[1]));
+      void'($value$plusargs("turns2=%d", turns[2]));
+      void'($value$plusargs("rules=%s", table_digits));
+      void'($value$plusargs("alone=%d", alone_count));
+      foreach (turns[i]) begin
+        if (turns[i] < -1 || turns[i] == 0 || turns[i] > 255) begin
+          fail($sformatf("rate_case: %0d turns at word %0d, expected -1 or 1 to 255", turns[i], 5 * i));
+        end
+      end
+      if (table_digits.len() < 1 || table_digits.len() > 64) begin
+        fail($sformatf("rate_case: %0d rules, expected 1 to 64", table_digits.len()));
+      end
+      for (int i = 0; i < table_digits.len(); i++) begin
+        if (table_digits.getc(i) < "0" || table_digits.getc(i) > "2") begin
+          fail($sformatf("rate_case: rule table %s, expected digits 0 to 2", table_digits));
+        end
+      end
+      $display("rate_case: turns %0d %0d %0d, rule table %s, %0d cores", turns[0], turns[1], turns[2], table_digits,
+               CORES);
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(rate_case_rules(turns, table_digits));
+
+      // Headers alone
+      for (int i = 0; i < alone_count; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        latency = int'(desc_rise_cycle - 1 - last_first_beat_cycle);
+        $display("rate_case: header %0d alone, latency %0d", i, latency);
+        repeat (100) @(posedge clk);
+      end
+
+      // Headers back to back
+      first = first_beat_cycles.size();
+      core_cycles_total = 0;
+      core_cycles_headers = 0;
+      for (int i = 0; i < 240; i++) begin
+        header_item item;
+        item = random_header(alone_count + i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+
+      // Rate over headers 40 to 239
+      header_cycles = mean_header_cycles(first + 40, first_beat_cycles.size() - 1);
+      $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
+               CORES);
+      $display("FIGURE header_cycles %0.2f", header_cycles);
+      if (header_cycles > HEADER_CYCLES_LIMIT) begin
+        fail($sformatf("rate_case takes %0.2f cycles a header, the limit is %0.0f", header_cycles,
+                       HEADER_CYCLES_LIMIT));
+      end
+    endtask
+
     // One rule of 32 cycles, seven of 35 and a ninth of 26, as counted loops at
     // words 0, 5 and 10 that end with no match.
     function automatic rule_set idle_dispatch_rules();
@@ -2389,6 +2498,7 @@ module cpfc_cluster_tb;
       "long_rules": bench.run_long_rules();
       "mixed_rules": bench.run_mixed_rules();
       "long_after_short": bench.run_long_after_short();
+      "rate_case": bench.run_rate_case();
       "idle_dispatch": bench.run_idle_dispatch();
       "near_core_wait": bench.run_near_core_wait();
       "queued_start_delay": bench.run_queued_start_delay();
