@@ -162,3 +162,8 @@ partition_signoff_55ecba6,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,55ecba6,
 cluster_levels_874d162,cluster,levels,,,,,,,,,874d162,"signoff run --only levels on main_f23908e against partition_signoff_55ecba6: passed"
 handoff_f23908e,both,handoff,,,,,,,,,404310d,"make handoff from main_f23908e and partition_signoff_55ecba6: lef, sdc and cell checks passed at both levels; the manifest records the top's SIGNOFF FAIL"
 ci_e074a97,both,ci,,,,,,,,,e074a97,".ci/run on a clean clone with an empty HOME, machine otherwise idle: 579 s, passed (exit 0)"
+cluster_function_ba7f7f6,cluster,function,,,,,,,,,ba7f7f6,"signoff run --only lock,design,bench,coverage,mutants on the RTL with the slot choice registered ahead: 5 passed, mutants 96.7% and 95%, coverage 99.1% and 98.4%"
+main_ba7f7f6,cluster,10_slew_eco,9.4,0.0,3.8,,2,,27178,6.0,ba7f7f6,"top from synthesis on the committed flow: 20,681 synthesized cells; place +12.1, CTS +0.6, GR -10.8/+6.9, detailed route 21 iterations to 9 markers at -71.5 ps, ECO rounds -27.6, -13.4, +9.4 and +9.4 ps with hold +3.8 ps; 2 router markers left"
+partition_signoff_dd564fa,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,dd564fa,"signoff run on the unchanged partition: SIGNOFF PASS, 29 passed, 19.214 mW"
+cluster_signoff_dd564fa,cluster,10_slew_eco,9.4,,3.4,,2,3864.1,27178,6.0,dd564fa,"signoff run with --record on main_ba7f7f6: SIGNOFF FAIL, 26 passed; clocks (port skew 79.6 ps at func SS against 62.1), routing (2 markers) and record failed, slack passed at +9.4 ps; the recorded figures were taken back"
+checks_ba7f7f6,both,checks,6.6,,3.4,,,,,,dd564fa,"make checks on main_ba7f7f6: flat-timing (+6.6 ps func SS, +3.4 ps hold FF), scan-shift (18 chains, 40,632 bits), four-state, final-cells (SLVT 0.9% and 6.0%) and final-floorplan PASS"

@@ -9,7 +9,7 @@ hardened partitions (`cpfc_partition`, one core and three SRAMs each) in an
 L-shaped top (`cpfc_cluster`). The specification, the interface and the
 integration notes are in `doc/`.
 
-<img src="runs/cluster_near_cores_f23908e.png" width="300" alt="The top of run main_f23908e">
+<img src="runs/cluster_slot_choice_ba7f7f6.png" width="300" alt="The top of run main_ba7f7f6">
 
 ## Status
 
@@ -26,24 +26,28 @@ a header and `L` + 3 at most 75 cycles. Beyond it the rate can fall short of
 the requirement (listed under Open). The `clk` logic takes its reset one
 `clk_axil` cycle after the AXI4-Lite slave sees it, so that no ready is high
 at an edge inside a `clk` reset (`runs/axil_clk_reset.rst`). The
-partition's RTL and layout did not change, and on the RTL of f23908e it gives
-SIGNOFF PASS with 29 checks (run `partition_signoff_55ecba6`).
+slot choice registers each slot's readiness a cycle ahead and finds the
+oldest ready slot by allocation order, which takes it off the dispatch path
+without changing any cycle of the design's behaviour
+(`runs/scheduler_slot_choice.rst`). The partition's RTL and layout did not
+change, and at dd564fa it gives SIGNOFF PASS with 29 checks (run
+`partition_signoff_dd564fa`).
 
-The top is not signed off on the current RTL. Its layout of f23908e (run
-`main_f23908e`) routed clean through its ECO rounds, and sign-off passed
-27 checks and left `slack` open at -40.6 ps of setup at func SS, with
-+7.9 ps of hold at FF, and `record` open (run `cluster_signoff_f23908e`,
-`runs/cluster_near_cores_layout.rst`). Its `levels` failure, on a partition
-report older than the last scheduler change, passed when run again (run
-`cluster_levels_874d162`). Of the six failing endpoints, the four worst
-are core 3's work counters in the scheduler (-40.6 to -12.2 ps), reached from
-the merge's retire pointer through the slot choice and the lane enables, and
-the next is `held_rule[54]` at -1.1 ps. The last signed-off top is
-`main_bd0558e` on the RTL of fc79f96 (run `cluster_record_fc79f96`). The
-hand-off was built from this layout with `make handoff` (LEF, SDC and cell
-checks pass at both levels, and its manifest carries the top's SIGNOFF FAIL).
-`make correlation` and the integration notes' figures are still those of
-earlier layouts.
+The top is not signed off on the current RTL. Its layout of ba7f7f6 (run
+`main_ba7f7f6`, `runs/cluster_slot_choice_layout.rst`) meets timing, and
+sign-off at dd564fa (run `cluster_signoff_dd564fa`) passed 26 checks with
++9.4 ps of setup at func SS and +3.4 ps of hold at func FF, 20,681 cells of
+the top's own logic against the limit of 21,000, and 0.69% of IR drop. It
+fails `clocks`, where the port registers of `clk` spread 79.6 ps at SS
+against 62.1 ps, with `decided[3]` and `merge.next_slot[1]` on late leaves of
+the register tree, and `routing`, on two router markers that the slew
+stage's reroute left against obstructions. `record` stays open until a
+layout of the current RTL passes, and `slack` now passes. `make checks`
+passed all five checks on this layout, flat timing at +6.6 ps of setup and
++3.4 ps of hold. The last signed-off top is `main_bd0558e` on the RTL of
+fc79f96 (run `cluster_record_fc79f96`). The hand-off, `make correlation` and
+the integration notes' figures were not made from this layout, and the
+hand-off built last is that of `main_f23908e`.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -72,21 +76,21 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_55ecba6`, 55ecba6 |
-| | | Top -40.6 ps setup at SS (missed), +7.9 ps hold at FF | `cluster_signoff_f23908e`, 55ecba6 |
-| | | Flat across the hierarchy -40.6 ps setup at SS (missed), +6.7 ps hold at FF | `make checks` in `main_f23908e`, 55ecba6 |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_dd564fa`, dd564fa |
+| | | Top +9.4 ps setup at SS, +3.4 ps hold at FF (sign-off fails `clocks` and `routing`) | `cluster_signoff_dd564fa`, dd564fa |
+| | | Flat across the hierarchy +6.6 ps setup at SS, +3.4 ps hold at FF | `make checks` in `main_ba7f7f6`, dd564fa |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 20.03 (eleven rules of 8 cycles and one of 53); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles) and 18.25 (seven of 8 cycles and one of 47). Missed by random rule sets beyond 20 x `NUM_CORES` core-cycles or `L` + 3 of 75, up to 22.67 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, f23908e; `runs/scheduler_near_cores.rst` |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 20.03 (eleven rules of 8 cycles and one of 53); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles) and 18.25 (seven of 8 cycles and one of 47). Missed by random rule sets beyond 20 x `NUM_CORES` core-cycles or `L` + 3 of 75, up to 22.67 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, f23908e, and the same figures in `cluster_signoff_dd564fa` and on scratch benches of ba7f7f6; `runs/scheduler_near_cores.rst` |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
-| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 188,931 (8 x 20,326 and 26,323) | `cluster_signoff_f23908e`, 55ecba6 |
-| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,045 synthesized cells, buffers and ties aside (20,556 at 11cde4e, 24,512 at 43c5e9b) | synthesis of `main_f23908e`, f23908e |
+| Placed cells | about 198,000 at eight cores (corrected from 174,000) | 189,786 (8 x 20,326 and 27,178) | `cluster_signoff_dd564fa`, dd564fa |
+| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,681 synthesized cells, buffers and ties aside (20,045 at f23908e, 24,512 at 43c5e9b) | synthesis of `main_ba7f7f6`, ba7f7f6 |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
-| SLVT share | 28% at most | partition 0.9%, top 8.5% | `make checks` in `main_f23908e`, 55ecba6 |
-| Static IR drop | 1% partition, 2% top | 0.76% and 0.85% | `partition_signoff_43c5e9b` and `cluster_signoff_f23908e` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
-| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.0% and 98.4% | `partition_signoff_dcb920d`, dcb920d, and `cluster_function_0b43e33`, 0b43e33 |
+| SLVT share | 28% at most | partition 0.9%, top 6.0% | `make checks` in `main_ba7f7f6`, dd564fa |
+| Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | `partition_signoff_43c5e9b` and `cluster_signoff_dd564fa` |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_dcb920d`, dcb920d, and `cluster_signoff_dd564fa`, dd564fa |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.1% and 98.4% | `partition_signoff_dcb920d`, dcb920d, and `cluster_signoff_dd564fa`, dd564fa |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -103,8 +107,11 @@ readies in a reset of `clk`, with the bench's `reset_clk_axil_read` and
 `reset_clk_axil_write` cases (`runs/axil_clk_reset.rst`); the documents'
 statements on the reset timing, the crossing handshake, a read that waits
 through a `clk` reset, the core choice and the header-rate condition; the
-partition signed off on the RTL of f23908e; the size of the top's logic under sign-off's
-limit; the cause of the second ECO round's setup loss (5024382). Still closed
+top's setup and flat timing on the current RTL, with the slot choice
+registered ahead (`runs/scheduler_slot_choice.rst`,
+`runs/cluster_slot_choice_layout.rst`); the partition signed off at dd564fa;
+the size of the top's logic under sign-off's limit; the random rule-set sweep
+as `make rate-sweep` (`tb/README.rst`); the cause of the second ECO round's setup loss (5024382). Still closed
 from earlier work: both levels of the 8eb344d flow and release 1.0; the
 top's ECO rounds routing only the nets they touch
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
@@ -117,17 +124,20 @@ empty HOME (run `ci_e074a97`, 9.7 min).
 
 Open:
 
-* The top on the current RTL is not signed off. Sign-off of `main_f23908e`
-  fails `slack` at -40.6 ps (func SS) on the path from `merge.next_slot`
-  through the decided slots, the slot choice and the lane enables into
-  `scheduler.record[3].core_work`. The ECO rounds and threshold swaps
-  brought it from -67.8 ps after detailed route to -40.6 ps and no further.
-  Until a layout of the current RTL passes, `main_bd0558e` (RTL of fc79f96)
-  is the last top signed off. The hand-off of `main_f23908e` carries its
-  failing sign-off, and `make correlation` and the integration notes'
-  figures are not made from a layout of the current RTL.
-  The notes still give the figures of the 1.0 runs they name. `tb/pending`
-  holds the top's `slack` and `record`.
+* The top on the current RTL is not signed off. Sign-off of `main_ba7f7f6`
+  fails `clocks` on the port skew of `clk` (79.6 ps at SS against 62.1 ps,
+  18 of 659 port registers over) and `routing` on two router markers, an M2
+  spacing and an M6 short of `merge.res_mark[99]`, both against
+  obstructions. Neither was repaired. Until a layout of the current RTL
+  passes, `main_bd0558e` (RTL of fc79f96) is the last top signed off, and
+  `tb/pending` holds the top's `clocks`, `routing` and `record`. The hand-off,
+  `make correlation` and the integration notes' figures are not made from a
+  layout of the current RTL, and the notes still give the figures of the 1.0
+  runs they name.
+* The top's synthesis is 319 cells under the size limit. Equivalent forms of
+  the allocation order gave between 20,681 and 21,164 cells
+  (`runs/scheduler_slot_choice.rst`), so a small change of the top's RTL can
+  cross the limit.
 * The header rate falls short of the requirement for some rule sets. The
   scheduler binds each job to a core when it dispatches it, so a long rule
   that comes late in rule order can find every core with room already given
@@ -139,15 +149,10 @@ Open:
 * `mixed_rules` at eight cores runs at 17.51 cycles a header, 0.01 slower
   than at 11cde4e, and 39 short rules at 20.53 against 20.52 with the age
   order alone.
-* On `main_bd0558e`, flat timing misses setup by 1.2 ps at func SS on
-  `scan_out[8]`, from a multiplier register inside `core[4]` through the
-  top's channel repeaters, where the top's sign-off with the partition's
-  timing view reads +2.8 ps. `make checks` fails `flat-timing` on it. The
-  same port was the worst path of `main_11cde4e`, at -38 ps after its ECO
-  rounds.
-* Release 1.1 is set aside. Against its targets the build `main_bd0558e`
-  misses top setup (+1.2 ps against +4.6), top hold (+11.9 ps against +13.7)
-  and flat timing, as listed in `tb/pending`. Its release build
+* Release 1.1 is set aside. Against its targets the layout `main_ba7f7f6`
+  meets top setup (+9.4 ps against +4.6) and flat setup (+6.6 ps against
+  +0.5) and misses top hold (+3.4 ps against +13.7) and flat hold (+3.4 ps
+  against +6.6), as listed in `tb/pending`. Its release build
   (`release_b2f2120`) failed at the top on setup, slew and `record`
   (`runs/release_1_1.rst`).
 * The first ECO round's retry after a DRT-1231 stop routes again in the same
@@ -159,7 +164,7 @@ Open:
   of an odd count can go to the second core when the table entry after it
   holds a larger estimate.
 * Four mutants survive the benches: partition 11 and 103, and cluster 15 and
-  104 (`cluster_function_0b43e33`). Directed cases were written beside each.
+  104 (`cluster_signoff_dd564fa`). Directed cases were written beside each.
   `tb/README.rst` gives the reachable states that hide them. None was proved
   equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
@@ -186,4 +191,4 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make bench-six-cores` | The cluster bench's `long_rules`, `mixed_rules` and `long_after_short` cases with `NUM_CORES` = 6 (part of `make ci`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL last
-changed at commit f23908e.
+changed at commit ba7f7f6.
