@@ -167,3 +167,6 @@ main_ba7f7f6,cluster,10_slew_eco,9.4,0.0,3.8,,2,,27178,6.0,ba7f7f6,"top from syn
 partition_signoff_dd564fa,partition,7_eco,17.4,,6.7,,0,2438.4,20326,0.9,dd564fa,"signoff run on the unchanged partition: SIGNOFF PASS, 29 passed, 19.214 mW"
 cluster_signoff_dd564fa,cluster,10_slew_eco,9.4,,3.4,,2,3864.1,27178,6.0,dd564fa,"signoff run with --record on main_ba7f7f6: SIGNOFF FAIL, 26 passed; clocks (port skew 79.6 ps at func SS against 62.1), routing (2 markers) and record failed, slack passed at +9.4 ps; the recorded figures were taken back"
 checks_ba7f7f6,both,checks,6.6,,3.4,,,,,,dd564fa,"make checks on main_ba7f7f6: flat-timing (+6.6 ps func SS, +3.4 ps hold FF), scan-shift (18 chains, 40,632 bits), four-state, final-cells (SLVT 0.9% and 6.0%) and final-floorplan PASS"
+handoff_ba7f7f6,both,handoff,,,,,,,,,3bff214,"make handoff from main_ba7f7f6 and partition_signoff_dd564fa: lef, sdc and cell checks passed at both levels; the manifest records the top's SIGNOFF FAIL"
+ci_3bff214,both,ci,,,,,,,,,3bff214,".ci/run on a clean clone with an empty HOME beside the hand-off build: 566 s, ended without a make error"
+correlation_ba7f7f6,both,correlation,,,,,,,,,3bff214,"make correlation on main_ba7f7f6 and the partition against cluster_signoff_dd564fa and partition_signoff_dd564fa: functional-mode gaps within 0.3 ps with the SDC after the parasitics"

@@ -45,9 +45,10 @@ stage's reroute left against obstructions. `record` stays open until a
 layout of the current RTL passes, and `slack` now passes. `make checks`
 passed all five checks on this layout, flat timing at +6.6 ps of setup and
 +3.4 ps of hold. The last signed-off top is `main_bd0558e` on the RTL of
-fc79f96 (run `cluster_record_fc79f96`). The hand-off, `make correlation` and
-the integration notes' figures were not made from this layout, and the
-hand-off built last is that of `main_f23908e`.
+fc79f96 (run `cluster_record_fc79f96`). `make handoff` was built from this
+layout (LEF, SDC and cell checks pass at both levels, and its manifest
+carries the top's SIGNOFF FAIL), and `make correlation` finds the flow's
+slacks within 0.3 ps of sign-off's in functional mode.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -119,8 +120,8 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of e074a97 with an
-empty HOME (run `ci_e074a97`, 9.7 min).
+`doc/design_review.rst`. CI last ran on a clean clone of 3bff214 with an
+empty HOME and ended without an error (run `ci_3bff214`, 9.4 min).
 
 Open:
 
@@ -130,10 +131,7 @@ Open:
   spacing and an M6 short of `merge.res_mark[99]`, both against
   obstructions. Neither was repaired. Until a layout of the current RTL
   passes, `main_bd0558e` (RTL of fc79f96) is the last top signed off, and
-  `tb/pending` holds the top's `clocks`, `routing` and `record`. The hand-off,
-  `make correlation` and the integration notes' figures are not made from a
-  layout of the current RTL, and the notes still give the figures of the 1.0
-  runs they name.
+  `tb/pending` holds the top's `clocks`, `routing` and `record`.
 * The top's synthesis is 319 cells under the size limit. Equivalent forms of
   the allocation order gave between 20,681 and 21,164 cells
   (`runs/scheduler_slot_choice.rst`), so a small change of the top's RTL can
