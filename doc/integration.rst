@@ -11,15 +11,18 @@ are loaded through AXI4-Lite. What the ports and registers do is given in
 specification". These notes give what the chip needs in order to place the
 block and to close timing, power and test around it.
 
-Figures of the top come from the sign-off run ``cluster_eco_touched_signoff``
-(commit bb1c55e, SIGNOFF PASS with ``--record`` on the final database, whose
-ECO stages route only the nets they touch, run record "Top ECO rounds in the
-touched-net form"). Figures of the partition come from the sign-off run
-``partition_lock_record`` (commit 5feb6dc, SIGNOFF PASS with ``--record`` on
-the database of c6323ea). Figures of the project's own checks come from
-``make checks`` at commit baacbf6 on the same two databases. Each table names
-its run. Coordinates are in um from the south-west corner of the die. The
-outline and pins were read from the top's hand-off LEF, which the LEF check of
+Figures of the top come from its layout ``main_ba7f7f6``, built at commit
+ba7f7f6, and from the sign-off run ``cluster_signoff_dd564fa`` on that layout
+at commit dd564fa. That run ends in SIGNOFF FAIL. It fails the clocks check on
+the port skew of ``clk`` and the routing check on two router markers, and its
+record check fails as well, so the figures in these notes are of a layout that
+is not yet signed off. Figures of the partition come from the sign-off run
+``partition_signoff_dd564fa`` on its final database (SIGNOFF PASS). The clock
+means, reference registers and path slacks are read by ``make handoff-figures``
+on the same two databases, and the figures of the project's own checks come
+from ``make checks`` at commit dd564fa. Each table names its run.
+Coordinates are in um from the south-west corner of the die. The outline and
+pins were read from the top's hand-off LEF, which the LEF check of
 the hand-off found equal to the final database (under Hand-off files).
 
 Outline and pins
@@ -145,7 +148,7 @@ Layers and keep-outs
 The top routes its signals on M2 to M7 and its supplies on M1, M2, M7, M8 and
 M9. The partitions use M1 to M6. Sign-off found no signal net above M7 and no
 supply above M9, and no signal wire on M1 (run
-``cluster_eco_touched_signoff``). M8 and M9 carry supply straps over the whole
+``cluster_signoff_dd564fa``). M8 and M9 carry supply straps over the whole
 L, so the top leaves no routing layer to the chip over its area, and chip
 wires reach the signal pins from outside the outline on each pin's own layer.
 The notch is the chip's. The only keep-out set inside the outline is the
@@ -169,7 +172,7 @@ is an ordinary single-cycle path of 1241.2 ps at the shared edge, and every
 transfer between them is a level handshake (the specification's section
 "Clocks and resets"). In scan shift both ports carry the 100 MHz shift clock.
 
-.. list-table:: Insertion delay from each port, mean over the top's registers (run ``cluster_eco_touched_signoff``)
+.. list-table:: Insertion delay from each port, mean over the top's registers (run ``cluster_signoff_dd564fa``)
    :header-rows: 1
 
    * - Clock
@@ -179,27 +182,30 @@ transfer between them is a level handshake (the specification's section
      - FF (ps)
    * - ``clk``
      - ``clk``, notch edge
-     - 467.8
-     - 336.2
-     - 262.5
+     - 479.5
+     - 344.8
+     - 269.3
    * - ``clk_axil``
      - ``clk_axil``, west edge
-     - 455.7
-     - 325.6
-     - 252.3
+     - 460.8
+     - 328.3
+     - 253.3
 
 The top's tree balances its registers against the partition clock pins'
 arrival plus the partition's internal latency, so the registers of both
-levels share one mean. The registers on port paths lie within 23.7 ps of the
-mean for ``clk`` and 6.3 ps for ``clk_axil`` at SS, against 62.1 ps and
-124.1 ps allowed, and the worst register clock-pin slew is 25.9 ps at TT.
+levels share one mean. At SS the registers on port paths of ``clk_axil`` lie
+within 65.8 ps of the mean, against 124.1 ps allowed. Those of ``clk`` lie
+within 79.6 ps of the mean, which exceeds the 62.1 ps allowed, and 18 of its
+659 port registers are over the limit (the worst is ``decided[3]``, clocked at
+559.1 ps). This is the clocks failure of run ``cluster_signoff_dd564fa``. The
+worst register clock-pin slew is 55.0 ps at TT.
 
 The skew between the two ports is not in the block's timing. It adds to the
 paths between the domains, or takes from them, one for one, because those
 paths share no clock buffer that could give back pessimism. Their worst cases
 set the window that the chip's tree must hold.
 
-.. list-table:: Worst paths between the clocks, functional mode (run ``cluster_eco_touched_signoff``)
+.. list-table:: Worst paths between the clocks, functional mode (``make handoff-figures`` on layout ``main_ba7f7f6``)
    :header-rows: 1
 
    * - Direction and check
@@ -207,31 +213,31 @@ set the window that the chip's tree must hold.
      - Slack (ps)
      - Lost when ``clk_axil`` arrives
    * - ``clk_axil`` to ``clk``, setup at SS
-     - ``axil_regs.request_write`` to ``axil_regs.response_data[1]``
-     - +23.6
+     - ``axil_regs.request_write`` to ``rule_loader.prog_data_low[19]``
+     - +15.9
      - late
    * - ``clk`` to ``clk_axil``, hold at FF
-     - ``axil_regs.response_code[1]`` to ``axil_bresp[1]``
-     - +41.6
+     - ``core_reset.second_stage`` to ``axil_regs.write_pending``
+     - +100.4
      - late
    * - ``clk_axil`` to ``clk``, hold at FF
-     - ``axil_regs.request_data[11]`` to ``rule_loader.cycle_limit[11]``
-     - +36.4
+     - ``axil_regs.request_data[6]`` to ``merge.rule_count[6]``
+     - +15.6
      - early
    * - ``clk`` to ``clk_axil``, setup at SS
-     - ``core_reset.second_stage`` to ``axil_bresp[0]``
-     - +195.1
+     - ``axil_regs.response_valid`` to ``axil_rresp[0]``
+     - +362.4
      - early
 
 Sign-off lists one path per endpoint, so a crossing path that ends behind a
 worse path of the same clock does not show in the table. Such a path keeps at
 least the slack of its endpoint. Leaving out ``scan_out[15:0]``, which only
-the partitions drive, the worst endpoints have 15.7 ps of setup at SS
-(``merge.best_mark[37]``, ``clk``), 14.0 ps of hold at FF in ``clk``
-(``scheduler.slot[2].length[1]``) and 17.5 ps of hold at FF in ``clk_axil``
-(``axil_rdata[15]``). The edge at ``clk_axil`` may therefore
-arrive at most 15.7 ps after the edge at ``clk`` or 14.0 ps before it, and we
-ask for the two port edges to be matched within 14.0 ps in either direction.
+the partitions drive, the worst endpoints have 9.4 ps of setup at SS
+(``desc_out.tail[1]``, ``clk``), 3.4 ps of hold at FF in ``clk``
+(``scheduler.rules_left[9]``) and 16.6 ps of hold at FF in ``clk_axil``
+(``axil_rdata[24]``). The edge at ``clk_axil`` may therefore arrive at most
+9.4 ps after the edge at ``clk`` or 3.4 ps before it, and we ask for the two
+port edges to be matched within 3.4 ps in either direction.
 This window comes on top of the uncertainty that sign-off applies to every
 path.
 
@@ -246,7 +252,7 @@ one ``clk_axil`` cycle after the AXI4-Lite slave has seen it, so ``rst_n``
 acts and ends four to five ``clk`` cycles after the pin changes ("Cancale-PFC
 interface", section "Resets"). The constraints bound each reset pin to its
 synchronizer within one period of its clock and check no hold on it. ``rst_n``
-met its bound by 1,193.1 ps at SS in run ``cluster_eco_touched_signoff``.
+met its bound by 1,167.8 ps at SS on layout ``main_ba7f7f6``.
 
 .. list-table::
    :header-rows: 1
@@ -286,7 +292,7 @@ until ``CONTROL.ENABLE`` is written. ``RULE_COUNT``, ``DEFAULT_ACTION``,
 they are written again first, unless those values serve. The
 bench's directed run resets each domain alone in mid-traffic, cuts a header
 and an AXI4-Lite transfer, and makes an access in the first cycle after each
-reset. It passed in run ``cluster_eco_touched_signoff`` on the RTL, the
+reset. It passed in run ``cluster_signoff_dd564fa`` on the RTL, the
 synthesized netlist and the final netlist.
 
 Quiescing and rule updates
@@ -316,7 +322,7 @@ the headers in flight are judged by the old rules. An update goes as follows.
 The register map and its responses are in "Cancale-PFC interface", section
 "Registers". The bench's ``quiesce_update`` run covers this sequence, with
 refused writes while enabled and ``CONTROL.ENABLE`` cleared in the middle of a
-header, and it passed in run ``cluster_eco_touched_signoff``.
+header, and it passed in run ``cluster_signoff_dd564fa``.
 
 Port budgets
 ------------
@@ -334,23 +340,23 @@ The reference register is picked again at each corner, so the hand-off holds
 one constraints file for each mode and corner. Each register below is clocked
 within 0.1 ps of the mean under Clocks.
 
-.. list-table:: Reference registers of the port budgets in both modes (run ``cluster_eco_touched_signoff``)
+.. list-table:: Reference registers of the port budgets in both modes (``make handoff-figures`` on layout ``main_ba7f7f6``)
    :header-rows: 1
 
    * - Corner
      - ``clk``
      - ``clk_axil``
    * - SS
-     - ``merge.slot_tag[75]``
-     - ``axil_regs.read_address[1]``
+     - ``scheduler.estimate[101]``
+     - ``axil_rdata[22]``
    * - TT
-     - ``rule_loader.cycle_limit[14]``
-     - ``axil_awready``
+     - ``scheduler.record[1].delay_left[1]``
+     - ``axil_rdata[22]``
    * - FF
-     - ``merge.result_cause[21]``
-     - ``axil_rdata[4]``
+     - ``merge.result_mark[59]``
+     - ``axil_rdata[1]``
 
-.. list-table:: Functional mode budgets, and the worst slack against them in run ``cluster_eco_touched_signoff``
+.. list-table:: Functional mode budgets, and the worst slack against them on layout ``main_ba7f7f6`` (``make handoff-figures``)
    :header-rows: 1
 
    * - Ports
@@ -361,43 +367,43 @@ within 0.1 ps of the mean under Clocks.
    * - ``hdr_tvalid``, ``hdr_tdata``, ``hdr_tkeep``, ``hdr_tlast``, ``hdr_tuser``
      - ``clk``
      - 500
-     - +22.8
-     - +14.0
+     - +25.1
+     - +3.4
    * - ``hdr_tready``
      - ``clk``
      - 500
-     - +85.5
-     - +141.0
+     - +53.4
+     - +98.3
    * - ``desc_ready``
      - ``clk``
      - 680
-     - +28.1
-     - +37.4
+     - +20.5
+     - +23.9
    * - ``desc_valid``, ``desc_data``
      - ``clk``
      - 680
-     - +251.2
-     - +61.8
+     - +220.5
+     - +44.1
    * - AXI4-Lite inputs
      - ``clk_axil``
      - 1,240
-     - +648.0
+     - +573.9
      - +18.3
    * - AXI4-Lite outputs
      - ``clk_axil``
      - 1,240
-     - +726.3
-     - +127.8
+     - +796.5
+     - +97.1
    * - ``scan_in[17:0]``
      - ``clk``, and ``clk_axil`` for chain 17
      - 620.6, and 1,241.2 for chain 17
-     - +73.3
-     - +30.2
+     - +90.6
+     - +18.3
    * - ``scan_out[17:0]``
      - ``clk``, and ``clk_axil`` for chain 17
      - 620.6, and 1,241.2 for chain 17
-     - +8.3
-     - +105.7
+     - +44.5
+     - +162.0
 
 The scan ports keep half the period of their chain's clock in the functional
 mode, because the chains stay timed through the scan flops with ``scan_en`` at
@@ -467,27 +473,27 @@ feed points and gives the drop as a share of the 0.7 V typical supply.
      - Worst node
      - Run
    * - Top, ``VDD``
-     - 0.63% (4.39 mV)
+     - 0.62% (4.33 mV)
      - 2.0%
      - at ``core[4]``, (283.773, 128.407)
-     - ``cluster_eco_touched_signoff``
+     - ``cluster_signoff_dd564fa``
    * - Top, ``VSS``
-     - 0.70% (4.88 mV)
+     - 0.69% (4.81 mV)
      - 2.0%
      - at ``core[6]``, (55.197, 42.637)
-     - ``cluster_eco_touched_signoff``
+     - ``cluster_signoff_dd564fa``
    * - Partition, ``VDD``
      - 0.68% (4.75 mV)
      - 1.0%
      - header SRAM at (97.06, 32.112) in the partition
-     - ``partition_lock_record``
+     - ``partition_signoff_dd564fa``
    * - Partition, ``VSS``
      - 0.76% (5.32 mV)
      - 1.0%
      - header SRAM at (97.06, 32.112) in the partition
-     - ``partition_lock_record``
+     - ``partition_signoff_dd564fa``
 
-Added up, the worst drops are 1.31% on ``VDD`` and 1.46% on ``VSS``, against
+Added up, the worst drops are 1.30% on ``VDD`` and 1.45% on ``VSS``, against
 the 3%.
 
 Power is read at TT in the functional mode, on the activity of the bench's
@@ -504,20 +510,20 @@ delays, so glitch power is left out. The partition's activity is that of
      - mW
      - Run
    * - Top, total
-     - 161.2
-     - ``cluster_eco_touched_signoff``
-   * - Eight partitions at 19.48 mW each
-     - 155.8
-     - ``cluster_eco_touched_signoff``
-   * - Top's own cells, of which 1.95 clock, 1.90 sequential and 1.54 combinational
-     - 5.4
-     - ``cluster_eco_touched_signoff``
+     - 160.2
+     - ``cluster_signoff_dd564fa``
+   * - Eight partitions at 19.21 mW each
+     - 153.7
+     - ``cluster_signoff_dd564fa``
+   * - Top's own cells, of which 2.43 clock, 2.38 sequential and 1.72 combinational
+     - 6.5
+     - ``cluster_signoff_dd564fa``
    * - Partition, total
-     - 19.48
-     - ``partition_lock_record``
+     - 19.21
+     - ``partition_signoff_dd564fa``
    * - Partition's three SRAMs (estimate)
      - 17.23
-     - ``partition_lock_record``
+     - ``partition_signoff_dd564fa``
 
 The SRAM figure rests on the typical-only SRAM views and on the
 specification's 3 mW for each 256 x 64 macro and 1.5 mW for each 64 x 64
@@ -561,8 +567,10 @@ synchronizers are on no chain, which leaves 2,582 of the top's 2,586 scan
 flops on chains 16 and 17, and 16,254 flops on all 18. The lengths come from
 the project's scan shift check, which traces each ``scan_out`` port back
 through scan inputs, buffers and inverters to its ``scan_in`` port in the
-sign-off netlists of both levels (``make checks`` at baacbf6). Its simulation
-then compared 33,084 bits through all 18 chains.
+sign-off netlists of both levels, and they were traced by ``make checks`` at
+baacbf6 on an older layout. On the current layout ``make checks`` at dd564fa
+found the 18 chains, and its simulation compared 40,632 bits through all of
+them.
 
 In the shift mode ``scan_en`` and ``scan_mode`` are 1 and both clock ports
 carry the 100 MHz shift clock. ``scan_en`` selects the scan input of every flop
@@ -579,8 +587,10 @@ switching edge is timed only by the flow's constraints, as a path of eight
 Known risks
 -----------
 
-The requirements name three risks. Their worst paths at sign-off are below,
-in the functional mode.
+The requirements name three risks. Their worst paths are below, in the
+functional mode. The top's paths were read by ``make handoff-figures`` on
+layout ``main_ba7f7f6`` and the partition's on the database of run
+``partition_signoff_dd564fa``.
 
 .. list-table::
    :header-rows: 1
@@ -590,50 +600,51 @@ in the functional mode.
      - Slack (ps)
      - Run
    * - Header broadcast from the strip to eight partitions
-     - Setup at SS, ``bcast.bus_data[27]`` to ``core[7].partition/bus_data[27]``
-     - +361.9
-     - ``cluster_eco_touched_signoff``
+     - Setup at SS, ``bcast.bus_data[57]`` to ``core[4].partition/bus_data[57]``
+     - +480.1
+     - ``main_ba7f7f6``
    * -
-     - Hold at FF, ``bcast.bus_data[48]`` to ``core[1].partition/bus_data[48]``
-     - +108.7
-     - ``cluster_eco_touched_signoff``
+     - Hold at FF, ``bcast.bus_data[27]`` to ``core[1].partition/bus_data[27]``
+     - +30.4
+     - ``main_ba7f7f6``
    * - Verdict merge of eight 64-bit results
-     - Setup at SS, ``merge.result_rule[39]`` to ``merge.best_mark[37]``
-     - +15.7
-     - ``cluster_eco_touched_signoff``
+     - Setup at SS, ``merge.best_rule[22]`` to ``desc_out.tail[1]``
+     - +9.4
+     - ``main_ba7f7f6``
    * -
-     - Setup at SS, ``core[7].partition/res_mark[15]`` to ``merge.result_mark[127]``
-     - +728.0
-     - ``cluster_eco_touched_signoff``
+     - Setup at SS, ``core[7].partition/res_mark[11]`` to ``merge.result_mark[123]``
+     - +696.2
+     - ``main_ba7f7f6``
    * -
-     - Hold at FF, ``core[1].partition/res_mark[1]`` to ``merge.result_mark[17]``
-     - +46.4
-     - ``cluster_eco_touched_signoff``
+     - Hold at FF, ``core[2].partition/res_mark[0]`` to ``merge.result_mark[32]``
+     - +32.2
+     - ``main_ba7f7f6``
    * - Core's jump loop without SLVT flops, D half
-     - Setup at SS, ``program_memory.macro/rd_out[5]`` to ``core.execute_a[55]``
-     - +3.5 (estimate)
-     - ``partition_lock_record``
+     - Setup at SS, ``program_memory.macro/rd_out[5]`` to ``core.execute_a[63]``
+     - +40.4 (estimate)
+     - ``partition_signoff_dd564fa``
    * - Core's jump loop, E half
-     - Setup at SS, ``core.exit_code[14]`` to ``program_memory.macro/addr_in[6]``
-     - +89.2
-     - ``partition_lock_record``
+     - Setup at SS, ``core.exit_code[14]`` to ``program_memory.macro/addr_in[0]``
+     - +46.3
+     - ``partition_signoff_dd564fa``
    * -
-     - Hold at FF, ``job_queue.first_pc[7]`` to ``program_memory.macro/addr_in[7]``
-     - +4.4 (estimate)
-     - ``partition_lock_record``
+     - Hold at FF, ``core.execute_target[7]`` to ``program_memory.macro/addr_in[7]``
+     - +21.4 (estimate)
+     - ``partition_signoff_dd564fa``
 
 The broadcast slacks are taken at the partition's pins and include its path
 from pin to input register through its timing view. Setup is worst at
-``core[7]``, the south-east partition below the MAC quarter and the farthest
-around the corner of the L, and hold at ``core[1]``, one of the north-west
-pair beside the strip. The merge path is the worst setup path between
-registers in the top. Only the output path from ``core[7]`` to
-``scan_out[14]``, at +8.3 ps, has less slack. The partition results reach the
-merge with a wide margin, since every partition output comes from a register.
-The D half of the jump loop is the partition's worst setup path. It starts
-with the program SRAM's clock-to-output of 239.8 ps, from the typical view
-derated by 10%, and the address hold of the job switch ends at the same SRAM,
-so both are estimates.
+``core[4]``, in the south half below the MAC quarter, and hold at ``core[1]``,
+one of the north-west pair beside the strip. The merge path, from the merge's
+best rule to the descriptor queue, is the worst setup path between registers
+in the top and also the top's worst setup path overall. The worst output path,
+from ``core[4]`` to ``scan_out[8]``, has +44.5 ps. The partition results reach
+the merge with a wide margin, since every partition output comes from a
+register. The D half of the jump loop is no longer the partition's worst setup
+path, which is ``core.execute_forward_b`` to ``core.memory_result[23]`` at
++17.4 ps. The D half starts with the program SRAM's clock-to-output of
+239.8 ps, from the typical view derated by 10%, and the address hold path ends
+at the same SRAM, so both are estimates.
 
 Views and what they rest on
 ---------------------------
@@ -650,12 +661,12 @@ on is given here.
    * - Top GDS
      - The final top with the partitions' GDS merged in
      - The kit's DRC deck, run on 238 of the die's 1,190 windows in run
-       ``cluster_eco_touched_signoff``. No second draw of windows was made on
+       ``cluster_signoff_dd564fa``. No second draw of windows was made on
        this GDS. The kit has no LVS deck, so LVS traced the metal to the
        cells' pins without extracting devices, and it has no antenna rules.
    * - Top netlist and SPEF
      - The final database and its extraction, which equals sign-off's
-     - One set of RC rules for the slow and the fast corner (80.04 pF of wire
+     - One set of RC rules for the slow and the fast corner (82.05 pF of wire
        at both).
    * - Top constraints
      - The functional and shift mode files, written out by the timer for each
@@ -672,11 +683,11 @@ on is given here.
      - The partition's final database and SPEF
      - The top is signed off through these views, not flat. Timed flat across
        the hierarchy with both SPEFs and the port budgets as sign-off fixes
-       them, the final top met setup by 4.2 ps at SS, and hold by 14.4 ps at
-       SS and 6.6 ps at FF (estimate, at a program SRAM address pin), in the
-       functional mode. In the shift mode, with the clock-gated registers
-       timed, it met setup by 4,281.6 ps at SS and 4,529.6 ps at FF and hold
-       by the same 14.4 ps and 6.6 ps (``make checks`` at baacbf6).
+       them, layout ``main_ba7f7f6`` met setup by 6.6 ps at SS and hold by
+       3.4 ps at FF in the functional mode (``make checks`` at dd564fa). The
+       shift mode was last timed flat by ``make checks`` at baacbf6 on an
+       older layout, which met setup by 4,281.6 ps at SS and 4,529.6 ps at FF
+       and hold by 14.4 ps at SS and 6.6 ps at FF.
    * - SRAM Liberty (``fakeram_256x64``, ``fakeregfile_64x64``)
      - The kit's fakeram views
      - A typical corner only (0.7 V, 25 C), derated by 10% at SS and FF. Every

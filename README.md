@@ -48,7 +48,10 @@ passed all five checks on this layout, flat timing at +6.6 ps of setup and
 fc79f96 (run `cluster_record_fc79f96`). `make handoff` was built from this
 layout (LEF, SDC and cell checks pass at both levels, and its manifest
 carries the top's SIGNOFF FAIL), and `make correlation` finds the flow's
-slacks within 0.3 ps of sign-off's in functional mode.
+slacks within 0.3 ps of sign-off's in functional mode. The integration
+notes now give this layout's figures from `make handoff-figures` and its
+sign-off runs, and say that it is not signed off. Their scan-chain table and
+the cell-check figures are still those of baacbf6.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
