@@ -170,3 +170,4 @@ checks_ba7f7f6,both,checks,6.6,,3.4,,,,,,dd564fa,"make checks on main_ba7f7f6: f
 handoff_ba7f7f6,both,handoff,,,,,,,,,3bff214,"make handoff from main_ba7f7f6 and partition_signoff_dd564fa: lef, sdc and cell checks passed at both levels; the manifest records the top's SIGNOFF FAIL"
 ci_3bff214,both,ci,,,,,,,,,3bff214,".ci/run on a clean clone with an empty HOME beside the hand-off build: 566 s, ended without a make error"
 correlation_ba7f7f6,both,correlation,,,,,,,,,3bff214,"make correlation on main_ba7f7f6 and the partition against cluster_signoff_dd564fa and partition_signoff_dd564fa: functional-mode gaps within 0.3 ps with the SDC after the parasitics"
+ci_878cc8e,both,ci,,,,,,,,,878cc8e,".ci/run on a clean clone with an empty HOME, machine otherwise idle: 518 s, exit 0"

@@ -123,8 +123,8 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last ran on a clean clone of 3bff214 with an
-empty HOME and ended without an error (run `ci_3bff214`, 9.4 min).
+`doc/design_review.rst`. CI last passed on a clean clone of 878cc8e with an
+empty HOME (run `ci_878cc8e`, 8.6 min, exit 0).
 
 Open:
 
