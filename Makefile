@@ -48,8 +48,8 @@ ci-flow: $(PARTITION_DIR)/3_place.odb cells-check-test floorplan-check floorplan
 	signoff run signoff/cluster.toml --early $(CI_DIR)/cluster_synth/1_synth.v --out $(CI_DIR)/cluster_early
 
 # The cluster bench at NUM_CORES = 6, the fewest cores that the architecture
-# accepts, on the long-rule, mixed-rule and long-after-short cases. Sign-off
-# builds the bench only as written, at eight cores.
+# accepts, on the long-rule, mixed-rule, long-after-short and long-rule-late
+# cases. Sign-off builds the bench only as written, at eight cores.
 BENCH_SIX_DIR := build/bench_six_cores
 BENCH_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/cluster.json"))["bench"]["files"]))')
 
@@ -65,6 +65,8 @@ bench-six-cores:
 	tail -n 1 $(BENCH_SIX_DIR)/mixed_rules.log | grep -qx 'BENCH PASS'
 	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=long_after_short | grep -v '^- ' | tee $(BENCH_SIX_DIR)/long_after_short.log
 	tail -n 1 $(BENCH_SIX_DIR)/long_after_short.log | grep -qx 'BENCH PASS'
+	taskset -c $(CHECKS_CPUS) $(BENCH_SIX_DIR)/bench +test=long_rule_late | grep -v '^- ' | tee $(BENCH_SIX_DIR)/long_rule_late.log
+	tail -n 1 $(BENCH_SIX_DIR)/long_rule_late.log | grep -qx 'BENCH PASS'
 
 # Seeded random rule sets at six, seven and eight cores through the bench's
 # rate_case run. Neither CI nor sign-off runs it.
@@ -72,12 +74,14 @@ RATE_SWEEP_DIR := build/rate_sweep
 SEED ?= 1
 SETS ?= 60
 JOBS ?= 1
+SWEEP_DRAW ?= tables
+SWEEP_LOG := $(RATE_SWEEP_DIR)/$(if $(filter-out tables,$(SWEEP_DRAW)),$(SWEEP_DRAW)_)sweep_seed_$(SEED).log
 
 .PHONY: rate-sweep
 rate-sweep:
 	mkdir -p $(RATE_SWEEP_DIR)
 	taskset -c $(CHECKS_CPUS) python3 tb/rate_sweep.py --seed $(SEED) --sets $(SETS) --jobs $(JOBS) \
-	  --out $(RATE_SWEEP_DIR) | tee $(RATE_SWEEP_DIR)/sweep_seed_$(SEED).log
+	  --draw $(SWEEP_DRAW) --out $(RATE_SWEEP_DIR) | tee $(SWEEP_LOG)
 
 $(CI_DIR)/cpfc_partition_ports.v: $(PARTITION_FILES)
 	mkdir -p $(CI_DIR)

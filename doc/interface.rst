@@ -583,16 +583,26 @@ cycle (one bubble), and a jump that is not taken adds none. Four of the
 ``L`` cycles are the path from the edge at which the exit instruction leaves
 the execute stage to ``desc_valid``, against a limit of six.
 
-The cluster takes one header every 21 cycles when the rules' cycles add up to
-at most 20 x ``NUM_CORES`` and one header through the rule set on an idle
-cluster has a latency ``L`` with ``L`` plus 3 at most 75 cycles. The slots
-alone would allow ``L`` plus 3 up to 84 cycles (for a single rule with
-one-beat headers, ``N`` at most 67), and the cores 21 x ``NUM_CORES``
-core-cycles a header. Between these bounds a rule set can run slower than one
-header every 21 cycles, because each job is bound to a core when it is
-dispatched, and a long rule that comes late in rule order may find every core
-with room already given short jobs. A header that holds its slot longer than
-84 cycles limits the rate to one header every (``L`` + 3) / 4 cycles.
+The cluster takes one header every 21 cycles when three things hold. The
+rules' cycles add up to at most 20 x ``NUM_CORES`` a header, at most one rule
+takes 45 cycles or more, and one header through the rule set on an idle
+cluster has a latency ``L`` with ``L`` plus 3 at most 75 cycles. This
+condition is measured, not proven. Every random rule set inside it that was
+run on the current design held the rate, whatever the rules' lengths and
+order (the README gives the runs).
+
+The slots alone would allow ``L`` plus 3 up to 84 cycles (for a single rule
+with one-beat headers, ``N`` at most 67), and the cores 21 x ``NUM_CORES``
+core-cycles a header. Outside the condition a rule set can run slower than
+one header every 21 cycles. Each job is bound to a core when it is
+dispatched, and a header's rules go out in rule order from the first rule of
+45 cycles or more. A second long rule later in rule order can then find
+every core with room already given short jobs. Rules of 47, 14, 14, 14, 11, 5
+and 53 cycles at eight cores, for example, use 158 core-cycles with ``L`` =
+70 and run at 21.18 cycles a header. Between 20 and 21 x ``NUM_CORES``
+core-cycles some rule sets run slower even with no long rule. A header that
+holds its slot longer than 84 cycles limits the rate to one header every
+(``L`` + 3) / 4 cycles.
 
 Partition ports
 ---------------

@@ -202,8 +202,9 @@ freed in order, so slot order is arrival order.
        The bus latency is fixed, so the scheduler knows this edge by counting.
        No rule of the slot is dispatched before it.
    * - Dispatch
-     - Rules 0 to ``RULE_COUNT - 1`` are sent in order as jobs carrying start
-       PC, slot, packet length and ``hlen``.
+     - Rules 0 to ``RULE_COUNT - 1`` are each sent once, in rule order from
+       the slot's first rule and round to rule 0 (see Dispatch), as jobs
+       carrying start PC, slot, packet length and ``hlen``.
    * - Decide
      - The merge has a final action from some rule and "no match" from every
        lower rule, or "no match" from all rules (default action).
@@ -235,6 +236,26 @@ the next undispatched rules of the oldest ready slot that has any, and each
 goes to a different core. A core holds at most three jobs (one running, two
 queued), and the scheduler's per-core count is reduced only when a result
 arrives, so it can never overfill a queue.
+
+A slot's rules go out in rule order, though not always from rule 0. A rule
+whose estimate (below) is 12 units, 45 cycles, or more is long, and the
+scheduler keeps the lowest-numbered long rule as the estimates are learned. It
+gives that rule up when the rule's own estimate falls below 12 units, and
+takes the next long rule that reports. When a slot is allocated and a long
+rule is kept below ``RULE_COUNT``, the slot's dispatch starts at that rule,
+runs to the last rule and wraps round from rule 0 to the rule before it. The
+short rules ahead of the first long rule then go last, and the long rules go
+out while cores are still free, instead of waiting behind the short jobs that
+took the free cores first. The threshold follows from the slots. When a
+header's last rules go out the cores hold about 20 cycles of work, and a rule
+of up to 44 cycles queued behind that still ends within the 84 cycles that
+four slots give a header.
+
+The order does not change a verdict. The merge decides a slot only once every
+rule below the deciding one has been dispatched and has reported, and a slot
+that started from a later rule counts as having dispatched none of them until
+it wraps round to rule 0. A match in a rule ahead of the first long rule is
+therefore decided later than it would be in rule order.
 
 A job should go to the core that will be free first, so the scheduler
 estimates the work left on each core. Each rule has an estimate, the length of
@@ -284,12 +305,14 @@ order than a short one. The swap is decided before the scheduler knows
 whether the second rule exists, so the last rule of an odd count goes to the
 second core when the table entry after it holds a larger estimate.
 
-With this choice the cluster keeps one header every 21 cycles while a
-header's rules use at most 20 x ``NUM_CORES`` core-cycles and ``L`` plus 3 is
-at most 75 cycles ("Cancale-PFC interface", section "Latency"). Nearer the
-21 x ``NUM_CORES`` core-cycles and the 84 cycles of the slots, a long rule
-late in rule order can find every core with room already given short jobs,
-and the rate can fall below one header every 21 cycles.
+With this choice and the dispatch from the first long rule, the cluster keeps
+one header every 21 cycles while a header's rules use at most 20 x
+``NUM_CORES`` core-cycles, at most one of them takes 45 cycles or more, and
+``L`` plus 3 is at most 75 cycles ("Cancale-PFC interface", section
+"Latency"). A second long rule late in rule order, or a rule set nearer the
+21 x ``NUM_CORES`` core-cycles and the 84 cycles of the slots, can find every
+core with room already given short jobs, and the rate can then fall below one
+header every 21 cycles.
 
 Every estimate is 0 after a reset. A rule that has no estimate yet adds
 nothing to the work left, so until the estimates are learned the job count and

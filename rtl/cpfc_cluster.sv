@@ -94,6 +94,7 @@ module cpfc_cluster #(
   logic [1:0]                  abort_slot;
 
   logic [5:0]                  dispatch_rule;
+  logic                        dispatch_wrap;
   logic [7:0]                  pc_a;
   logic [7:0]                  pc_b;
 
@@ -226,6 +227,7 @@ module cpfc_cluster #(
     .slot_tag(slot_tag),
     .rule_count(rule_count),
     .dispatch_rule(dispatch_rule),
+    .dispatch_wrap(dispatch_wrap),
     .pc_a(pc_a),
     .pc_b(pc_b),
     .job_a_pc(job_a_pc),
@@ -389,6 +391,7 @@ module cpfc_cluster #(
     .rule_count(rule_count),
     .default_action(default_action),
     .dispatch_rule(dispatch_rule),
+    .dispatch_wrap(dispatch_wrap),
     .pc_a(pc_a),
     .pc_b(pc_b),
     .config_valid(config_valid),

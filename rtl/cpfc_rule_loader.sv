@@ -29,6 +29,7 @@ module cpfc_rule_loader #(
   output logic [6:0]  rule_count,
   output logic [1:0]  default_action,
   input  logic [5:0]  dispatch_rule,
+  input  logic        dispatch_wrap,
   output logic [7:0]  pc_a,
   output logic [7:0]  pc_b,
 
@@ -260,7 +261,8 @@ module cpfc_rule_loader #(
   assign even_index = dispatch_rule[5:1] + 5'(dispatch_rule[0]);
   assign odd_index = dispatch_rule[5:1];
   assign pc_a = dispatch_rule[0] ? odd_pc[odd_index] : even_pc[even_index];
-  assign pc_b = dispatch_rule[0] ? even_pc[even_index] : odd_pc[odd_index];
+  // Lane b wraps round to rule 0 after the last rule.
+  assign pc_b = dispatch_wrap ? rule_pc[0] : dispatch_rule[0] ? even_pc[even_index] : odd_pc[odd_index];
 
   // Words for the broadcast bus
   assign limit_write = write_done && request_address == ADDRESS_CYCLE_LIMIT;

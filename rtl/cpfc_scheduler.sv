@@ -4,9 +4,11 @@
 // cores with the least estimated work left, then fewest jobs, then oldest
 // running job, among those that hold fewer than three jobs and are within
 // three units of the least work left of any core, the rule with the larger
-// estimate to the first core. A rule's estimate is the length of its last run
-// in units of four cycles, and a core's work counts down one unit every four
-// cycles and is set again from its held jobs' estimates at each result.
+// estimate to the first core. A slot's rules go out in rule order from the
+// first rule of 45 cycles or more and wrap round to rule 0. A rule's estimate
+// is the length of its last run in units of four cycles, and a core's work
+// counts down one unit every four cycles and is set again from its held jobs'
+// estimates at each result.
 module cpfc_scheduler #(
   parameter int NUM_CORES = 8
 ) (
@@ -28,6 +30,7 @@ module cpfc_scheduler #(
 
   input  logic [6:0]                  rule_count,
   output logic [5:0]                  dispatch_rule,
+  output logic                        dispatch_wrap,
   input  logic [7:0]                  pc_a,
   input  logic [7:0]                  pc_b,
 
@@ -79,6 +82,11 @@ module cpfc_scheduler #(
   localparam logic [1:0] START_UNITS = 2'd2;
   localparam logic [WORK_WIDTH-1:0] NEAR_UNITS = WORK_WIDTH'(3);
   localparam int TABLE_ENTRIES = 32;
+  // A rule is long from 12 units (45 cycles). Behind the 20 or so cycles of
+  // work that the cores hold when a header's last rules go out, a rule of up
+  // to 44 cycles still ends within the 84 cycles that four slots give a
+  // header.
+  localparam logic [ESTIMATE_WIDTH-1:0] LONG_UNITS = ESTIMATE_WIDTH'(12);
 
   logic [3:0]                  in_use;
   logic [3:0]                  complete;
@@ -90,7 +98,9 @@ module cpfc_scheduler #(
   logic [3:0]                  store;
   logic [3:0]                  release_slot;
 
-  logic [3:0][6:0]             next_rule;
+  logic [3:0][5:0]             next_rule;
+  logic [3:0]                  last_rule;
+  logic [3:0]                  passed_zero;
   logic [3:0][6:0]             rules_left;
   logic [3:0][COUNT_WIDTH-1:0] outstanding;
   logic [3:0]                  sent;
@@ -104,10 +114,19 @@ module cpfc_scheduler #(
   wire  [15:0]                 allocated_before;
   logic                        select_valid;
   logic [1:0]                  select_slot;
-  logic [6:0]                  select_rule;
+  logic [5:0]                  select_rule;
   logic                        second_rule;
   logic [5:0]                  rule_a;
   logic [5:0]                  rule_b;
+  logic                        select_last;
+  logic                        rule_b_last;
+  logic [5:0]                  after_a;
+  logic [5:0]                  after_b;
+  logic                        after_b_last;
+  logic [5:0]                  first_rule;
+  logic                        first_last;
+  logic [5:0]                  long_rule;
+  logic                        long_known;
 
   logic [NUM_CORES-1:0][1:0]   held;
   logic [NUM_CORES-1:0][WORK_WIDTH-1:0] work;
@@ -306,10 +325,40 @@ module cpfc_scheduler #(
   assign select_slot = {selected[3] || selected[2], selected[3] || selected[1]};
 
   assign select_rule = next_rule[select_slot];
+  assign select_last = last_rule[select_slot];
   assign second_rule = rules_left[select_slot] != 7'd1;
-  assign rule_a = select_rule[5:0];
-  assign rule_b = select_rule[5:0] + 6'd1;
+  assign rule_a = select_rule;
+  assign rule_b = (select_rule + 6'd1) & {6{!select_last}};
   assign dispatch_rule = rule_a;
+  assign dispatch_wrap = select_last;
+
+  // Dispatch order
+  // A slot's rules go out in rule order from its first rule and wrap round to
+  // rule 0. The first rule is the lowest-numbered long rule, so that the short
+  // rules ahead of it go last and the long rules go out while cores are still
+  // free rather than queue behind them. It is fixed when the slot is
+  // allocated. The long rule is kept from the estimates as they are learned,
+  // and is given up when its own estimate falls below long. Each slot keeps a
+  // flag for lane b wrapping round, so that the rules after either lane come
+  // from registers ahead of the lane enables.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      long_rule <= '0;
+      long_known <= 1'b0;
+    end else if (learn && learn_estimate >= LONG_UNITS && (!long_known || learn_rule < long_rule)) begin
+      long_rule <= learn_rule;
+      long_known <= 1'b1;
+    end else if (learn && learn_estimate < LONG_UNITS && learn_rule == long_rule) begin
+      long_known <= 1'b0;
+    end
+  end
+
+  assign first_rule = long_known && {1'b0, long_rule} < rule_count ? long_rule : 6'd0;
+  assign first_last = {1'b0, first_rule} + 7'd1 == rule_count;
+  assign after_a = rule_b;
+  assign rule_b_last = {1'b0, after_a} + 7'd1 == rule_count;
+  assign after_b = rule_b_last ? 6'd0 : after_a + 6'd1;
+  assign after_b_last = {1'b0, after_b} + 7'd1 == rule_count;
 
   // Core age order
   // A core becomes the youngest when it is given a job while idle and when a
@@ -391,7 +440,7 @@ module cpfc_scheduler #(
   // (n - 1) / 4 + 1 units, n / 4 rounded up.
   assign learn_estimate = learn_units == ESTIMATE_MAX ? ESTIMATE_MAX : learn_units + 1'b1;
   assign estimate_a = estimate[rule_a[4:0]];
-  assign estimate_b = estimate[rule_b[4:0]];
+  assign estimate_b = select_last ? estimate[0] : estimate[5'(rule_a[4:0] + 5'd1)];
 
   // Core choice, least work left first, then fewest jobs, then oldest
   // A job given now cannot start before its start delay, so cores with less
@@ -568,17 +617,30 @@ module cpfc_scheduler #(
   always_ff @(posedge clk) begin
     for (int s = 0; s < 4; s++) begin
       if (!rst_n) begin
-        next_rule[s] <= 7'd0;
+        next_rule[s] <= 6'd0;
+        last_rule[s] <= 1'b0;
+        passed_zero[s] <= 1'b0;
         rules_left[s] <= 7'd0;
         outstanding[s] <= '0;
         sent[s] <= 1'b0;
         abort_sent[s] <= 1'b0;
       end else begin
         if (allocate[s]) begin
-          next_rule[s] <= 7'd0;
+          next_rule[s] <= first_rule;
+          last_rule[s] <= first_last && first_rule != 6'd0;
+          passed_zero[s] <= first_rule == 6'd0;
           rules_left[s] <= rule_count;
         end else begin
-          next_rule[s] <= next_rule[s] + 7'(added[s]);
+          if (added[s] == 2'd1) begin
+            next_rule[s] <= after_a;
+            last_rule[s] <= rule_b_last && !passed_zero[s];
+          end else if (added[s] == 2'd2) begin
+            next_rule[s] <= after_b;
+            last_rule[s] <= after_b_last && !passed_zero[s];
+          end
+          if (added[s] != 2'd0 && (select_last || (added[s] == 2'd2 && rule_b_last))) begin
+            passed_zero[s] <= 1'b1;
+          end
           rules_left[s] <= rules_left[s] - 7'(added[s]);
         end
         outstanding[s] <= outstanding[s] + COUNT_WIDTH'(added[s]) - reported[s];
@@ -748,6 +810,18 @@ module cpfc_scheduler #(
   end
 
   assign idle = in_use == '0 && held == '0;
-  assign dispatched = next_rule;
+  // Rules dispatched from rule 0 on, as the merge counts them. A slot that
+  // starts from a later rule shows none until it has wrapped round.
+  always_comb begin
+    for (int s = 0; s < 4; s++) begin
+      if (rules_left[s] == '0) begin
+        dispatched[s] = 7'd64;
+      end else if (passed_zero[s]) begin
+        dispatched[s] = {1'b0, next_rule[s]};
+      end else begin
+        dispatched[s] = 7'd0;
+      end
+    end
+  end
 
 endmodule

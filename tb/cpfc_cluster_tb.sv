@@ -1749,6 +1749,100 @@ module cpfc_cluster_tb;
       end
     endtask
 
+    // One rule per turn count, rule i at word 5i, and EXIT in every later word.
+    // A count of t turns gives a counted loop of 2 + 3t cycles that ends with no
+    // match, and -1 gives MOV R0, 0 and EXIT.
+    function automatic rule_set rules_of_turns(string name, int turns[$]);
+      rule_set rules;
+      program_builder tail;
+      rules = new(name);
+      foreach (turns[i]) begin
+        program_builder code;
+        code = new();
+        if (turns[i] > 0) begin
+          code.emit(mov64_imm(6, turns[i]));
+          code.label("loop");
+          code.emit(alu64_imm(ALU_ADD, 6, -1));
+          code.jump(jmp_imm(JMP_JNE, 6, 0, 0), "loop");
+        end
+        code.emit(mov64_imm(0, 0));
+        code.emit(exit_insn());
+        void'(rules.place(code, 5 * i));
+        rules.rule_pc.push_back(8'(5 * i));
+      end
+      tail = new();
+      for (int address = 5 * turns.size(); address < 256; address++) begin
+        tail.emit(exit_insn());
+      end
+      void'(rules.place(tail, 5 * turns.size()));
+      return rules;
+    endfunction
+
+    // Eight rules of 14, 5, 14, 14, 32, 17, 11 and 53 cycles at eight cores,
+    // 160 of the 168 core-cycles, or six rules of 44, 5, 14, 5, 5 and 47 cycles
+    // at fewer cores, 120 of 126 at six. The longest rule is last in both.
+    function automatic rule_set long_rule_late_rules();
+      int turns[$];
+      if (CORES >= 8) begin
+        turns = '{4, 1, 4, 4, 10, 5, 3, 17};
+      end else begin
+        turns = '{14, 1, 4, 1, 1, 15};
+      end
+      return rules_of_turns("long_rule_late_rules", turns);
+    endfunction
+
+    // One-beat headers back to back after a clk reset and two headers alone, on
+    // one rule a core with the longest rule last in rule order. The long job
+    // goes out when every core already holds work, so the rate holds only if
+    // it is given to the core that will be free first.
+    task automatic run_long_rule_late();
+      real header_cycles;
+      int first;
+      start_test("long_rule_late");
+      reset_clk_domain(8);
+      repeat (10) @(posedge clk);
+      load_rule_set(long_rule_late_rules());
+      core_cycles_total = 0;
+      core_cycles_headers = 0;
+
+      // Headers alone
+      for (int i = 0; i < 2; i++) begin
+        header_item item;
+        item = random_header(i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+        drain();
+        $display("long_rule_late: header %0d alone, latency %0d", i,
+                 int'(desc_rise_cycle - 1 - last_first_beat_cycle));
+        repeat (100) @(posedge clk);
+      end
+
+      // Headers back to back
+      first = first_beat_cycles.size();
+      for (int i = 0; i < 240; i++) begin
+        header_item item;
+        item = random_header(2 + i, random, 0);
+        item.set_length(32);
+        item.expected_cause = 0;
+        item.expected_rule = 255;
+        offer(item);
+      end
+      drain();
+
+      // Rate over headers 40 to 239
+      header_cycles = mean_header_cycles(first + 40, first_beat_cycles.size() - 1);
+      $display("model core cycles a header %0.2f on %0d cores", real'(core_cycles_total) / real'(core_cycles_headers),
+               CORES);
+      $display("FIGURE header_cycles %0.2f", header_cycles);
+      slowest_header_cycles = header_cycles > slowest_header_cycles ? header_cycles : slowest_header_cycles;
+      if (header_cycles > HEADER_CYCLES_LIMIT) begin
+        fail($sformatf("long rule late takes %0.2f cycles a header, the limit is %0.0f", header_cycles,
+                       HEADER_CYCLES_LIMIT));
+      end
+    endtask
+
     // Counted loops at words 0, 5 and 10 with the given turns, a turn count of
     // -1 giving MOV R0, 0 and EXIT instead, and EXIT in every later word. Digit
     // d of the rule table starts its rule at word 5 x d.
@@ -1781,6 +1875,30 @@ module cpfc_cluster_tb;
       return rules;
     endfunction
 
+    // Turn counts of +turns, one a rule and separated by commas. Every field
+    // must be an integer, so that a typing error is refused rather than read
+    // as a different count.
+    function automatic void parse_turn_list(string text, ref int turns[$]);
+      int start;
+      start = 0;
+      for (int i = 0; i <= text.len(); i++) begin
+        if (i == text.len() || text.getc(i) == ",") begin
+          string field;
+          field = text.substr(start, i - 1);
+          if (field.len() == 0 || (field.len() == 1 && field.getc(0) == "-")) begin
+            fail($sformatf("rate_case: turns %s, expected integers separated by commas", text));
+          end
+          for (int j = 0; j < field.len(); j++) begin
+            if (!(field.getc(j) inside {["0":"9"]}) && !(j == 0 && field.getc(j) == "-")) begin
+              fail($sformatf("rate_case: turns %s, expected integers separated by commas", text));
+            end
+          end
+          turns.push_back(field.atoi());
+          start = i + 1;
+        end
+      end
+    endfunction
+
     // One rule set given by plusargs, for the random rule-set sweep. A turn
     // count of 0 would loop until the cycle limit traps, so the run refuses it
     // rather than measure a different rule set.
@@ -1791,33 +1909,64 @@ module cpfc_cluster_tb;
       int latency;
       int turns[3];
       string table_digits;
+      string turn_list;
+      string excluded;
+      int rule_turns[$];
+      rule_set rules;
       start_test("rate_case");
-      turns = '{17, 8, 2};
-      table_digits = "01222222";
       alone_count = 2;
-      void'($value$plusargs("turns0=%d", turns[0]));
-      void'($value$plusargs("turns1=%d", turns[1]));
-      void'($value$plusargs("turns2=%d", turns[2]));
-      void'($value$plusargs("rules=%s", table_digits));
       void'($value$plusargs("alone=%d", alone_count));
-      foreach (turns[i]) begin
-        if (turns[i] < -1 || turns[i] == 0 || turns[i] > 255) begin
-          fail($sformatf("rate_case: %0d turns at word %0d, expected -1 or 1 to 255", turns[i], 5 * i));
+
+      // One turn count a rule
+      // Rule i takes words 5i to 5i + 4 of the 256-word program memory, so at
+      // most 51 rules fit although the rule table holds 64.
+      if ($value$plusargs("turns=%s", turn_list)) begin
+        if ($value$plusargs("turns0=%s", excluded) || $value$plusargs("turns1=%s", excluded)
+            || $value$plusargs("turns2=%s", excluded) || $value$plusargs("rules=%s", excluded)) begin
+          fail("rate_case: +turns excludes +turns0, +turns1, +turns2 and +rules");
         end
-      end
-      if (table_digits.len() < 1 || table_digits.len() > 64) begin
-        fail($sformatf("rate_case: %0d rules, expected 1 to 64", table_digits.len()));
-      end
-      for (int i = 0; i < table_digits.len(); i++) begin
-        if (table_digits.getc(i) < "0" || table_digits.getc(i) > "2") begin
-          fail($sformatf("rate_case: rule table %s, expected digits 0 to 2", table_digits));
+        parse_turn_list(turn_list, rule_turns);
+        foreach (rule_turns[i]) begin
+          if (rule_turns[i] < -1 || rule_turns[i] == 0 || rule_turns[i] > 255) begin
+            fail($sformatf("rate_case: %0d turns for rule %0d, expected -1 or 1 to 255", rule_turns[i], i));
+          end
         end
+        if (rule_turns.size() > 51) begin
+          fail($sformatf("rate_case: %0d rules, expected 1 to 51 with one rule every five words",
+                         rule_turns.size()));
+        end
+        $display("rate_case: turns %s, rule i at word 5i, %0d cores", turn_list, CORES);
+        rules = rules_of_turns("rate_case_rules", rule_turns);
+      end else begin
+
+        // Three loops and a rule table
+        turns = '{17, 8, 2};
+        table_digits = "01222222";
+        void'($value$plusargs("turns0=%d", turns[0]));
+        void'($value$plusargs("turns1=%d", turns[1]));
+        void'($value$plusargs("turns2=%d", turns[2]));
+        void'($value$plusargs("rules=%s", table_digits));
+        foreach (turns[i]) begin
+          if (turns[i] < -1 || turns[i] == 0 || turns[i] > 255) begin
+            fail($sformatf("rate_case: %0d turns at word %0d, expected -1 or 1 to 255", turns[i], 5 * i));
+          end
+        end
+        if (table_digits.len() < 1 || table_digits.len() > 64) begin
+          fail($sformatf("rate_case: %0d rules, expected 1 to 64", table_digits.len()));
+        end
+        for (int i = 0; i < table_digits.len(); i++) begin
+          if (table_digits.getc(i) < "0" || table_digits.getc(i) > "2") begin
+            fail($sformatf("rate_case: rule table %s, expected digits 0 to 2", table_digits));
+          end
+        end
+        $display("rate_case: turns %0d %0d %0d, rule table %s, %0d cores", turns[0], turns[1], turns[2],
+                 table_digits, CORES);
+        rules = rate_case_rules(turns, table_digits);
       end
-      $display("rate_case: turns %0d %0d %0d, rule table %s, %0d cores", turns[0], turns[1], turns[2], table_digits,
-               CORES);
+
       reset_clk_domain(8);
       repeat (10) @(posedge clk);
-      load_rule_set(rate_case_rules(turns, table_digits));
+      load_rule_set(rules);
 
       // Headers alone
       for (int i = 0; i < alone_count; i++) begin
@@ -2101,6 +2250,7 @@ module cpfc_cluster_tb;
       run_idle_dispatch();
       run_near_core_wait();
       run_queued_start_delay();
+      run_long_rule_late();
       expect_counters();
 
       // Sign-off reads the last figure of a run, so the slower rate goes last.
@@ -2498,6 +2648,7 @@ module cpfc_cluster_tb;
       "long_rules": bench.run_long_rules();
       "mixed_rules": bench.run_mixed_rules();
       "long_after_short": bench.run_long_after_short();
+      "long_rule_late": bench.run_long_rule_late();
       "rate_case": bench.run_rate_case();
       "idle_dispatch": bench.run_idle_dispatch();
       "near_core_wait": bench.run_near_core_wait();

@@ -10,6 +10,7 @@ import sys
 from pathlib import Path
 
 HEADER_CYCLES_LIMIT = 21.0
+LONG_RULE_CYCLES = 45
 TURN_CHOICES = [-1, 1, 2, 3, 5, 8, 11, 14, 17, 19, 22]
 ALONE_COUNT = 2
 root = Path(__file__).resolve().parent.parent
@@ -18,6 +19,9 @@ parser = argparse.ArgumentParser(description="Run seeded random rule sets throug
                                  "each header rate against the condition that the interface states.")
 parser.add_argument("--seed", type=int, default=1)
 parser.add_argument("--sets", type=int, default=60)
+parser.add_argument("--draw", choices=["tables", "lengths", "long"], default="tables",
+                    help="three loops and a rule table, one drawn length a rule, or sets built round one to "
+                         "three long rules")
 parser.add_argument("--jobs", type=int, default=1, help="bench builds and runs at once")
 parser.add_argument("--out", type=Path, default=root / "build" / "rate_sweep")
 parser.add_argument("--rtl", type=Path, help="folder whose files replace the checkout's RTL files of the same name")
@@ -40,16 +44,65 @@ def estimated_cycles(turns):
     return 2 if turns < 0 else 2 + 3 * turns
 
 
-generator = random.Random(args.seed)
-rule_sets = []
-while len(rule_sets) < args.sets:
+def draw_tables():
     cores = generator.choice([6, 7, 8])
     turns = [generator.choice(TURN_CHOICES) for _ in range(3)]
     rule_count = generator.randint(cores - 2, 2 * cores + 4)
     table = "".join(generator.choice("0012") for _ in range(rule_count))
     estimate = sum(estimated_cycles(turns[int(digit)]) for digit in table)
     if 10 * cores <= estimate <= 21 * cores:
-        rule_sets.append({"number": len(rule_sets) + 1, "cores": cores, "turns": turns, "table": table})
+        return {"cores": cores, "turns": turns, "table": table}
+    return None
+
+
+# A third of the rules take 26 to 65 cycles (8 to 21 turns) and the rest 5 to
+# 17 (1 to 5 turns), in random order, which puts a long rule late in rule order
+# in many sets.
+def draw_lengths():
+    cores = generator.choice([6, 7, 8])
+    rule_count = generator.randint(3, 2 * cores)
+    long_count = round(rule_count / 3)
+    turns = [generator.randint(8, 21) for _ in range(long_count)]
+    turns += [generator.randint(1, 5) for _ in range(rule_count - long_count)]
+    generator.shuffle(turns)
+    estimate = sum(estimated_cycles(count) for count in turns)
+    if 0.75 * 21 * cores <= estimate <= 21 * cores:
+        return {"cores": cores, "turns": turns, "table": "-"}
+    return None
+
+
+# One to three rules of 47 to 65 cycles (15 to 21 turns), up to four of 26 to
+# 44 (8 to 14 turns) and 2 to 2 x N of 5 to 17, in random order, from 90% to
+# 100% of 20 x N core-cycles. About half the sets hold one long rule, which
+# tries the interface's condition near its edge.
+def draw_long():
+    cores = generator.choice([6, 7, 8])
+    turns = [generator.randint(15, 21) for _ in range(generator.choice([1, 1, 2, 3]))]
+    turns += [generator.randint(8, 14) for _ in range(generator.randint(0, 4))]
+    turns += [generator.randint(1, 5) for _ in range(generator.randint(2, 2 * cores))]
+    generator.shuffle(turns)
+    estimate = sum(estimated_cycles(count) for count in turns)
+    if 0.9 * 20 * cores <= estimate <= 20 * cores:
+        return {"cores": cores, "turns": turns, "table": "-"}
+    return None
+
+
+# Rules of 45 cycles or more, counted from the loops' turns
+def long_rules(rule_set):
+    if rule_set["table"] == "-":
+        lengths = [estimated_cycles(count) for count in rule_set["turns"]]
+    else:
+        lengths = [estimated_cycles(rule_set["turns"][int(digit)]) for digit in rule_set["table"]]
+    return sum(length >= LONG_RULE_CYCLES for length in lengths)
+
+
+generator = random.Random(args.seed)
+draw = {"tables": draw_tables, "lengths": draw_lengths, "long": draw_long}[args.draw]
+rule_sets = []
+while len(rule_sets) < args.sets:
+    rule_set = draw()
+    if rule_set is not None:
+        rule_sets.append(dict(rule_set, number=len(rule_sets) + 1))
 
 # Bench sources, as make bench-six-cores takes them
 design = json.loads((root / "designs" / "cluster.json").read_text())
@@ -67,7 +120,7 @@ if args.rtl and not replaced:
 sources = [root / "tb/cells/ICGx1_ASAP7_75t_R.sv", root / "rtl/models/fakeram_256x64.v",
            root / "rtl/models/fakeregfile_64x64.v"] + rtl_files + [root / name for name in design["bench"]["files"]]
 rtl_text = f"checkout with {' '.join(replaced)} from {args.rtl.resolve()}" if replaced else "checkout"
-print(f"rate sweep: seed {args.seed}, {args.sets} sets, RTL of the {rtl_text}")
+print(f"rate sweep: seed {args.seed}, {args.sets} sets drawn as {args.draw}, RTL of the {rtl_text}")
 
 # Benches
 benches = {}
@@ -114,9 +167,13 @@ for cores in sorted(benches):
 # One set
 def run(rule_set):
     turns = rule_set["turns"]
-    plusargs = ["+test=rate_case", f"+seed={args.seed}", f"+turns0={turns[0]}", f"+turns1={turns[1]}",
-                f"+turns2={turns[2]}", f"+rules={rule_set['table']}", f"+alone={ALONE_COUNT}"]
-    log = args.out / "logs" / f"set_{rule_set['number']:04d}.log"
+    if args.draw == "tables":
+        rule_plusargs = [f"+turns0={turns[0]}", f"+turns1={turns[1]}", f"+turns2={turns[2]}",
+                         f"+rules={rule_set['table']}"]
+    else:
+        rule_plusargs = [f"+turns={','.join(map(str, turns))}"]
+    plusargs = ["+test=rate_case", f"+seed={args.seed}"] + rule_plusargs + [f"+alone={ALONE_COUNT}"]
+    log = args.out / "logs" / f"{prefix}set_{rule_set['number']:04d}.log"
     result = dict(rule_set, latency=None, core_cycles=None, header_cycles=None)
     try:
         completed = subprocess.run([str(benches[rule_set["cores"]])] + plusargs, capture_output=True, text=True,
@@ -159,7 +216,8 @@ def run(rule_set):
     # Conditions
     result["held"] = result["required"] = False
     if result["latency"] is not None and result["core_cycles"] is not None:
-        result["held"] = result["core_cycles"] <= 20 * rule_set["cores"] and result["latency"] + 3 <= 75
+        result["held"] = result["core_cycles"] <= 20 * rule_set["cores"] and result["latency"] + 3 <= 75 \
+            and long_rules(rule_set) <= 1
         result["required"] = result["core_cycles"] <= 21 * rule_set["cores"] and result["latency"] + 3 <= 84
     return result
 
@@ -172,17 +230,22 @@ def line(result):
     condition = "held" if result["held"] else "required" if result["required"] else "outside"
     if result["result"].startswith("error"):
         condition = "-"
-    return (f"{result['number']:<5} {result['cores']:<6} {','.join(map(str, result['turns'])):<10} "
-            f"{result['table']:<21} {number_text(result['latency'], 0):>7} {number_text(result['core_cycles'], 2):>11} "
+    return (f"{result['number']:<5} {result['cores']:<6} {','.join(map(str, result['turns'])):<{turns_width}} "
+            f"{result['table']:<{table_width}} {number_text(result['latency'], 0):>7} {number_text(result['core_cycles'], 2):>11} "
             f"{number_text(result['header_cycles'], 2):>13}  {condition:<9} {result['result']}")
 
 
+# The default draw keeps its file names, and the other draw's files carry its
+# name, so that both can share one folder.
+prefix = "" if args.draw == "tables" else f"{args.draw}_"
+turns_width = max([10] + [len(",".join(map(str, rule_set["turns"]))) for rule_set in rule_sets])
+table_width = 21 if args.draw == "tables" else 5
 (args.out / "logs").mkdir(parents=True, exist_ok=True)
-results_path = args.out / f"results_seed_{args.seed}.txt"
+results_path = args.out / f"{prefix}results_seed_{args.seed}.txt"
 results = []
 with open(results_path, "w") as results_file, concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
-    results_file.write(f"# seed {args.seed}, {args.sets} sets, RTL of the {rtl_text}\n")
-    heading = (f"{'set':<5} {'cores':<6} {'turns':<10} {'rules':<21} {'latency':>7} {'core_cycles':>11} "
+    results_file.write(f"# seed {args.seed}, {args.sets} sets drawn as {args.draw}, RTL of the {rtl_text}\n")
+    heading = (f"{'set':<5} {'cores':<6} {'turns':<{turns_width}} {'rules':<{table_width}} {'latency':>7} {'core_cycles':>11} "
                f"{'header_cycles':>13}  {'condition':<9} result")
     results_file.write(heading + "\n")
     print(heading)
@@ -195,7 +258,7 @@ with open(results_path, "w") as results_file, concurrent.futures.ThreadPoolExecu
 # Summary
 judged = [result for result in results if not result["result"].startswith("error")]
 errors = [result for result in results if result["result"].startswith("error")]
-rows = [("20 x N core-cycles, L + 3 <= 75 (held)", [result for result in judged if result["held"]]),
+rows = [("20 x N, L + 3 <= 75, one long rule (held)", [result for result in judged if result["held"]]),
         ("21 x N core-cycles, L + 3 <= 84 (required)", [result for result in judged if result["required"]]),
         ("All judged sets", judged)]
 summary = [f"{'Condition':<45} {'Sets':>5} {'Over 21':>8} {'Slowest':>8}"]
@@ -216,7 +279,7 @@ if not rows[0][1]:
     reasons.append("no set fell inside the held condition")
 verdict = f"rate sweep FAIL: {'; '.join(reasons)}" if reasons else "rate sweep PASS"
 summary.append(verdict)
-(args.out / f"summary_seed_{args.seed}.txt").write_text("\n".join(summary) + "\n")
+(args.out / f"{prefix}summary_seed_{args.seed}.txt").write_text("\n".join(summary) + "\n")
 print()
 print("\n".join(summary))
 print(f"results in {results_path}")

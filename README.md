@@ -19,11 +19,16 @@ of four cycles (`runs/scheduler_work_estimates.rst`,
 while its work left is within three units of the least work left of any
 core, so that a job waits for a near core rather than queue behind a long
 rule, and of two rules dispatched together the one with the larger estimate
-takes the first core (`runs/scheduler_near_cores.rst`). With that, rules of
-different lengths keep one header every 21 cycles within the condition that
-the interface's Latency section states, at most 20 x `NUM_CORES` core-cycles
-a header and `L` + 3 at most 75 cycles. Beyond it the rate can fall short of
-the requirement (listed under Open). The `clk` logic takes its reset one
+takes the first core (`runs/scheduler_near_cores.rst`). A slot's rules go
+out in rule order from the first rule of 45 cycles or more and wrap round to
+rule 0, so that the long rule goes out while cores are still free rather
+than queue behind the short rules ahead of it
+(`runs/scheduler_first_long_rule.rst`). Rules of any lengths in any order
+then keep one header every 21 cycles in every random set run within the
+interface's Latency condition, at most 20 x `NUM_CORES` core-cycles a
+header, at most one rule of 45 cycles or more and `L` + 3 at most 75 cycles.
+The condition is measured, not proven, and beyond it the rate can fall short
+of the requirement (listed under Open). The `clk` logic takes its reset one
 `clk_axil` cycle after the AXI4-Lite slave sees it, so that no ready is high
 at an edge inside a `clk` reset (`runs/axil_clk_reset.rst`). The
 slot choice registers each slot's readiness a cycle ahead and finds the
@@ -84,7 +89,7 @@ targets that are still missed stand in `tb/pending` with their figures.
 | | | Top +9.4 ps setup at SS, +3.4 ps hold at FF (sign-off fails `clocks` and `routing`) | `cluster_signoff_dd564fa`, dd564fa |
 | | | Flat across the hierarchy +6.6 ps setup at SS, +3.4 ps hold at FF | `make checks` in `main_ba7f7f6`, dd564fa |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 20.03 (eleven rules of 8 cycles and one of 53); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles) and 18.25 (seven of 8 cycles and one of 47). Missed by random rule sets beyond 20 x `NUM_CORES` core-cycles or `L` + 3 of 75, up to 22.67 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, f23908e, and the same figures in `cluster_signoff_dd564fa` and on scratch benches of ba7f7f6; `runs/scheduler_near_cores.rst` |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 17.69 (eleven rules of 8 cycles and one of 53), 20.12 (eight rules of 5 to 53 cycles, the longest last); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles), 17.16 (seven of 8 cycles and one of 47) and 20.47 (six rules of 5 to 47 cycles). Held by all 288 random sets inside the interface's condition, missed by 16 of 489 inside 21 x `NUM_CORES` and 84 cycles, up to 22.83 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, and `make rate-sweep`; `runs/scheduler_first_long_rule.rst` |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 189,786 (8 x 20,326 and 27,178) | `cluster_signoff_dd564fa`, dd564fa |
@@ -139,13 +144,18 @@ Open:
   the allocation order gave between 20,681 and 21,164 cells
   (`runs/scheduler_slot_choice.rst`), so a small change of the top's RTL can
   cross the limit.
-* The header rate falls short of the requirement for some rule sets. The
-  scheduler binds each job to a core when it dispatches it, so a long rule
-  that comes late in rule order can find every core with room already given
-  short jobs. Of 1,407 random rule sets within 21 x `NUM_CORES` core-cycles
-  and `L` + 3 of 84 cycles, 40 ran slower than 21 cycles a header, up to
-  22.67. All 1,215 within 20 x `NUM_CORES` and 75 cycles met it, and that is
-  the condition the interface states (`runs/scheduler_near_cores.rst`,
+* The header rate falls short of the requirement for some rule sets. Each
+  job is bound to a core when it is dispatched, and only the first rule of 45
+  cycles or more goes out ahead of the short ones. A second long rule late in
+  rule order can find every core with room already given short jobs: rules
+  of 47, 14, 14, 14, 11, 5 and 53 cycles at eight cores run at 21.18 cycles a
+  header with 158 core-cycles and `L` = 70, which is why the interface's
+  condition allows one long rule. Of 489 random sets inside 21 x `NUM_CORES`
+  and `L` + 3 of 84 cycles, 16 ran slower than 21 cycles a header, up to
+  22.83, and all 288 inside the interface's condition met it. Two sets
+  between 20 and 21 x `NUM_CORES` that met the rate before the change now
+  miss it, at 21.11 and 21.21, because a rule of 38 or 44 cycles at rule 0
+  goes last behind a long rule 1 (`runs/scheduler_first_long_rule.rst`,
   `tb/pending` row `header_rate_condition`).
 * `mixed_rules` at eight cores runs at 17.51 cycles a header, 0.01 slower
   than at 11cde4e, and 39 short rules at 20.53 against 20.52 with the age
