@@ -90,6 +90,12 @@ set ::clock_tree_built 1
 read_sdc constraints/cluster.sdc
 estimate_parasitics -placement
 report_cluster_clocks "balanced"
+
+# Port registers
+report_port_skew clk "balanced"
+balance_port_registers clk 35.0 25.0
+estimate_parasitics -placement
+report_port_skew clk "after the moves"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1

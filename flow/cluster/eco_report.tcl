@@ -19,6 +19,7 @@ read_spef -corner fast $build/$stage.spef
 read_sdc constraints/cluster.sdc
 
 report_cluster_clocks "after $stage, extracted"
+report_port_skew clk "after $stage, extracted"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay min -corner fast -group_path_count 10 -endpoint_path_count 1 -format end

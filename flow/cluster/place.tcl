@@ -416,7 +416,11 @@ if {$setup_messages ne ""} {
 }
 
 # Legalization
-detailed_placement
+# A cell that global placement leaves deep inside a blocked part of the core lies more than the
+# default 500 sites from a free row. One register of the AXI4-Lite read data did so after a global
+# placement that diverged and went back to a snapshot at 20% overflow, so this first legalization
+# may move cells further.
+detailed_placement -max_displacement {2000 400}
 write_db $build/3_1_global_place.odb
 estimate_parasitics -placement
 report_worst_slack -max

@@ -59,6 +59,7 @@ read_spef -corner fast $build/6_final.spef
 # Port budgets from the extracted clock arrivals, as in the ECO stages
 read_sdc constraints/cluster.sdc
 report_cluster_clocks "routed, extracted"
+report_port_skew clk "routed, extracted"
 report_checks -path_delay max -corner slow -fields {slew cap fanout} -digits 1
 report_checks -path_delay min -corner fast -digits 1
 report_checks -path_delay max -corner slow -group_path_count 10 -endpoint_path_count 1 -format end

@@ -30,10 +30,12 @@ report_worst_slack -min -digits 1
 # along the same edge, where a via's landing next to a partition's edge is too close. The
 # layer gets a temporary blockage 0.2 um deep along 10 um of that edge while its nets are
 # routed again.
-set marker_nets {}
-set edge_strips {}
-set drc_file $build/reports/8_timing_eco_route_drc.rpt
-if {[file exists $drc_file]} {
+proc route_markers {block drc_file} {
+  set marker_nets {}
+  set edge_strips {}
+  if {![file exists $drc_file]} {
+    return [list $marker_nets $edge_strips]
+  }
   set report [open $drc_file]
   set sources ""
   foreach line [split [read $report] "\n"] {
@@ -72,7 +74,30 @@ if {[file exists $drc_file]} {
     }
   }
   close $report
+  return [list $marker_nets $edge_strips]
 }
+
+# A net name in the router's report may carry backslashes that the database's name lacks.
+proc marker_net {block name} {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
+  return $net
+}
+
+proc block_edges {block edge_strips} {
+  set strips {}
+  foreach strip $edge_strips {
+    lassign $strip layer x1 y1 x2 y2
+    lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
+    puts [format "slew eco: %s blocked at (%.2f, %.2f) - (%.2f, %.2f) while its nets are routed" $layer $x1 $y1 $x2 $y2]
+  }
+  return $strips
+}
+
+lassign [route_markers $block $build/reports/8_timing_eco_route_drc.rpt] marker_nets edge_strips
 puts "slew eco: [dict size $marker_nets] nets on the last route's markers, [llength $edge_strips] edge blockages"
 
 # Register clock pins near the limit
@@ -334,18 +359,12 @@ foreach inst [$block getInsts] {
   }
 }
 foreach name [dict keys $marker_nets] {
-  set net [$block findNet $name]
+  set net [marker_net $block $name]
   if {$net ne "NULL"} {
     dict set touched $name $net
   }
 }
-set strips {}
-foreach strip $edge_strips {
-  lassign $strip layer x1 y1 x2 y2
-  lappend strips [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
-    [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1] [ord::microns_to_dbu $x2] [ord::microns_to_dbu $y2]]
-  puts [format "slew eco: %s blocked at (%.2f, %.2f) - (%.2f, %.2f) while its nets are routed" $layer $x1 $y1 $x2 $y2]
-}
+set strips [block_edges $block $edge_strips]
 foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -358,52 +377,78 @@ global_route -end_incremental -congestion_report_file $build/reports/10_slew_eco
 # Detailed route of the touched nets
 # A pin beside a new cell can be left without an access point (DRT-1231), as in the
 # ECO rounds: that cell's other nets then lose their wires too and the route is run again.
-set_detailed_routing_layers
-for {set attempt 1} {1} {incr attempt} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route \
-      -output_drc $build/reports/10_slew_eco_route_drc.rpt \
-      -droute_end_iter 20 \
-      -verbose 1
-  } message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
-    break
-  }
-  if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
-    error $message
-  }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "slew eco: no instance $inst_name for $pin_name"
-  }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      puts "slew eco: wire of [$net getName] taken off for $inst_name"
-      odb::dbWire_destroy [$net getWire]
+proc route_touched {block drc_file} {
+  for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {
+      detailed_route \
+        -output_drc $drc_file \
+        -droute_end_iter 20 \
+        -verbose 1
+    } message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    if {$attempt == 5 || ![regexp {Pin (\S+) does not have access point} $output -> pin_name]} {
+      error $message
+    }
+    set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ {}} $inst_name]]
+    }
+    if {$inst eq "NULL"} {
+      error "slew eco: no instance $inst_name for $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        puts "slew eco: wire of [$net getName] taken off for $inst_name"
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
+  set markers 0
+  if {[file exists $drc_file]} {
+    set report [open $drc_file]
+    set markers [regexp -all -line {^\s*violation type:} [read $report]]
+    close $report
+  }
+  return $markers
 }
 
+set_detailed_routing_layers
+set drc_file $build/reports/10_slew_eco_route_drc.rpt
+set markers [route_touched $block $drc_file]
 foreach strip $strips {
   odb::dbObstruction_destroy $strip
 }
-
-set markers 0
-if {[file exists $build/reports/10_slew_eco_route_drc.rpt]} {
-  set report [open $build/reports/10_slew_eco_route_drc.rpt]
-  set markers [regexp -all -line {^\s*violation type:} [read $report]]
-  close $report
-}
 puts "slew eco detailed route: $markers violations"
+
+# Markers of this route
+# The reroute can leave markers of its own against a partition's edge. Their nets are
+# routed again, with edge blockages where they touch an obstruction, for up to three rounds.
+for {set round 1} {$markers > 0 && $round <= 3} {incr round} {
+  file copy -force $drc_file $build/reports/10_slew_eco_route_drc_$round.rpt
+  lassign [route_markers $block $drc_file] round_nets round_strips
+  global_route -start_incremental
+  set strips [block_edges $block $round_strips]
+  foreach name [dict keys $round_nets] {
+    set net [marker_net $block $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set markers [route_touched $block $drc_file]
+  foreach strip $strips {
+    odb::dbObstruction_destroy $strip
+  }
+  puts "slew eco marker round $round: [dict size $round_nets] nets routed again, $markers violations"
+}
 if {$markers > 0} {
-  puts "WARNING: the slew ECO's detailed routing left $markers violations, listed in $build/reports/10_slew_eco_route_drc.rpt"
+  puts "WARNING: the slew ECO's detailed routing left $markers violations, listed in $drc_file"
 }
 
 # Fill
