@@ -171,3 +171,8 @@ handoff_ba7f7f6,both,handoff,,,,,,,,,3bff214,"make handoff from main_ba7f7f6 and
 ci_3bff214,both,ci,,,,,,,,,3bff214,".ci/run on a clean clone with an empty HOME beside the hand-off build: 566 s, ended without a make error"
 correlation_ba7f7f6,both,correlation,,,,,,,,,3bff214,"make correlation on main_ba7f7f6 and the partition against cluster_signoff_dd564fa and partition_signoff_dd564fa: functional-mode gaps within 0.3 ps with the SDC after the parasitics"
 ci_878cc8e,both,ci,,,,,,,,,878cc8e,".ci/run on a clean clone with an empty HOME, machine otherwise idle: 518 s, exit 0"
+rate_sweep_b27ef97,cluster,bench,,,,,,,,,b27ef97,"make rate-sweep, long draw seed 1 (200 sets), lengths seeds 3 and 4 (90 and 150), tables seed 5 (60): inside the interface's condition 0 of 288 over 21 cycles a header (5 on 2e21d95 by --rtl), inside 21 x NUM_CORES and 84 cycles 16 of 489 over, up to 22.83 (56 on 2e21d95, up to 23.38); two sets that met the rate on 2e21d95 miss it"
+partition_signoff_b27ef97,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b27ef97,"signoff run on the partition built again from unchanged sources: SIGNOFF PASS, 29 passed, 19.214 mW, the figures of partition_signoff_dd564fa"
+cluster_function_b27ef97,cluster,function,,,,,,,,,b27ef97,"signoff run --only lock,design,bench,coverage,mutants: 5 passed, mutants 96.7% and 95% (survivors 15 and 104), coverage 99.1% and 98.4%, bench_max_header_cycles 20.53"
+ci_a8a041d,both,ci,,,,,,,,,a8a041d,".ci/run on a clean clone with an empty HOME beside the top's detailed route: 660 s, exit 0"
+main_a8a041d,cluster,6_final,-70.4,-4829.1,8.0,0,72,,,,a8a041d,"top from synthesis on the RTL of b27ef97: 20,689 synthesized cells; place +12.5/+12.7, CTS +13.6/+14.0 after 21 port registers moved (farthest +83.0 to -14.2 ps at SS), GR 0 overflow -58.4/+11.0 TNS -97.7, detailed route 20 iterations to 72 markers (71 where the merge box meets the strip), routed port skew 23.5 ps at SS; ECO rounds not finished in the session"

@@ -34,29 +34,39 @@ at an edge inside a `clk` reset (`runs/axil_clk_reset.rst`). The
 slot choice registers each slot's readiness a cycle ahead and finds the
 oldest ready slot by allocation order, which takes it off the dispatch path
 without changing any cycle of the design's behaviour
-(`runs/scheduler_slot_choice.rst`). The partition's RTL and layout did not
-change, and at dd564fa it gives SIGNOFF PASS with 29 checks (run
-`partition_signoff_dd564fa`).
+(`runs/scheduler_slot_choice.rst`). The partition's RTL and flow did not
+change. Built again from them, it gives SIGNOFF PASS with 29 checks at
+b27ef97 (run `partition_signoff_b27ef97`), with the figures of
+`partition_signoff_dd564fa`.
 
-The top is not signed off on the current RTL. Its layout of ba7f7f6 (run
-`main_ba7f7f6`, `runs/cluster_slot_choice_layout.rst`) meets timing, and
-sign-off at dd564fa (run `cluster_signoff_dd564fa`) passed 26 checks with
-+9.4 ps of setup at func SS and +3.4 ps of hold at func FF, 20,681 cells of
-the top's own logic against the limit of 21,000, and 0.69% of IR drop. It
-fails `clocks`, where the port registers of `clk` spread 79.6 ps at SS
-against 62.1 ps, with `decided[3]` and `merge.next_slot[1]` on late leaves of
-the register tree, and `routing`, on two router markers that the slew
-stage's reroute left against obstructions. `record` stays open until a
-layout of the current RTL passes, and `slack` now passes. `make checks`
-passed all five checks on this layout, flat timing at +6.6 ps of setup and
-+3.4 ps of hold. The last signed-off top is `main_bd0558e` on the RTL of
-fc79f96 (run `cluster_record_fc79f96`). `make handoff` was built from this
-layout (LEF, SDC and cell checks pass at both levels, and its manifest
-carries the top's SIGNOFF FAIL), and `make correlation` finds the flow's
-slacks within 0.3 ps of sign-off's in functional mode. The integration
-notes now give this layout's figures from `make handoff-figures` and its
-sign-off runs, and say that it is not signed off. Their scan-chain table and
-the cell-check figures are still those of baacbf6.
+The top is not signed off on the current RTL, and its layout of this RTL did
+not finish. Run `main_a8a041d` took the top from synthesis on the RTL of
+b27ef97 with the flow of a8a041d (`runs/cluster_first_long_rule_layout.rst`).
+Its synthesis is 20,689 cells of the top's own logic against the limit of
+21,000. The flow now moves port registers that the clock tree leaves far
+from the mean onto nearer leaves. It moved 21, and on the routed and
+extracted database the farthest port register of `clk` lies 23.5 ps from
+the mean at SS, against 83.0 ps before the moves and the limit of 62.1 ps.
+Detailed routing ended with 72 markers, 71 of them in one dense spot where
+the merge box meets the strip, and setup at -70.4 ps before the ECO rounds.
+The ECO rounds had started when this was written. The slew stage's new
+rounds against router markers, GDS, sign-off of the top, `make checks`,
+`make handoff` and `make correlation` were not reached.
+
+The last layout of the top that went through sign-off is `main_ba7f7f6` on
+the RTL of ba7f7f6 (run `cluster_signoff_dd564fa`). It passed 26 checks,
+with +9.4 ps of setup at func SS, +3.4 ps of hold at func FF and 0.69% of IR
+drop, and failed `clocks` on 79.6 ps of port skew and `routing` on two
+router markers against obstructions. It holds the AXI4-Lite reset mend but
+not the dispatch from the first long rule. `make checks` passed all five
+checks on it, flat timing at +6.6 ps of setup and +3.4 ps of hold, `make
+handoff` was built from it (its manifest carries the top's SIGNOFF FAIL), and
+the integration notes give its figures and say that it is not signed off.
+Their scan-chain table and the cell-check figures are still those of
+baacbf6. The last top that passed sign-off is `main_bd0558e` on the RTL of
+fc79f96 (run `cluster_record_fc79f96`). It lacks the AXI4-Lite reset mend of
+dbc35ff, the scheduler's work estimates and near-core choice, the slot choice
+registered ahead and the dispatch from the first long rule.
 
 Release 1.0 is commit 12b6033. `make release` on a clean clone gave SIGNOFF
 PASS with `--release` at both levels (29 and 30 checks), passed the five own
@@ -85,21 +95,21 @@ targets that are still missed stand in `tb/pending` with their figures.
 
 | Target | Specification | Measured | Run, commit |
 |---|---|---|---|
-| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_dd564fa`, dd564fa |
-| | | Top +9.4 ps setup at SS, +3.4 ps hold at FF (sign-off fails `clocks` and `routing`) | `cluster_signoff_dd564fa`, dd564fa |
+| Clock | 805.66 MHz (1241.2 ps) | Partition +17.4 ps setup at SS, +6.7 ps hold at FF | `partition_signoff_b27ef97`, b27ef97 |
+| | | Top on the RTL of ba7f7f6, +9.4 ps setup at SS, +3.4 ps hold at FF (sign-off fails `clocks` and `routing`) | `cluster_signoff_dd564fa`, dd564fa |
 | | | Flat across the hierarchy +6.6 ps setup at SS, +3.4 ps hold at FF | `make checks` in `main_ba7f7f6`, dd564fa |
 | | | Top on the RTL of fc79f96, last signed off, +1.2 ps setup at SS, +11.9 ps hold at FF | `cluster_record_fc79f96`, fc79f96 |
-| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 17.69 (eleven rules of 8 cycles and one of 53), 20.12 (eight rules of 5 to 53 cycles, the longest last); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles), 17.16 (seven of 8 cycles and one of 47) and 20.47 (six rules of 5 to 47 cycles). Held by all 288 random sets inside the interface's condition, missed by 16 of 489 inside 21 x `NUM_CORES` and 84 cycles, up to 22.83 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores`, and `make rate-sweep`; `runs/scheduler_first_long_rule.rst` |
+| Header rate | 21 cycles a header at most | 12.85 (firewall workload), 20.53 (39 short rules), 19.53 (three rules of 50 cycles), 17.51 (rules of 53, 26 and 8 cycles), 17.69 (eleven rules of 8 cycles and one of 53), 20.12 (eight rules of 5 to 53 cycles, the longest last); at six cores 18.66 (two rules of 56 cycles), 18.66 (53, 26 and 8 cycles), 17.16 (seven of 8 cycles and one of 47) and 20.47 (six rules of 5 to 47 cycles). Held by all 288 random sets inside the interface's condition, missed by 16 of 489 inside 21 x `NUM_CORES` and 84 cycles, up to 22.83 | bench `workload`, `short_rules`, `pipeline` and `make bench-six-cores` at b27ef97, the first three also in `cluster_function_b27ef97`, and `make rate-sweep`; `runs/scheduler_first_long_rule.rst` |
 | Halt to descriptor | 6 cycles at most | 4 cycles | bench `latency`, 0dc1377 |
 | Taken conditional jump | 2 bubbles at most | 1 bubble | bench `latency`, 0dc1377 |
 | Placed cells | about 198,000 at eight cores (corrected from 174,000) | 189,786 (8 x 20,326 and 27,178) | `cluster_signoff_dd564fa`, dd564fa |
-| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,681 synthesized cells, buffers and ties aside (20,045 at f23908e, 24,512 at 43c5e9b) | synthesis of `main_ba7f7f6`, ba7f7f6 |
+| Top's own logic | about 14,000 cells, at most 21,000 in sign-off | 20,689 synthesized cells, buffers and ties aside (20,681 at ba7f7f6, 24,512 at 43c5e9b) | sign-off's `size` check on the synthesis of `main_a8a041d`, a8a041d |
 | Outline | 7,709 um² partition, 117,072 um² top box | 7,708.5 and 117,071.0 um² | `partition_signoff_43c5e9b` and `cluster_signoff_43c5e9b` |
 | Cells outside the approved list | 0 | 0 at every stage of both levels | cell check of each stage |
 | SLVT share | 28% at most | partition 0.9%, top 6.0% | `make checks` in `main_ba7f7f6`, dd564fa |
 | Static IR drop | 1% partition, 2% top | 0.76% and 0.69% | `partition_signoff_43c5e9b` and `cluster_signoff_dd564fa` |
-| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_dcb920d`, dcb920d, and `cluster_signoff_dd564fa`, dd564fa |
-| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.1% and 98.4% | `partition_signoff_dcb920d`, dcb920d, and `cluster_signoff_dd564fa`, dd564fa |
+| Mutants caught | 85% of 30, 70% of 20 | partition 96.7% and 95%, top 96.7% and 95% | `partition_signoff_b27ef97` and `cluster_function_b27ef97`, b27ef97 |
+| Coverage | 90% of lines and branches | partition 100% and 99.6%, top 99.1% and 98.4% | `partition_signoff_b27ef97` and `cluster_function_b27ef97`, b27ef97 |
 
 Figures at SS are at 0.63 V and 100 C with 5% OCV, 37 ps setup and 8 ps hold
 uncertainty. Every figure that rests on the typical-only SRAM views is an
@@ -111,16 +121,20 @@ sign-off's figures in `runs/signoff.csv`.
 Closed: the scheduler's core choice by estimated work left, near the least
 work left, with the longer of two rules on the first core, and the bench's
 `mixed_rules`, `long_after_short`, `idle_dispatch`, `near_core_wait` and
-`queued_start_delay` cases (`runs/scheduler_near_cores.rst`); the AXI4-Lite
+`queued_start_delay` cases (`runs/scheduler_near_cores.rst`); the dispatch
+from each header's first rule of 45 cycles or more, with the bench's
+`long_rule_late` case and the sweep's draw round long rules
+(`runs/scheduler_first_long_rule.rst`); the AXI4-Lite
 readies in a reset of `clk`, with the bench's `reset_clk_axil_read` and
 `reset_clk_axil_write` cases (`runs/axil_clk_reset.rst`); the documents'
 statements on the reset timing, the crossing handshake, a read that waits
 through a `clk` reset, the core choice and the header-rate condition; the
 top's setup and flat timing on the current RTL, with the slot choice
 registered ahead (`runs/scheduler_slot_choice.rst`,
-`runs/cluster_slot_choice_layout.rst`); the partition signed off at dd564fa;
+`runs/cluster_slot_choice_layout.rst`); the partition signed off at b27ef97;
 the size of the top's logic under sign-off's limit; the random rule-set sweep
-as `make rate-sweep` (`tb/README.rst`); the cause of the second ECO round's setup loss (5024382). Still closed
+as `make rate-sweep` (`tb/README.rst`); the cause of the second ECO round's
+setup loss (5024382). Still closed
 from earlier work: both levels of the 8eb344d flow and release 1.0; the
 top's ECO rounds routing only the nets they touch
 (`runs/cluster_eco_touched_nets.rst`, `runs/flow_signoff_correlation.rst`);
@@ -128,22 +142,28 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of 878cc8e with an
-empty HOME (run `ci_878cc8e`, 8.6 min, exit 0).
+`doc/design_review.rst`. CI last passed on a clean clone of a8a041d with an
+empty HOME (run `ci_a8a041d`, 11.0 min, exit 0).
 
 Open:
 
-* The top on the current RTL is not signed off. Sign-off of `main_ba7f7f6`
-  fails `clocks` on the port skew of `clk` (79.6 ps at SS against 62.1 ps,
-  18 of 659 port registers over) and `routing` on two router markers, an M2
-  spacing and an M6 short of `merge.res_mark[99]`, both against
-  obstructions. Neither was repaired. Until a layout of the current RTL
-  passes, `main_bd0558e` (RTL of fc79f96) is the last top signed off, and
-  `tb/pending` holds the top's `clocks`, `routing` and `record`.
-* The top's synthesis is 319 cells under the size limit. Equivalent forms of
-  the allocation order gave between 20,681 and 21,164 cells
-  (`runs/scheduler_slot_choice.rst`), so a small change of the top's RTL can
-  cross the limit.
+* The top on the current RTL is not signed off, and its layout
+  `main_a8a041d` did not finish (`runs/cluster_first_long_rule_layout.rst`).
+  Sign-off of `main_ba7f7f6` failed `clocks` on the port skew of `clk`
+  (79.6 ps at SS against 62.1 ps, 18 of 659 port registers over) and
+  `routing` on two router markers against obstructions. The flow now moves
+  port registers onto leaves near the mean, which brought the farthest to
+  23.5 ps on the routed `main_a8a041d` in the flow's own figures, and its
+  slew stage reroutes the nets of its own markers. Neither repair has been
+  through sign-off. `main_bd0558e` (RTL of fc79f96) is the last top signed
+  off, and `tb/pending` holds the top's `clocks`, `routing` and `record`.
+* Detailed routing of `main_a8a041d` left 72 markers, 71 of them in a
+  20 x 22 um window at 52% cell area where the merge box meets the strip,
+  against 36% over the strip. Not mended.
+* The top's synthesis is 311 cells under the size limit. Equivalent forms of
+  the same logic gave up to 480 cells more (`runs/scheduler_slot_choice.rst`,
+  `runs/scheduler_first_long_rule.rst`), so a small change of the top's RTL
+  can cross the limit.
 * The header rate falls short of the requirement for some rule sets. Each
   job is bound to a core when it is dispatched, and only the first rule of 45
   cycles or more goes out ahead of the short ones. A second long rule late in
@@ -175,7 +195,7 @@ Open:
   of an odd count can go to the second core when the table entry after it
   holds a larger estimate.
 * Four mutants survive the benches: partition 11 and 103, and cluster 15 and
-  104 (`cluster_signoff_dd564fa`). Directed cases were written beside each.
+  104 (`partition_signoff_b27ef97`, `cluster_function_b27ef97`). Directed cases were written beside each.
   `tb/README.rst` gives the reachable states that hide them. None was proved
   equivalent.
 * The partition drives `res_cause[5:4]` from constant zeros, and the merge
@@ -199,7 +219,7 @@ KLayout, and the ASAP7 kit as OpenROAD-flow-scripts installs it
 | `make handoff-figures` | The clock means, port budget slacks, crossing and risk paths that the integration notes give, from the final databases |
 | `make release` | Both levels to GDS, `signoff run --release` of each level, `make checks`, then `make handoff` |
 | `make correlation` | The flow's endpoint slacks against sign-off's, by path class |
-| `make bench-six-cores` | The cluster bench's `long_rules`, `mixed_rules` and `long_after_short` cases with `NUM_CORES` = 6 (part of `make ci`) |
+| `make bench-six-cores` | The cluster bench's `long_rules`, `mixed_rules`, `long_after_short` and `long_rule_late` cases with `NUM_CORES` = 6 (part of `make ci`) |
 
 `.ci/run` installs what the build needs and calls `make ci`. The RTL last
-changed at commit ba7f7f6.
+changed at commit b27ef97.
