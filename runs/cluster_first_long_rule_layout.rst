@@ -5,8 +5,9 @@ The top was laid out from synthesis on the RTL of b27ef97 with the flow of
 a8a041d (run ``main_a8a041d``). The partition was built again from its
 unchanged sources and gave SIGNOFF PASS with 29 checks (run
 ``partition_signoff_b27ef97``, +17.4 ps setup at SS, +6.7 ps hold at FF,
-19.214 mW, the figures of ``partition_signoff_dd564fa``). The run had reached
-the first ECO round when this record was written. It has not been signed off.
+19.214 mW, the figures of ``partition_signoff_dd564fa``). The run was stopped
+in the first ECO round's detailed route before it finished, and the
+layout has not been through sign-off.
 
 Port skew of ``clk``
 --------------------
@@ -55,6 +56,14 @@ its snapshot at 20.5%. One register of ``axil_rdata`` was then left more than
 the first try of this flow. The legalization now allows 2,000 sites and 400
 rows. The units are spread over their boxes after global placement in any
 case, and the largest move was 55.8 um.
+
+The divergence comes one step after the second timing-driven net reweight,
+at 19% overflow, and that reweight reads a worst slack of a whole period
+(-1,241.2 ps). A trial placement without the second reweight
+(``-timing_driven_net_reweight_overflow {64}``, in a separate build, stopped
+after global placement) diverged at the same iteration, with the wire length
+up 48.9% in ten iterations, and went back to the same snapshot. The reweight
+is therefore not the cause. The cause was not found.
 
 Results
 -------
@@ -114,12 +123,19 @@ rows or the wires of ``clknet_0_scheduler.slot[1].gate.gated_clk`` and
 The second picture shows x from 130 to 190 um and y from 185 to 235 um. The
 M3 wires (pink) crowd onto the dense spot at its centre.
 
+The first ECO round changed 149 cells and gave five ``clk_axil`` register
+clock pins their own buffers, so the port registers of ``clk`` kept their
+leaves. Its detailed route of the 309 touched nets went 2,457, 330, 265, 32
+and 25 markers in its first five iterations, the last one taking 15 minutes,
+and the run was stopped there unfinished.
+
 What was not done
 -----------------
 
-The ECO rounds, the slew stage with its marker rounds, GDS, sign-off of the
-top, ``make checks``, ``make handoff``, ``make correlation`` and the
-integration notes' figures were not reached on this layout. The hot spot was
+The rest of the first ECO round, the timing round, the threshold and slew
+stages with the slew stage's marker rounds, GDS, sign-off of the top, ``make
+checks``, ``make handoff``, ``make correlation`` and the integration notes'
+figures were not reached on this layout. The hot spot was
 found after routing and is not mended. Capping the cell area near the line
 between the merge box and the strip, for example by padding the cells that
 land there, would be the next placement change to try. Its effect has not

@@ -49,7 +49,8 @@ extracted database the farthest port register of `clk` lies 23.5 ps from
 the mean at SS, against 83.0 ps before the moves and the limit of 62.1 ps.
 Detailed routing ended with 72 markers, 71 of them in one dense spot where
 the merge box meets the strip, and setup at -70.4 ps before the ECO rounds.
-The ECO rounds had started when this was written. The slew stage's new
+The run was stopped unfinished in the first ECO round's detailed route, at
+25 markers after five iterations. The later ECO stages, the slew stage's new
 rounds against router markers, GDS, sign-off of the top, `make checks`,
 `make handoff` and `make correlation` were not reached.
 
