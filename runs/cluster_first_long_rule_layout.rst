@@ -123,6 +123,30 @@ rows or the wires of ``clknet_0_scheduler.slot[1].gate.gated_clk`` and
 The second picture shows x from 130 to 190 um and y from 185 to 235 um. The
 M3 wires (pink) crowd onto the dense spot at its centre.
 
+The spot is there from placement and grows with the clock tree's buffers and
+its repair. The same window read on each stage's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Cell area, x 148 to 168 um, y 200 to 222 um
+     - Densest 10 x 10 um tile near it
+   * - Placement
+     - 46.5%
+     - 52% at (158, 200)
+   * - Clock tree
+     - 52.2%
+     - 53% at (158, 200) and (148, 222)
+   * - Routed
+     - 52.3%
+     - 54% at (158, 200)
+
+The densest tile is the north-east corner of the merge box, and the tile
+above the line is the south end of the strip. The placement script's own
+comment records an earlier form of the same crowding, at y from 200 to 210 um,
+which the spreading of the strip by rows had mended.
+
 The first ECO round changed 149 cells and gave five ``clk_axil`` register
 clock pins their own buffers, so the port registers of ``clk`` kept their
 leaves. Its detailed route of the 309 touched nets went 2,457, 330, 265, 32
