@@ -176,3 +176,4 @@ partition_signoff_b27ef97,partition,7_eco,17.4,,6.7,,0,2438.4,20326,,b27ef97,"si
 cluster_function_b27ef97,cluster,function,,,,,,,,,b27ef97,"signoff run --only lock,design,bench,coverage,mutants: 5 passed, mutants 96.7% and 95% (survivors 15 and 104), coverage 99.1% and 98.4%, bench_max_header_cycles 20.53"
 ci_a8a041d,both,ci,,,,,,,,,a8a041d,".ci/run on a clean clone with an empty HOME beside the top's detailed route: 660 s, exit 0"
 main_a8a041d,cluster,6_final,-70.4,-4829.1,8.0,0,72,,,,a8a041d,"top from synthesis on the RTL of b27ef97: 20,689 synthesized cells; place +12.5/+12.7, CTS +13.6/+14.0 after 21 port registers moved (farthest +83.0 to -14.2 ps at SS), GR 0 overflow -58.4/+11.0 TNS -97.7, detailed route 20 iterations to 72 markers (71 where the merge box meets the strip), routed port skew 23.5 ps at SS; first ECO round's route 2,457, 330, 265, 32, 25 markers, stopped unfinished"
+ci_2c2b25c,both,ci,,,,,,,,,2c2b25c,".ci/run on a clean clone with an empty HOME, machine otherwise idle: 739 s, exit 0"

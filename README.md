@@ -143,8 +143,8 @@ the planned cell count (`runs/cell_count.rst`); `make handoff` and the
 integration notes of 1.0; the four changes of release 1.1
 (`runs/hold_recovery.rst`), the budgets' derivation and the SRAM clock offset
 in the specification, and the review rows DR-12 to DR-16 in
-`doc/design_review.rst`. CI last passed on a clean clone of a8a041d with an
-empty HOME (run `ci_a8a041d`, 11.0 min, exit 0).
+`doc/design_review.rst`. CI last passed on a clean clone of 2c2b25c with an
+empty HOME (run `ci_2c2b25c`, 12.3 min, exit 0).
 
 Open:
 
